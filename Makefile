@@ -233,7 +233,7 @@ early: $(PLACED_DEF)
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad place check-placed-bad \
   check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
-  equiv early
+  check-views-bad equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -251,7 +251,7 @@ ci:
 
 # whole sign-off: the routed block from a clean checkout, the command, and the project's own checks
 FINAL_NETLIST := $(FLOW_DIR)/$(DESIGN_NAME)_final.v
-SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers
+SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views
 .PHONY: signoff
 
 signoff: $(FINAL_GDS) $(FINAL_DEF)
@@ -260,3 +260,6 @@ signoff: $(FINAL_GDS) $(FINAL_DEF)
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift slvt-share CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
+
+# hand-off views
+include flow/views.mk

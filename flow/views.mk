@@ -1,0 +1,111 @@
+# Hand-off views of pfe, written from the final database
+
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEW_CORNERS := ss tt ff
+FINAL_DB := $(FLOW_DIR)/$(DESIGN_NAME)_final.odb
+VIEWS_SDC_FILE := $(FLOW_DIR)/$(DESIGN_NAME)_model.sdc
+VIEWS_BAD_DIR := tests/cases/views_bad
+
+# Liberty of each corner; the SRAMs' one typical view serves at every corner.
+VIEW_LIB_FILES_ss = $(SLOW_LIB_FILES)
+VIEW_LIB_FILES_tt = $(call corner_libs,TT)
+VIEW_LIB_FILES_ff = $(FAST_LIB_FILES)
+
+VIEW_BASE := $(VIEWS_DIR)/$(DESIGN_NAME)
+LAYOUT_VIEWS := $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE)_pg.v $(VIEW_BASE).spef
+TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib)
+COPIED_VIEWS := $(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc $(VIEW_BASE).gds
+
+.PHONY: views check-views check-views-bad
+
+views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(COPIED_VIEWS)
+
+$(FINAL_DB): $(FINAL_GDS) ;
+
+# abstract, netlists and parasitics
+LAYOUT_VIEWS_INPUTS := $(FINAL_DB) $(RCX_RULES) flow/views.tcl
+LAYOUT_VIEWS_SETTINGS := DESIGN_NAME VIEWS_DIR TAP_CELL_NAME FILL_CELLS RCX_RULES
+
+$(STAMPS)/views.sum: $(LAYOUT_VIEWS_INPUTS) FORCE
+	$(call content_stamp,$(LAYOUT_VIEWS_INPUTS),$(LAYOUT_VIEWS_SETTINGS))
+
+$(LAYOUT_VIEWS) &: $(STAMPS)/views.sum
+	@mkdir -p $(LOGS) $(VIEWS_DIR)
+	@rm -f $(LAYOUT_VIEWS)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views.log \
+	    || { rm -f $(LAYOUT_VIEWS); exit 1; }
+
+# Constraints of the timing models: the sign-off SDC without its set_driving_cell lines, because
+# OpenSTA's write_timing_model counts the clock port's driver into every arc.
+# A continued set_driving_cell line would leave its tail behind, so awk stops on one.
+$(VIEWS_SDC_FILE): $(SDC_FILE)
+	@mkdir -p $(@D)
+	awk '$$1 == "set_driving_cell" { if (/\\$$/) exit 1; next } { print }' $< > $@.new
+	! grep -n set_driving_cell $@.new
+	mv $@.new $@
+
+# one timing model a corner, each in a session of its own
+TIMING_VIEW_SETTINGS := DESIGN_NAME VIEWS_DIR
+
+define timing_view
+TIMING_VIEW_INPUTS_$(1) := $(FINAL_DB) $(VIEW_BASE).spef $(VIEWS_SDC_FILE) flow/views_corner.tcl \
+    $(VIEW_LIB_FILES_$(1)) $(MACRO_LIB_FILES)
+
+$(STAMPS)/views_$(1).sum: $$(TIMING_VIEW_INPUTS_$(1)) FORCE
+	$$(call content_stamp,$$(TIMING_VIEW_INPUTS_$(1)),$(TIMING_VIEW_SETTINGS))
+
+$(VIEW_BASE)_$(1).lib: $(STAMPS)/views_$(1).sum
+	@mkdir -p $(LOGS)
+	@rm -f $$@
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_SDC_FILE=$(VIEWS_SDC_FILE) \
+	    VIEWS_LIB_FILES="$(VIEW_LIB_FILES_$(1))" $(PNR_RUN) flow/views_corner.tcl 2>&1 \
+	    | tee $(LOGS)/views_$(1).log || { rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# constraints of each mode, resolved, and the GDS as it is
+define mode_view
+MODE_VIEW_INPUTS_$(1) := $(FINAL_DB) $(VIEW_BASE).spef $(2) flow/views_sdc.tcl $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+
+$(STAMPS)/views_$(1)_sdc.sum: $$(MODE_VIEW_INPUTS_$(1)) FORCE
+	$$(call content_stamp,$$(MODE_VIEW_INPUTS_$(1)),DESIGN_NAME VIEWS_DIR)
+
+$(VIEW_BASE)_$(1).sdc: $(STAMPS)/views_$(1)_sdc.sum
+	@mkdir -p $(LOGS)
+	@rm -f $$@
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) $(PNR_RUN) flow/views_sdc.tcl 2>&1 \
+	    | tee $(LOGS)/views_$(1)_sdc.log || { rm -f $$@; exit 1; }
+endef
+$(eval $(call mode_view,func,$(SDC_FILE)))
+$(eval $(call mode_view,shift,$(SHIFT_SDC_FILE)))
+
+$(VIEW_BASE).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# what a user of the views would trip over
+CHECK_VIEWS := python3 checks/views.py --design $(DESIGN_NAME)
+
+check-views: views $(FINAL_DEF)
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) --def $(FINAL_DEF)
+
+# The check must fail on small views with known faults: a LEF with the wrong size, a missing pin,
+# VDD partly on M6, VSS as a signal and an M8 blockage; an SS model without hit_last and with
+# mesh_clk as no clock; a TT model cut short; an FF model slower than SS on hit_valid; a SPEF of
+# another design; no shift SDC.
+check-views-bad:
+	@out=$$($(CHECK_VIEWS) --views $(VIEWS_BAD_DIR) --def $(VIEWS_BAD_DIR)/pfe.def 2>&1); status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'FAIL lef: die .* differs from the DEF' \
+	&& echo "$$out" | grep -q 'FAIL lef: port fill_valid has no PIN' \
+	&& echo "$$out" | grep -q 'FAIL lef: VDD has shapes on M6 M7' \
+	&& echo "$$out" | grep -q 'FAIL lef: VSS is USE SIGNAL' \
+	&& echo "$$out" | grep -q 'FAIL lef: shapes above M7, on M8' \
+	&& echo "$$out" | grep -q 'FAIL pfe_ss.lib: port hit_last missing' \
+	&& echo "$$out" | grep -q 'FAIL pfe_ss.lib: mesh_clk is no clock pin' \
+	&& echo "$$out" | grep -q 'FAIL pfe_tt.lib: cannot be read' \
+	&& echo "$$out" | grep -q 'FAIL pfe_ff.lib: clk hit_valid .* not below SS' \
+	&& echo "$$out" | grep -q 'FAIL pfe.spef: design pfe_top' \
+	&& echo "$$out" | grep -q 'FAIL pfe_shift.sdc: missing' \
+	&& echo "check-views-bad: the check failed on the bad views, as it must"
