@@ -52,14 +52,15 @@
     "data": [
       "tests/cases/bench/index.txt",
       "tests/cases/bench/write_read_same_line.txt",
-      "tests/cases/bench/stale_fill.txt"
+      "tests/cases/bench/stale_fill.txt",
+      "tests/cases/bench/precharge_mask.txt"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=write_read",
-      "+test=fill_hit",
-      "+test=row_rule",
+      "+test=fill_hit+fill_hold",
+      "+test=row_rule+row_lag+precharge",
       "+test=config",
       "+test=stream",
       "+test=address",

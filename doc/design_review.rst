@@ -159,9 +159,88 @@ One point was noted without a finding. Hold buffers for the tag macros' inputs m
 register side of the address mux, not on ``addr_in``, or they eat into the address path. Setup
 and hold timing of the tag macros at sign-off covers it.
 
-Three changes came after the review and have not yet had a review of their own. The stream
-table runs one cycle later than planned, so a candidate enters the queue at n+5 and the earliest
-transfer is at n+7. The models added two rules: a held fill keeps demands off the tag port,
-which the RTL has, and a fill is dropped when a write to its line waits for the tag port, which
-the RTL does not have yet (``spec.rst``, Model checking). The block is about half the planned
-size, so the die is 214.92 x 107.46 um instead of the planned 225 x 112 um.
+Three changes came after the review, and the second review below read the plan, not them. The
+stream table runs one cycle later than planned, so a candidate enters the queue at n+5 and the
+earliest transfer is at n+7. The models added two rules, both now in the RTL: a held fill keeps
+demands off the tag port, and a fill is dropped when a write to its line waits for the tag port
+(``spec.rst``, Model checking). The block is about half the planned size, so the die is
+217.08 x 108.54 um instead of the planned 225 x 112 um.
+
+
+Second review
+=============
+
+A second review worked three more cases through the plan and the requirements, without running
+anything. Each held for the plan as written. The table gives what the design does about each and
+the test that shows it. The bench runs named here are those of ``design.json``: a run such as
+``+test=row_rule+row_lag+precharge`` runs its tests one after the other with a controller reset
+between them, and each test also runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 20 22 21
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-13
+     - Fills A, B and C come back to back, A in set 5, while demand reads to set 5 at a 4 KB
+       pitch are offered every cycle. The plan holds a fill while cycle 2 reads its set, but
+       lets the next demand take the port, which reads set 5 again. A stays held, B and C
+       fill staging, and with no ready on the fill link a line is lost, its tracker entry
+       never freed.
+     - serious
+     - Already in the design: a waiting fill keeps demands off the tag port even while it is
+       held (``spec.rst``, Fill hold), so the lookups drain and the fill is written within two
+       cycles of asking. The rule came from the pipeline model. No change.
+     - ``+test=fill_hold`` (in the ``fill_hit`` run): the case with A's first beat 1 to 5
+       cycles into the demand stream, and with A, B and C all in set 5. It checks that no
+       demand takes the tag port while a fill waits, that every fill is written (``FILLS`` 3,
+       ``FILL_DROPS`` 0), that A, B and C then hit with their data, and that every tracker
+       entry is free again.
+     - Passes. The longest wait of a complete fill was 2 edges from its beat 1 to its tag
+       write. With the demand block removed from a copy of ``pfe_tag_pipe.sv`` the test fails:
+       a demand takes the port while A waits, ``FILLS`` reads 2 and an entry stays taken.
+   * - DR-14
+     - The plan promises that a prefetch is transferred only while its row is open. At the
+       pins this cannot hold: a precharge sampled at edge T reaches the engine's table one
+       cycle later, and ``pf_valid`` cannot be gated from ``row_*`` in one cycle (600 ps in
+       plus 550 ps out exceed 1,111 ps). A scheduler built on the promise may send a column
+       read to a closed bank, or drop the read and leak a tracker entry.
+     - serious
+     - Already stated against the engine's registered state: ``interface.rst`` (Row rule)
+       counts the events sampled up to t-2 for a transfer at t, a lag of two edges. The rule
+       now also says why, and that the scheduler checks the row of each prefetch read it
+       accepts and still returns one fill for it; ``integration.rst`` lists it among the
+       scheduler's duties. No change to the RTL.
+     - ``+test=row_lag`` (in the ``row_rule`` run): a candidate of bank 5 waits with
+       ``pf_ready`` low, a precharge that names bank 5 is sampled at t-2, t-1 or t, and
+       ``pf_ready`` rises at t. The bench's scheduler finds the row closed, opens it again and
+       returns the fills. The row rule is asserted at every transfer of every run.
+     - Passes, with exact transfers: none for the event at t-2, the offered line at t for the
+       event at t-1, and that line and the next at t and t+1 for the event at t. One fill per
+       transfer, every entry freed. Moving the events one edge early or late in a copy of
+       ``pfe_issue.sv`` fails the row-rule assertion.
+   * - DR-15
+     - A DDR5 scheduler closes many banks with one command (precharge of all banks before a
+       refresh, or of the same bank in every bank group), but the snoop carried one bank per
+       event. Sent as one event, every other bank stays open in the engine's view and
+       prefetches go to closed rows; sent as one event per bank, the view is wrong for tens
+       of cycles.
+     - serious
+     - A precharge now carries a bank mask in ``row_addr[5:0]``, unused by a precharge
+       before: it closes every bank that agrees with ``row_bank`` where the mask is 0, in the
+       open-row table and in every queued candidate's flag at one edge, and the same-cycle
+       entry rule of DR-4 follows it (``interface.rst``, Open-row snoop; ``spec.rst``,
+       Candidates and Issue). The reference model applies the same rule.
+     - ``+test=precharge`` (in the ``row_rule`` run): eight open banks with waiting
+       candidates and candidates made after the event, masks of all banks, two subsets and
+       six random ones; the DR-4 entry case with masks that do and do not name the bank; all
+       64 banks of the table probed after activates, precharges of all banks and random
+       masks. The random runs send multi-bank precharges, and ``+test=cases`` replays
+       ``precharge_mask``.
+     - Passes. The RTL before the change fails it: a line of bank 3 is sent after a
+       precharge of all banks. Sign-off of the changed block: ``runs/full_signoff.rst``.

@@ -86,14 +86,22 @@ none of these.
        edge of the reset, and a fill returned for one of them after reset must not arrive.
    * - scheduler
      - It maps lines to DRAM columns, banks and rows as the address table of ``spec.rst``
-       gives, and sends one row event for each activate and precharge, at most one a cycle.
-     - The open-row state, and with it the choice of what to send.
+       gives, and sends one row event for each activate and each precharge command, at most
+       one a cycle. A precharge of several banks (all banks, or the same bank in every bank
+       group) is one event whose mask in ``row_addr[5:0]`` names them, and a precharge of one
+       bank drives that mask to 0 (``interface.rst``, Open-row snoop).
+     - The open-row state, and with it the choice of what to send. A mask left at random
+       closes banks that are open; a multi-bank precharge sent as one single-bank event leaves
+       the other banks open in the engine's view.
    * - scheduler
      - It accepts that the engine's view of the rows lags the events by two edges (the row
-       rule in ``interface.rst``). A scheduler that must not take a prefetch to a closed row
-       keeps ``pf_ready`` low for it.
+       rule in ``interface.rst``): a prefetch transferred at edge t may name a row that an
+       event sampled at t-1 or t closed. It checks the row of every prefetch read that it
+       accepts and still returns exactly one fill for it, opening the row again if it must. A
+       scheduler that must not take a prefetch to a closed row keeps ``pf_ready`` low for it.
      - ``pf_valid`` may fall and ``pf_data`` may change without a transfer, so a refused
-       prefetch costs nothing.
+       prefetch costs nothing. A prefetch accepted and never filled holds its tracker entry
+       for good.
    * - front end
      - It always accepts the hit link. There is no ready.
      - Lines leave at the link's full rate without flow control.

@@ -98,7 +98,8 @@ Ports
      - in
      - ``clk``
      - north
-     - activated row, ignored for a precharge
+     - activated row; for a precharge, bits [5:0] are the bank mask and bits [19:6] are
+       ignored
    * - ``pf_valid``
      - 1
      - out
@@ -318,21 +319,54 @@ prefetch transfer at edge n+7 at the earliest (``spec.rst``, Demand pipeline).
 Row rule
 --------
 
-A transfer at edge t is only to a line whose row is open in the open-row state formed by all
-row events sampled at edges up to and including t-2. Events sampled at t-1 and at t are not yet
-seen. The testbench checks this at every transfer.
+The rule is stated against the open-row state that the engine has registered, not against the
+pins, because an event cannot reach ``pf_valid`` in the same cycle: the open-row budget of
+600 ps and the prefetch budget of 550 ps add up to more than the 1,111 ps cycle. A transfer at
+edge t is only to a line whose row is open in the open-row state formed by all row events
+sampled at edges up to and including t-2. Events sampled at t-1 and at t are not yet seen, so
+the lag from ``row_*`` to ``pf_*`` is two edges. The testbench checks this at every transfer.
 
 For example, if a precharge of bank 25 is sampled at edge t-2, no line of bank 25 may be
-transferred at edge t. If it is sampled at edge t-1, a line of its old row may still be
+transferred at edge t. If it is sampled at edge t-1 or at t, a line of its old row may still be
 transferred at t.
+
+The scheduler must therefore check the row of every prefetch read that it accepts, because the
+row may have closed in those two edges. It still returns exactly one fill for that read,
+opening the row again if it must: a prefetch that never returns a fill would hold its tracker
+entry for good.
 
 
 Open-row snoop
 ==============
 
 At most one event a cycle, with no ready. ``row_open`` = 1 is an activate of row ``row_addr``
-in bank ``row_bank``, and ``row_open`` = 0 is a precharge of bank ``row_bank`` (``row_addr``
-is ignored). An activate of a bank replaces its open row. After reset every bank is closed.
+in bank ``row_bank``. An activate of a bank replaces its open row. After reset every bank is
+closed.
+
+``row_open`` = 0 is a precharge, and ``row_addr[5:0]`` is its bank mask M (``row_addr[19:6]``
+is ignored). The precharge closes every bank b whose number agrees with ``row_bank`` in the bits
+where M is 0, that is ((b xor ``row_bank``) and not M) = 0, in the open-row table and in every
+queued candidate's flag at the same edge. So one event serves each DDR5 precharge command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - command
+     - M
+     - banks closed
+   * - precharge of one bank
+     - ``6'h00``
+     - ``row_bank`` alone
+   * - precharge of all banks
+     - ``6'h3F``
+     - all 64
+   * - precharge of the same bank in every bank group, or of all banks of one rank
+     - the bank-group bits, or all bits but the rank bit
+     - every bank that agrees with ``row_bank`` in the other bits
+
+The engine assumes no particular split of ``row_bank`` into rank, bank group and bank: the
+scheduler sets M from its own mapping. A precharge of one bank must drive M = 0.
 Events are ignored while the controller domain is in reset. The bank and row of a line are
 ``la[12:7]`` and ``la[32:13]``.
 
@@ -514,11 +548,16 @@ their order is free.
        freed at the same edge.
    * - candidate queue full
      - The candidate waits in the stream table, and no entry offers until a slot frees.
-   * - row event for a bank in the cycle a candidate of that bank enters the queue
-     - The candidate's open-row flag follows the event (DR-4). The row rule holds at every
-       transfer.
+   * - row event that names a bank in the cycle a candidate of that bank enters the queue
+     - The candidate's open-row flag follows the event (DR-4), also when the event is a
+       precharge of several banks. The row rule holds at every transfer.
+   * - precharge of several banks, or of all 64
+     - Every bank that the mask names closes at the same edge, in the table and in every
+       queued candidate's flag. Their candidates stay queued until their rows open again or
+       they reach ``WAIT_LIMIT``.
    * - row event sampled at the edge before a transfer, or at the transfer's edge
-     - Not yet seen. The transfer may still go to the old state of that bank (see Row rule).
+     - Not yet seen. The transfer may still go to the old state of that bank (see Row rule),
+       and the scheduler still returns one fill for it.
    * - ``pf_ready`` low while the offered candidate's row closes
      - ``pf_valid`` falls or ``pf_data`` changes to another open-row candidate, with no
        transfer (DR-5). The closed-row candidate stays queued until its row opens again or it

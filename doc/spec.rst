@@ -600,9 +600,11 @@ full the candidate waits in the stream table's register, and no entry offers.
 
 The flag is set on entry from the open-row table (open, and the same row). When the registered
 ``row_*`` event of that cycle names the candidate's bank, the flag follows the event instead
-(DR-4). After entry every event for the slot's bank sets the flag to "activate of the slot's
-row", so an activate of its row sets it, and a precharge or an activate of another row clears
-it. A slot is ready when it is valid, its flag is set (with the event of the current cycle
+(DR-4). After entry every event that names the slot's bank sets the flag to "activate of the
+slot's row", so an activate of its row sets it, and a precharge or an activate of another row
+clears it. An activate names one bank; a precharge names every bank that its mask covers
+(``interface.rst``, Open-row snoop), so a precharge of all banks clears every flag at one edge.
+Each slot compares its bank with the event's bank under the mask, six bits wide. A slot is ready when it is valid, its flag is set (with the event of the current cycle
 applied), and its wait counter is below ``WAIT_LIMIT``.
 
 The wait counter counts every cycle in the queue, open row or not, and saturates at 255. A
@@ -617,12 +619,17 @@ Issue and the prefetch link
 ===========================
 
 ``pfe_issue`` registers the ``row_*`` pins and keeps an open bit and a 20-bit row for each of
-the 64 banks. A bank's row register is loaded only on an activate. The ``pf_*`` output register
+the 64 banks. A bank's row register is loaded only on an activate. A precharge clears the open
+bit of every bank that its mask names, at one edge; the mask is taken from the registered
+``row_addr[5:0]`` of a precharge and is 0 for an activate. The ``pf_*`` output register
 is reloaded every cycle with the oldest ready slot and the lowest free tracker index, read from
 the registered in-flight bits. In the cycle of a transfer the pick skips the slot and the index
 being transferred. ``pf_valid`` is 0 when no slot is ready or no tracker entry is free. So
 ``pf_valid`` can fall, and ``pf_data`` can change, without a transfer (DR-5). A transfer at
-edge t uses the row events sampled up to edge t-2, which is the row rule of ``interface.rst``.
+edge t uses the row events sampled up to edge t-2, which is the row rule of ``interface.rst``:
+an event sampled at edge e is in the pin register during the cycle after e, changes the ready
+flags and the pick in that cycle, and reaches ``pf_valid`` at edge e+2. A transfer at e+1 can
+still go to a row that the event closed, and the scheduler returns a fill for it all the same.
 
 ``pf_ready`` drives only the transfer itself: the last select of the output register, the
 removal of the slot, the tracker allocation and the ``PREFETCHES`` count.
@@ -1006,10 +1013,14 @@ netlist, they say so; the routed block has 20 entries.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 060c396, the RTL that the first full sign-off run judged
+The RTL was frozen at commit 060c396, the RTL that the first full sign-off run judged
 (``runs/full_signoff.rst``). Its outline is the die of that run: 217.08 x 108.54 um
 (23,562 um\ :sup:`2`), with the core at 212.76 x 104.22 um. A later change to the RTL needs a
 reason from a report, a review or a failing test.
+
+One change followed, for the second review's DR-15: the precharge event's bank mask, in
+``pfe_pkg``, ``pfe_issue``, ``pfe_cand_queue`` and ``pfe``. It added about 230 cells, and the
+floorplan script gave the same outline.
 
 
 Floorplan

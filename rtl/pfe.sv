@@ -244,6 +244,7 @@ module pfe
   logic [BANK_W-1:0]      row_event_bank;
   logic                   row_event_open;
   logic [ROW_W-1:0]       row_event_row;
+  logic [BANK_W-1:0]      row_event_mask;
   logic [7:0]             slot_ready;
   logic [7:0][7:0]        slot_older;
   logic [7:0][LA_W-1:0]   slot_la;
@@ -291,6 +292,7 @@ module pfe
     .row_event_bank  (row_event_bank),
     .row_event_open  (row_event_open),
     .row_event_row   (row_event_row),
+    .row_event_mask  (row_event_mask),
     .wait_limit      (wait_limit),
     .issue_valid     (issue_valid),
     .held_slot       (held_slot),
@@ -316,6 +318,7 @@ module pfe
     .row_event_bank  (row_event_bank),
     .row_event_open  (row_event_open),
     .row_event_row   (row_event_row),
+    .row_event_mask  (row_event_mask),
     .cand_la         (cand_la),
     .cand_row_open   (cand_row_open),
     .slot_ready      (slot_ready),

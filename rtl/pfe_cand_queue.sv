@@ -1,9 +1,9 @@
 // Candidate queue. Up to eight candidate lines wait here for their rows. A
 // candidate enters only if neither the queue nor the tracker holds its line,
 // and its open-row flag is taken on entry and then follows every row event
-// for its bank, so no slot looks up the open-row table. An age matrix gives
-// the issue unit the entry order, and a candidate that waits longer than the
-// limit is dropped.
+// that names its bank, a multi-bank precharge included, so no slot looks up
+// the open-row table. An age matrix gives the issue unit the entry order, and
+// a candidate that waits longer than the limit is dropped.
 module pfe_cand_queue
   import pfe_pkg::*;
 (
@@ -19,6 +19,7 @@ module pfe_cand_queue
   input  logic [BANK_W-1:0]    row_event_bank,
   input  logic                 row_event_open,
   input  logic [ROW_W-1:0]     row_event_row,
+  input  logic [BANK_W-1:0]    row_event_mask,
   input  logic [7:0]           wait_limit,
   input  logic                 issue_valid,
   input  logic [7:0]           held_slot,
@@ -70,7 +71,7 @@ module pfe_cand_queue
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (row_event_valid && slot_la[s][BANK_LSB +: BANK_W] == row_event_bank) begin
+      if (row_event_valid && row_event_names(slot_la[s][BANK_LSB +: BANK_W], row_event_bank, row_event_mask)) begin
         open_now[s] = row_event_open & (slot_la[s][ROW_LSB +: ROW_W] == row_event_row);
       end else begin
         open_now[s] = slot_open[s];

@@ -1,5 +1,5 @@
-// Issue unit. We keep the open row of each of the 64 banks from the
-// scheduler's activate and precharge events, and reload the prefetch output
+// Issue unit. It keeps the open row of each of the 64 banks from the
+// scheduler's activate and precharge events, and reloads the prefetch output
 // register every cycle with the oldest queued candidate whose row is open, so
 // pf_valid can fall without a transfer when a row closes. A transfer takes the
 // candidate out of the queue into the tracker entry named in its id.
@@ -20,6 +20,7 @@ module pfe_issue
   output logic [BANK_W-1:0]      row_event_bank,
   output logic                   row_event_open,
   output logic [ROW_W-1:0]       row_event_row,
+  output logic [BANK_W-1:0]      row_event_mask,
   input  logic [LA_W-1:0]        cand_la,
   output logic                   cand_row_open,
   input  logic [7:0]             slot_ready,
@@ -50,16 +51,21 @@ module pfe_issue
     end
   end
 
+  // A precharge's bank mask is in its row field; an activate names one bank.
+  assign row_event_mask = row_event_open ? '0 : row_event_row[BANK_W-1:0];
+
   // open-row table
   logic [BANKS-1:0] bank_open;
   logic [ROW_W-1:0] bank_row [BANKS];
   logic [ROW_W-1:0] write_row;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_open <= '0;
-    end else if (row_event_valid) begin
-      bank_open[row_event_bank] <= row_event_open;
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        bank_open[b] <= 1'b0;
+      end else if (row_event_valid && row_event_names(BANK_W'(b), row_event_bank, row_event_mask)) begin
+        bank_open[b] <= row_event_open;
+      end
     end
   end
 
@@ -94,7 +100,7 @@ module pfe_issue
   assign cand_row = cand_la[ROW_LSB +: ROW_W];
 
   always_comb begin
-    if (row_event_valid && row_event_bank == cand_bank) begin
+    if (row_event_valid && row_event_names(cand_bank, row_event_bank, row_event_mask)) begin
       cand_row_open = row_event_open & (row_event_row == cand_row);
     end else begin
       cand_row_open = bank_open[cand_bank] & (bank_row[cand_bank] == cand_row);

@@ -39,6 +39,14 @@ package pfe_pkg;
   localparam int ROW_W = 20;
   localparam int ROW_LSB = 13;
 
+  // A precharge event (row_open = 0) carries a bank mask in row_addr[5:0]: it closes every bank
+  // whose number equals row_bank in the bits where the mask is 0. An activate names one bank.
+  function automatic logic row_event_names(input logic [BANK_W-1:0] bank,
+                                           input logic [BANK_W-1:0] event_bank,
+                                           input logic [BANK_W-1:0] event_mask);
+    return ((bank ^ event_bank) & ~event_mask) == '0;
+  endfunction
+
   // prefetch buffer
   localparam int WAYS = 4;
   localparam int WAY_W = 2;
