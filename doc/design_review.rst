@@ -57,11 +57,13 @@ last column gives the result where one exists.
      - Two hit line registers, so a hit reads ahead in any cycle that a fill leaves free.
      - ``+test=workload``: 24 read hits back to back, alone and with fills every 2, 3, 4 and
        5 cycles, ``hit_line_rate_pct`` at least 50 in each.
-     - Not met. The figure reads 49 with fills every 3 cycles and 50 in the other four
-       phases. At spacing 3 the second read waited one cycle for the tag port behind a fill
-       and then one cycle for the data port behind the next fill, so the burst had one
-       start-up bubble (24 lines in 49 cycles). After it the link ran at one line per two
-       cycles.
+     - Met since the hit-read-first rule: 50 in all five phases. With the two registers
+       alone the figure read 49 with fills every 3 cycles: the burst's second read waited one
+       cycle for the tag port behind a fill and then one cycle for the data port behind the
+       next fill, one start-up bubble (24 lines in 49 cycles). In the first cycle that it
+       asks, a fill now gives way to a hit read that the link needs at once, and a demand read
+       may take the tag port then (``spec.rst``, Hit read first). The pipeline model checks
+       the rule and the two-cycle bound of a fill's wait.
    * - DR-4
      - A candidate that enters the queue in the same cycle as a precharge of its bank takes
        "open" from the table, misses the event and is later sent to a closed row.
@@ -159,12 +161,15 @@ One point was noted without a finding. Hold buffers for the tag macros' inputs m
 register side of the address mux, not on ``addr_in``, or they eat into the address path. Setup
 and hold timing of the tag macros at sign-off covers it.
 
-Three changes came after the review, and the second review below read the plan, not them. The
+Four changes came after the review, and the second review below read the plan, not them. The
 stream table runs one cycle later than planned, so a candidate enters the queue at n+5 and the
 earliest transfer is at n+7. The models added two rules, both now in the RTL: a held fill keeps
 demands off the tag port, and a fill is dropped when a write to its line waits for the tag port
-(``spec.rst``, Model checking). The block is about half the planned size, so the die is
-217.08 x 108.54 um instead of the planned 225 x 112 um.
+(``spec.rst``, Model checking). The hit-read-first rule of DR-3 gives the plan's port priorities
+(tag port: invalidate, fill, demand; data port: fill, then hit read) one exception, in a fill's
+first asking cycle; it has had no review of its own, and the pipeline model and the bench are
+its only checks. The block is about half the planned size, so the die is 217.08 x 108.54 um
+instead of the planned 225 x 112 um.
 
 
 Second review

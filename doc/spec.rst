@@ -297,12 +297,13 @@ The tag port makes one access a cycle, to one set, and is granted in this order:
    * - 3
      - fill
      - the fill at the head of staging is complete and its tracker entry is in flight, and it
-       is not held
+       is neither held nor giving way to a hit read
      - writes ``{1, la[32:6]}`` into the victim way, unless the fill is dropped, in the same
        cycle as the data write
    * - 4
      - demand
-     - the head of the request queue is a read or write, and no fill is waiting
+     - the head of the request queue is a read or write, and no fill is waiting, or the head
+       is a read and the waiting fill gives way
      - reads the four ways of its set
 
 **Fill hold.** A fill is held in a cycle in which cycle 2 holds a read or a write of the same
@@ -310,6 +311,15 @@ set, because that lookup's way is known only at the end of the cycle. A held fil
 tag port idle for that cycle. A waiting fill blocks demands even while it is held, so a run of
 lookups to its set cannot starve it. While a fill waits no demand is granted, so no new hold or
 invalidate can arise behind it, and no fill waits more than two cycles after it first asks.
+
+**Hit read first.** In the first cycle that a fill asks, it gives way when the hit link sends
+a beat 0, no hit line register holds the next line, no line read is on its way, and a read hit
+waits for the data port. The fill then takes neither port in that cycle. The hit read takes the
+data port, and a read at the head of the request queue may take the tag port. That read can
+hold the fill for one cycle but cannot invalidate, and a fill gives way only once, so the fill
+is still granted within two cycles after it first asks. Without the rule, fills every three
+cycles leave one start-up bubble in a burst of read hits, because the burst's second read
+loses its tag-port cycle to one fill and its data-port cycle to the next (DR-3).
 
 A staged fill whose tracker entry is not in flight is removed from staging in one cycle, with
 no grant, no write and no count.
@@ -327,7 +337,8 @@ The four data macros share one 8-bit address ``{set, way}`` and work as one port
 always written or read whole in one cycle. The port has two users. A fill writes in its
 tag-grant cycle. The port is also kept for the fill in any cycle in which it asks and only the
 hold stops it, and in the cycle of a dropped fill, so the slow set compare of the hold stays out
-of the hit read decision. Otherwise the oldest line request reads: the head of the hit queue,
+of the hit read decision. A fill that gives way to a hit read (see Tag port) leaves the port to
+that read. Otherwise the oldest line request reads: the head of the hit queue,
 or the cycle-3 request when the queue is empty. A configuration read needs no macro access and
 is issued even while a fill holds the port. A request is issued only when the hit line
 register next in turn is free by the next edge, that is, empty, or starting its line on the
@@ -360,7 +371,8 @@ line still waits in the port register or the skid buffer: such a fill may alread
 write's data while a read accepted ahead of the write has not looked up yet.
 
 **Demand stall.** The head of the request queue waits in its cycle 1 while the init walk runs,
-while an invalidate takes the port and while any fill waits.
+while an invalidate takes the port and while any fill waits. A read at the head may go in the
+cycle in which a fill gives way to a hit read.
 
 **Hit queue.** A line request waits in the hit queue while an older request waits, while a
 fill keeps the data port, and while no hit line register will be free.
@@ -458,8 +470,9 @@ on ``hit_*`` in the same order. Every field of both groups is 0 when its valid i
 
 With two line registers a hit can read ahead in any cycle that a fill leaves free, so the hit
 link can keep one line every two cycles while fills arrive. With one register, fills arriving
-every three cycles would cut it to one line in three cycles (DR-3). The measured figure is in
-the review table.
+every three cycles would cut it to one line in three cycles (DR-3). The hit-read-first rule of
+the tag port removes the start-up bubble that two registers still leave. The measured figure is
+in the review table.
 
 
 Stream detection
@@ -471,8 +484,8 @@ entry goes from invalid through training to prefetching once its misses one line
 backward pass a threshold, each new line of the stream then triggers a prefetch, and an entry
 whose stream goes unused is dropped. The paper's engine also records the program counter of
 each access (section 3.2). A memory-side engine never sees one, so the 4 KB region stands in
-for it. We add a stride, so that a repeated step other than one line also trains, and a
-prefetch distance, so that a stream can run several lines ahead.
+for it. The engine adds a stride, so that a repeated step other than one line also trains, and
+a prefetch distance, so that a stream can run several lines ahead.
 
 Entries
 -------
@@ -1287,14 +1300,14 @@ The static drop may be 3% per rail at SS, which is 18.9 mV at 0.63 V, on VDD and
      - estimate
 
 The logic figure rests on ``report_power`` at SS on the placed netlist with the default
-activity, which gave 24.3 mW, and 28.0 mW after a clock tree was built. We use 30 mW. The
+activity, which gave 24.3 mW, and 28.0 mW after a clock tree was built. The budget uses 30 mW. The
 workload's power at sign-off replaces it.
 
 Sheet resistance
 ----------------
 
-The kit's technology LEF gives no ``RESISTANCE`` for the routing layers. We take the per-um
-values of the stack's layer RC settings times the minimum width: M7 12.53 ohm/um at 32 nm,
+The kit's technology LEF gives no ``RESISTANCE`` for the routing layers. The derivation takes
+the per-um values of the stack's layer RC settings times the minimum width: M7 12.53 ohm/um at 32 nm,
 0.401 ohm per square, and M5 19.30 ohm/um at 24 nm, 0.463 ohm per square.
 
 Column model
@@ -1442,6 +1455,9 @@ turned off and requires it to fail:
    * - a fill is dropped when a demand write to its line waits for the tag port
      - a read accepted before the write hits a fill that already holds the write's data
      - yes, see below
+   * - a fill gives way to a hit read only in its first asking cycle
+     - a fill gives way twice, and a read granted in between holds it, so it waits three cycles
+     - yes
 
 The last two rules were found by the models and are not in the design review. The models also
 fixed these rules, which the sections above state:

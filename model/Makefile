@@ -11,12 +11,13 @@ MODELS = pfe_msg pfe_pipe
 
 # Each broken variant turns one fix off and must stop with the error given.
 BROKEN_pfe_msg = INVALIDATE_BYPASS VICTIM_EXCLUSION WAITING_WRITE_DROPS_FILL
-BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL
+BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL YIELD_FIRST_ASK
 EXPECT_INVALIDATE_BYPASS = read returned
 EXPECT_FILL_HOLD = read returned
 EXPECT_VICTIM_EXCLUSION = read returned
-EXPECT_HOLD_STOPS_DEMAND = fill lost for lack of staging
+EXPECT_HOLD_STOPS_DEMAND = fill waited more than two cycles
 EXPECT_WAITING_WRITE_DROPS_FILL = read returned
+EXPECT_YIELD_FIRST_ASK = fill waited more than two cycles
 
 # The pipeline model also runs with one line and long request streams, where
 # the request credits, the hit queue and the hit line registers fill up.

@@ -19,6 +19,8 @@ const
   VICTIM_EXCLUSION: true;
   HOLD_STOPS_DEMAND: true;
   WAITING_WRITE_DROPS_FILL: true;
+  FILL_YIELD: true;
+  YIELD_FIRST_ASK: true;
 
 type
   line_t: 0..LINES-1;
@@ -38,6 +40,7 @@ type
   staging_count_t: 0..STAGING;
   latency_t: 0..FILL_LATENCY;
   idle_t: 0..IDLE_LIMIT;
+  fill_wait_t: 0..2;
 
   kind_t: enum { READ, WRITE };
   -- request offered at an edge: none, or a kind and line
@@ -138,6 +141,8 @@ var
   second_beat_due: boolean;
   staging: array [staging_slot_t] of staged_t;
   staged: staging_count_t;
+  -- cycles that the fill at the head of staging has asked without a grant
+  fill_wait: fill_wait_t;
 
   -- cycles in a row with work outstanding and nothing moving
   idle_cycles: idle_t;
@@ -203,25 +208,41 @@ begin
   return staged > 0 & staging[0].complete;
 end;
 
+function cycle3_read_hit(): boolean;
+begin
+  return result.valid & result.kind = READ & result.hit;
+end;
+
+-- the hit link sends beat 0 of its only line and no line read is on its way,
+-- so a pending hit must read in this cycle to keep the link busy
+function line_urgent(): boolean;
+begin
+  return hit_line_count = 1 & !hit_lines[0].second_beat & !line_read_valid
+         & (hit_count > 0 | cycle3_read_hit());
+end;
+
+-- a fill in its first asking cycle gives way to that read
+function fill_yield(): boolean;
+begin
+  return FILL_YIELD & fill_ready() & (!YIELD_FIRST_ASK | fill_wait = 0) & line_urgent();
+end;
+
 function grant(): grant_t;
 begin
   if invalidate_now() then
     return INVALIDATE;
   end;
   -- the only set of the model: every cycle-2 lookup reads the fill's set
-  if fill_ready() & !(FILL_HOLD & lookup_valid) then
+  if fill_ready() & !fill_yield() & !(FILL_HOLD & lookup_valid) then
     return FILL;
   end;
-  -- a held fill keeps the port idle, so that it goes in the next cycle
-  if request_count > 0 & !(HOLD_STOPS_DEMAND & fill_ready()) then
+  -- a held fill keeps the port idle, so that it goes in the next cycle; in a
+  -- cycle that the fill gives way, a demand read may take the port
+  if request_count > 0
+     & !(HOLD_STOPS_DEMAND & fill_ready() & !(fill_yield() & requests[0].kind = READ)) then
     return DEMAND;
   end;
   return IDLE;
-end;
-
-function cycle3_read_hit(): boolean;
-begin
-  return result.valid & result.kind = READ & result.hit;
 end;
 
 -- dead data words are undefined so that equal buffers compare equal
@@ -393,6 +414,7 @@ begin
     undefine staging[i];
   end;
   staged := 0;
+  fill_wait := 0;
   idle_cycles := 0;
 end;
 
@@ -412,6 +434,7 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
   ==>
   var
     port: grant_t;
+    fill_waits: boolean;
     writes_fill: boolean;
     matches: way_mask_t;
     compare_hit: boolean;
@@ -431,6 +454,10 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
   begin
     -- cycle state seen by the combinational logic
     port := grant();
+    fill_waits := fill_ready() & port != FILL;
+    if fill_waits & fill_wait = 2 then
+      error "fill waited more than two cycles";
+    end;
     writes_fill := fill_writes();
     undefine e;
     for t: entry_t do
@@ -713,6 +740,11 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     end;
     ready := request_count < REQUEST_SLOTS & credit <= HIT_QUEUE;
 
+    if fill_waits then
+      fill_wait := fill_wait + 1;
+    else
+      fill_wait := 0;
+    end;
     tidy_data();
   end;
 end;

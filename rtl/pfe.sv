@@ -114,6 +114,7 @@ module pfe
   logic [3:0][SET_W-1:0]  pend_set;
   logic [3:0][WAY_W-1:0]  pend_way;
   logic                   fill_data_busy;
+  logic                   line_urgent;
   logic                   fill_write;
   logic                   fill_pop;
   logic [SET_W-1:0]       fill_set;
@@ -180,6 +181,7 @@ module pfe
     .pend_valid       (pend_valid),
     .pend_set         (pend_set),
     .pend_way         (pend_way),
+    .line_urgent      (line_urgent),
     .fill_data_busy   (fill_data_busy),
     .fill_write       (fill_write),
     .fill_pop         (fill_pop),
@@ -207,6 +209,7 @@ module pfe
     .cfg_rd_data     (cfg_rd_data),
     .line_issue      (line_issue),
     .fill_data_busy  (fill_data_busy),
+    .line_urgent     (line_urgent),
     .fill_write      (fill_write),
     .fill_pop        (fill_pop),
     .fill_set        (fill_set),

@@ -25,6 +25,7 @@ module pfe_data_path
   output logic                    line_issue,
 
   input  logic                    fill_data_busy,
+  output logic                    line_urgent,
   input  logic                    fill_write,
   input  logic                    fill_pop,
   input  logic [SET_W-1:0]        fill_set,
@@ -246,6 +247,11 @@ module pfe_data_path
   assign line_writable = !line_full[line_write_slot] | !out_beat0 | (out_slot == line_write_slot);
   assign issue = cand_valid & line_writable & (cand_cfg | !fill_data_busy);
   assign line_issue = issue;
+
+  // The hit link sends a beat 0 with no next line in a register or on its way, so only a read
+  // in this cycle keeps the link busy.
+  assign line_urgent = out_beat0 & !line_full[line_read_slot] & !flight_valid
+                     & cand_valid & !cand_cfg & line_writable;
 
   always_ff @(posedge clk) begin
     if (rst) begin

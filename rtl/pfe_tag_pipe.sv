@@ -51,6 +51,7 @@ module pfe_tag_pipe
   input  logic [3:0]                   pend_valid,
   input  logic [3:0][SET_W-1:0]        pend_set,
   input  logic [3:0][WAY_W-1:0]        pend_way,
+  input  logic                         line_urgent,
   output logic                         fill_data_busy,
   output logic                         fill_write,
   output logic                         fill_pop,
@@ -102,6 +103,8 @@ module pfe_tag_pipe
   logic fill_grant;
   logic fill_hold;
   logic dmd_grant;
+  logic fill_asked;
+  logic fill_yield;
   logic s2_demand;
   logic s2_read;
   logic s2_cfg_read;
@@ -136,14 +139,29 @@ module pfe_tag_pipe
   // known at the end of the cycle and the fill must not replace it.
   assign fill_hold = s2_demand & (s2_la[SET_LSB +: SET_W] == fill_set);
 
+  // In the first cycle that it asks, a fill gives way to a hit read that the hit link needs
+  // at once, and a demand read may take the free tag slot. A read can hold the fill for one
+  // cycle but never invalidate, so the fill still goes within two cycles.
+  assign fill_yield = fill_request & !fill_asked & line_urgent;
+
   // A waiting fill keeps demands off the port even while it is held, so that a run of
   // lookups to its set cannot starve it.
-  assign dmd_grant = head_valid & head_demand & !walk_active & !s3_invalidate & !fill_request;
-  assign fill_grant = fill_request & !walk_active & !s3_invalidate & !fill_hold;
+  assign dmd_grant = head_valid & head_demand & !walk_active & !s3_invalidate
+                   & (!fill_request | (fill_yield & (head_kind == KIND_READ)));
+  assign fill_grant = fill_request & !walk_active & !s3_invalidate & !fill_hold & !fill_yield;
 
   // The data port is kept for a fill that only the hold can still stop, which leaves the slow
   // set compare out of the hit read decision.
-  assign fill_data_busy = fill_request & !walk_active & !s3_invalidate;
+  assign fill_data_busy = fill_request & !walk_active & !s3_invalidate & !fill_yield;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_asked <= 1'b0;
+    end else begin
+      fill_asked <= fill_request & !fill_pop;
+    end
+  end
+
   assign head_advance = head_valid & (!head_demand | dmd_grant);
   assign fill_pop = fill_grant | (fill_head_valid & !fill_trk_live);
   assign init_busy = walk_active;
