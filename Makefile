@@ -80,6 +80,13 @@ FINAL_DEF := $(FLOW_DIR)/$(DESIGN_NAME)_final.def
 FINAL_GDS := $(FLOW_DIR)/$(DESIGN_NAME)_final.gds
 ROUTED_PICTURE := $(FLOW_DIR)/$(DESIGN_NAME)_routed.png
 
+# The signed layout is the final database after the ECO round of flow/eco.mk.
+SIGNED_BASE := $(FLOW_DIR)/$(DESIGN_NAME)_eco
+SIGNED_DB := $(SIGNED_BASE).odb
+SIGNED_DEF := $(SIGNED_BASE).def
+SIGNED_GDS := $(SIGNED_BASE).gds
+SIGNED_NETLIST := $(SIGNED_BASE).v
+
 CLOCK_INPUTS := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) $(PLACED_DEF) flow/clock.tcl flow/report.tcl
 CLOCK_SETTINGS := $(SETUP_SETTINGS) $(filter CTS_% SRAM_CLOCK_%,$(.VARIABLES)) SETUP_MARGIN HOLD_MARGIN \
   SLEW_MARGIN SCAN_ENABLE SHIFT_SDC_FILE TAP_CELL_NAME
@@ -111,8 +118,8 @@ $(STAMPS)/droute.sum: $(DROUTE_INPUTS) FORCE
 $(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
-$(STAMPS)/routed_picture.sum: $(FINAL_DEF) flow/picture_routed.tcl FORCE
-	$(call content_stamp,$(FINAL_DEF) flow/picture_routed.tcl,TECH_LEF SC_LEF MACRO_LEFS)
+$(STAMPS)/routed_picture.sum: $(SIGNED_DEF) flow/picture_routed.tcl FORCE
+	$(call content_stamp,$(SIGNED_DEF) flow/picture_routed.tcl,TECH_LEF SC_LEF MACRO_LEFS)
 
 $(CLOCK_DEF): $(STAMPS)/clock.sum
 	@mkdir -p $(LOGS)
@@ -139,7 +146,7 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 $(FINAL_DEF) $(FLOW_DIR)/$(DESIGN_NAME)_final.v: $(FINAL_GDS) ;
 
 $(ROUTED_PICTURE): $(STAMPS)/routed_picture.sum
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed.tcl 2>&1 | tee $(LOGS)/routed_picture.log
+	PICTURE_DEF=$(SIGNED_DEF) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed.tcl 2>&1 | tee $(LOGS)/routed_picture.log
 
 # no shape on M8, M9 or their vias in the routed GDS and DEF
 KIT_TECH_LEF := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -149,8 +156,8 @@ CHECK_LAYERS := $(PYTHON_EXE) checks/layers.py --kit-lyt $(KIT_LAYER_TECH) --kit
 
 .PHONY: check-layers check-layers-bad signoff-layout
 
-check-layers: $(FINAL_GDS) $(FINAL_DEF)
-	$(CHECK_LAYERS) --gds $(FINAL_GDS) --def $(FINAL_DEF)
+check-layers: $(SIGNED_GDS) $(SIGNED_DEF)
+	$(CHECK_LAYERS) --gds $(SIGNED_GDS) --def $(SIGNED_DEF)
 
 # The check must fail on a small GDS (two M8 boxes, one V7 cut, one M9 label, beside an M7 strap)
 # and a small DEF (a net from M4 up to M9 through VIA78 and VIA89, an M8 stripe, an M9 pin).
@@ -167,7 +174,7 @@ check-layers-bad:
 	&& echo "check-layers-bad: the check failed on the bad layout, as it must"
 
 # checks of the routed layout
-signoff-layout: $(FINAL_GDS) $(FINAL_DEF)
+signoff-layout: $(SIGNED_GDS) $(SIGNED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,routing,antenna,placement,macros,grid \
 	    --out $(SIGNOFF_OUT)/layout
 
@@ -250,16 +257,16 @@ ci:
 	test $$failed -eq 0
 
 # whole sign-off: the routed block from a clean checkout, the command, and the project's own checks
-FINAL_NETLIST := $(FLOW_DIR)/$(DESIGN_NAME)_final.v
 SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views
 .PHONY: signoff
 
-signoff: $(FINAL_GDS) $(FINAL_DEF)
+signoff: $(SIGNED_GDS) $(SIGNED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory scan-shift slvt-share CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-shift slvt-share CHECK_NETLIST=$(SIGNED_NETLIST) || status=1; \
 	exit $$status
 
-# hand-off views
+# ECO round and hand-off views
+include flow/eco.mk
 include flow/views.mk

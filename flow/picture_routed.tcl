@@ -1,9 +1,9 @@
-# Picture of the routed block from its final DEF, drawn by openroad
+# Picture of the routed block from its signed DEF (PICTURE_DEF), drawn by openroad
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(FLOW_DIR)/$::env(DESIGN_NAME)_final.def
+read_def $::env(PICTURE_DEF)
 
 # signal wires on every layer; the supply straps and the fill would hide them
 set options {}

@@ -1,8 +1,7 @@
-# Hand-off views of pfe, written from the final database
+# Hand-off views of pfe, written from the signed database (the final one after the ECO round)
 
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEW_CORNERS := ss tt ff
-FINAL_DB := $(FLOW_DIR)/$(DESIGN_NAME)_final.odb
 VIEWS_SDC_FILE := $(FLOW_DIR)/$(DESIGN_NAME)_model.sdc
 VIEWS_BAD_DIR := tests/cases/views_bad
 
@@ -20,10 +19,9 @@ COPIED_VIEWS := $(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc $(VIEW_BASE).gds
 
 views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(COPIED_VIEWS)
 
-$(FINAL_DB): $(FINAL_GDS) ;
 
 # abstract, netlists and parasitics
-LAYOUT_VIEWS_INPUTS := $(FINAL_DB) $(RCX_RULES) flow/views.tcl
+LAYOUT_VIEWS_INPUTS := $(SIGNED_DB) $(RCX_RULES) flow/views.tcl
 LAYOUT_VIEWS_SETTINGS := DESIGN_NAME VIEWS_DIR TAP_CELL_NAME FILL_CELLS RCX_RULES
 
 $(STAMPS)/views.sum: $(LAYOUT_VIEWS_INPUTS) FORCE
@@ -32,7 +30,7 @@ $(STAMPS)/views.sum: $(LAYOUT_VIEWS_INPUTS) FORCE
 $(LAYOUT_VIEWS) &: $(STAMPS)/views.sum
 	@mkdir -p $(LOGS) $(VIEWS_DIR)
 	@rm -f $(LAYOUT_VIEWS)
-	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views.log \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(SIGNED_DB) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views.log \
 	    || { rm -f $(LAYOUT_VIEWS); exit 1; }
 
 # Constraints of the timing models: the sign-off SDC without its set_driving_cell lines, because
@@ -48,7 +46,7 @@ $(VIEWS_SDC_FILE): $(SDC_FILE)
 TIMING_VIEW_SETTINGS := DESIGN_NAME VIEWS_DIR
 
 define timing_view
-TIMING_VIEW_INPUTS_$(1) := $(FINAL_DB) $(VIEW_BASE).spef $(VIEWS_SDC_FILE) flow/views_corner.tcl \
+TIMING_VIEW_INPUTS_$(1) := $(SIGNED_DB) $(VIEW_BASE).spef $(VIEWS_SDC_FILE) flow/views_corner.tcl \
     $(VIEW_LIB_FILES_$(1)) $(MACRO_LIB_FILES)
 
 $(STAMPS)/views_$(1).sum: $$(TIMING_VIEW_INPUTS_$(1)) FORCE
@@ -57,7 +55,7 @@ $(STAMPS)/views_$(1).sum: $$(TIMING_VIEW_INPUTS_$(1)) FORCE
 $(VIEW_BASE)_$(1).lib: $(STAMPS)/views_$(1).sum
 	@mkdir -p $(LOGS)
 	@rm -f $$@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_SDC_FILE=$(VIEWS_SDC_FILE) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(SIGNED_DB) VIEWS_CORNER=$(1) VIEWS_SDC_FILE=$(VIEWS_SDC_FILE) \
 	    VIEWS_LIB_FILES="$(VIEW_LIB_FILES_$(1))" $(PNR_RUN) flow/views_corner.tcl 2>&1 \
 	    | tee $(LOGS)/views_$(1).log || { rm -f $$@; exit 1; }
 endef
@@ -65,7 +63,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
 # constraints of each mode, resolved, and the GDS as it is
 define mode_view
-MODE_VIEW_INPUTS_$(1) := $(FINAL_DB) $(VIEW_BASE).spef $(2) flow/views_sdc.tcl $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+MODE_VIEW_INPUTS_$(1) := $(SIGNED_DB) $(VIEW_BASE).spef $(2) flow/views_sdc.tcl $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
 
 $(STAMPS)/views_$(1)_sdc.sum: $$(MODE_VIEW_INPUTS_$(1)) FORCE
 	$$(call content_stamp,$$(MODE_VIEW_INPUTS_$(1)),DESIGN_NAME VIEWS_DIR)
@@ -73,21 +71,21 @@ $(STAMPS)/views_$(1)_sdc.sum: $$(MODE_VIEW_INPUTS_$(1)) FORCE
 $(VIEW_BASE)_$(1).sdc: $(STAMPS)/views_$(1)_sdc.sum
 	@mkdir -p $(LOGS)
 	@rm -f $$@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) $(PNR_RUN) flow/views_sdc.tcl 2>&1 \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(SIGNED_DB) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) $(PNR_RUN) flow/views_sdc.tcl 2>&1 \
 	    | tee $(LOGS)/views_$(1)_sdc.log || { rm -f $$@; exit 1; }
 endef
 $(eval $(call mode_view,func,$(SDC_FILE)))
 $(eval $(call mode_view,shift,$(SHIFT_SDC_FILE)))
 
-$(VIEW_BASE).gds: $(FINAL_GDS)
+$(VIEW_BASE).gds: $(SIGNED_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # what a user of the views would trip over
 CHECK_VIEWS := python3 checks/views.py --design $(DESIGN_NAME)
 
-check-views: views $(FINAL_DEF)
-	$(CHECK_VIEWS) --views $(VIEWS_DIR) --def $(FINAL_DEF)
+check-views: views $(SIGNED_DEF)
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) --def $(SIGNED_DEF)
 
 # The check must fail on small views with known faults: a LEF with the wrong size, a missing pin,
 # VDD partly on M6, VSS as a signal and an M8 blockage; an SS model without hit_last and with

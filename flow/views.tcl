@@ -3,7 +3,7 @@
 set start [clock seconds]
 set_thread_count $::env(FLOW_THREADS)
 set views $::env(VIEWS_DIR)/$::env(DESIGN_NAME)
-read_db $::env(FLOW_DIR)/$::env(DESIGN_NAME)_final.odb
+read_db $::env(VIEWS_DB)
 
 # abstract
 # Each layer in use is blocked over the whole die, pins included. The router reaches the edge

@@ -7,7 +7,7 @@ set design $::env(DESIGN_NAME)
 
 # Only this corner's libraries are loaded. With both corners in one session, the fast model
 # took the slow corner's minimum period.
-read_db $::env(FLOW_DIR)/${design}_final.odb
+read_db $::env(VIEWS_DB)
 foreach lib [concat $::env(VIEWS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
 }

@@ -6,7 +6,7 @@ set start [clock seconds]
 set_thread_count $::env(FLOW_THREADS)
 set design $::env(DESIGN_NAME)
 
-read_db $::env(FLOW_DIR)/${design}_final.odb
+read_db $::env(VIEWS_DB)
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
 }

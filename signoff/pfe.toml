@@ -3,8 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pfe.v"
-def = "build/flow/pfe_final.def"
-gds = "build/flow/pfe_final.gds"
+def = "build/flow/pfe_eco.def"
+gds = "build/flow/pfe_eco.gds"
+
+# The hold ECO adds buffers to the routed block and must leave the rest of it as it was.
+[frozen]
+start = "build/flow/pfe_final.def"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO round only inserts hold buffers on the final layout"
 
 # modes
 [[mode]]
