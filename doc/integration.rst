@@ -2,16 +2,12 @@
 Integrating ``pfe``
 ====================
 
-The chip places ``pfe`` 12 times, once for each DDR5 channel. Each copy is a 214.92 x 107.46 um
+The chip places ``pfe`` 12 times, once for each DDR5 channel. Each copy is a 217.08 x 108.54 um
 rectangle, long axis east-west, with its request, prefetch and open-row links on the north edge,
 toward the channel's front end and scheduler, and its fill and hit links on the south edge,
 toward the channel's data path. A 320-bit segment of the on-die mesh enters on its west edge and
 leaves on its east edge. All 12 copies use the same views, and no copy depends on another except
-through the mesh.
-
-The outline comes from the 16-entry netlist. With the stream table at 20 entries the floorplan
-is derived again from the netlist, and we expect about 217.1 x 108.5 um (estimate), so the chip
-floorplan should keep room for that.
+through the mesh. The outline is the one frozen with the RTL (``spec.rst``, RTL freeze).
 
 
 Pins
@@ -51,7 +47,7 @@ Pins
      - M7
 
 The block uses M1 to M7 only. Signal pins keep a pitch of at least 0.144 um, and their exact
-positions will be in the LEF abstract.
+positions are in the LEF abstract.
 
 
 What the engine assumes of its neighbours
@@ -121,33 +117,55 @@ none of these.
 Hand-off views
 ==============
 
+``make views`` writes them into ``build/flow/views`` from the signed database, the final one
+after the ECO round, and ``make check-views`` holds them to the DEF and the netlist.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
    * - view
      - contents
-   * - GDS
-     - the routed block with the kit's cells and the macros' layouts merged in, on M1 to M7
-       only, with no shape on M8, M9 or their vias
-   * - LEF
-     - the abstract with the outline, signal pins on their edges and layers, ``VDD`` and
-       ``VSS`` pins on M7 at the ends of the straps on the north and south edges, obstructions
-       on M1 to M7
-   * - Liberty
-     - the timing model of the block, one view for each corner (SS for setup, FF for hold).
-       Arcs through the SRAMs rest on their typical-only views and are estimates
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics, one file for each corner
-   * - SDC
-     - the block's constraints for each mode, ``func`` and ``shift``
+   * - ``pfe.gds``
+     - the routed block with the kit's cells merged in, on M1 to M7 only, with no shape on M8,
+       M9 or their vias. The SRAM cells are empty: the chip merges the SRAMs' own layouts
+   * - ``pfe.lef``
+     - the abstract with the outline, the signal pins on their edges and layers, ``VDD`` and
+       ``VSS`` as power and ground pins on M7 at the ends of the straps on the north and south
+       edges, and obstructions on M1 to M7 over the whole block
+   * - ``pfe_ss.lib``, ``pfe_tt.lib``, ``pfe_ff.lib``
+     - timing models of the functional mode at SS, TT and FF, each written in a session with
+       only that corner's libraries, from the routed netlist and its parasitics, and from the
+       functional constraints without their driving cells. The SRAMs' one typical view serves
+       at every corner, so arcs through them are estimates
+   * - ``pfe.v``, ``pfe_pg.v``
+     - the routed netlist with the scan chains stitched, without fill and taps, and the same
+       with its supply connections
+   * - ``pfe.spef``
+     - the extracted parasitics. The extraction rules hold one model, so one file serves every
+       corner
+   * - ``pfe_func.sdc``, ``pfe_shift.sdc``
+     - the block's constraints of each mode as OpenSTA writes them back, with every figure
+       resolved. The port delays that follow the clock tree refer to a register clock pin
+       inside the block, at the tree's SS arrival
    * - stack set-up script
      - the script in ``stack/`` that derives the seven-layer technology from the installed
        kit, which the chip uses too
 
-None of these views has been built yet.
+Points for the chip's flow:
+
+* The timing models include the block's on-chip-variation derates (5% on cells, 10% on the
+  SRAMs). A top that derates library cells should leave the ``pfe`` cell out of its derates.
+* The obstructions cover the pins' layers over the whole block, so the router reaches a pin only
+  from outside the outline, along its track. Place each copy on the tracks (``place_macro``).
+  A trial top with eight nets to pins on M3, M4 and M5 on all four edges routed clean that way,
+  and off the tracks every pin lost its access points. That trial is the only top routed so far.
+* The LEF has no antenna figures, so a net that crosses the block's edge can break the antenna
+  rule at the top while ``check_antennas`` passes.
+* There is no shift-mode timing model: in the functional model ``scan_en`` is held at 0, so
+  ``scan_in`` and ``scan_en`` have no arcs.
+* Flat timing of a top against the block's netlist and SPEF gives hold a few ps worse than the
+  block alone; the ECO round leaves a hold margin at FF for that (``runs/full_signoff.rst``).
 
 
 Clocks
