@@ -61,8 +61,8 @@
       "+test=write_read",
       "+test=fill_hit+fill_hold",
       "+test=row_rule+row_lag+precharge",
-      "+test=config",
-      "+test=stream",
+      "+test=config+wait_limit",
+      "+test=stream+rotation",
       "+test=address",
       "+test=reset_clk",
       "+test=reset_mesh",
