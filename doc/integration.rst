@@ -201,28 +201,24 @@ Power and IR drop
 =================
 
 Each copy has four data macros at 5 mW and four tag macros at 1 mW, 24 mW in all, as the
-requirements state. ``report_power`` at SS on the placed netlist with the default activity gave
-24.3 mW for the logic, and 28.0 mW after a clock tree was built, so a copy draws about 52 mW
-(about 83 mA on each rail). This is an estimate until the workload's power at sign-off replaces
-it. The chip grid joins the block only at the ends of its M7 straps on the north and south
-edges, where the LEF places the ``VDD`` and ``VSS`` pins, so the chip's M7 straps must meet
-those pins at their positions on both edges.
+requirements state. Sign-off's power check on the signed block gave 55.3 mW on the workload at
+SS (``runs/second_signoff.rst``), about 88 mA on each rail; with the SRAMs' stated powers it is
+an estimate. The chip grid joins the block only at the ends of its M7 straps on the north and
+south edges, where the LEF places the ``VDD`` and ``VSS`` pins, so the chip's M7 straps must
+meet those pins at their positions on both edges.
 
 The block's own budget is 3% of the supply per rail (18.9 mV at SS), measured from its M7 pins.
-``analyze_power_grid`` on the placed design gave at most 12.8 mV (estimate). The drop of the
-chip grid up to those pins comes on top, because drops in series add, so the chip must keep its
-own share within what its total budget leaves after the block's 3%. The block's derivation
-assumes that both edges are fed at the same potential, so both edges must be joined.
+Sign-off's static drop at that power was 2.67% on ``VDD`` (16.8 mV) and 2.38% on ``VSS``, both
+at a tag macro. The drop of the chip grid up to those pins comes on top, because drops in series
+add, so the chip must keep its own share within what its total budget leaves after the block's
+3%. The block's derivation assumes that both edges are fed at the same potential, so both edges
+must be joined.
 
 
 Still open
 ==========
 
-* The floorplan and placement figures above come from the 16-entry netlist; the RTL is now
-  set to 20 entries.
-* The block is about 26,000 cells at 20 entries, about 55% of the planned 47,000 (DR-9).
-* ``hit_line_rate_pct`` reads 49 against its goal of 50, from one start-up bubble with fills
-  every three cycles (DR-3).
-* Hold at FF is -18.5 ps before the clock tree. Sign-off timing with extracted parasitics,
-  gate-level simulation, the IR check, DRC and LVS have no result yet.
-* The power and IR figures rest on the default activity and on the macros' stated powers.
+* The block is about 26,000 cells at 20 entries, about 56% of the planned 47,000 (DR-9).
+* The SRAMs' timing, power and IR figures rest on typical views and stated powers, and their
+  GDS cells are empty.
+* Only a trial top of eight nets has been routed against the abstract.

@@ -13,6 +13,8 @@ commit     stage       setup WNS      setup TNS   hold      overflow    DRC     
 e80cb45*   placement   +63.2          0           -18.5     none        not run   27887  --       placement_trial.rst (16 entries)
 060c396    placement   +54.6          0           -18.5     none        not run   29106  5,232    placement_trial.rst (20 entries)
 0095d60    routed      +74.0          0           +6.4      none        0         38697  6,090    full_signoff.rst (sign-off)
+e3ccb1e    routed      +64.4          0           +8.3      none        0         39828  6,164    second_signoff.rst (layout checks)
+3c3a5c6    ECO         +97.6          0           +13.5     none        0         41350  6,281    second_signoff.rst (SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the
