@@ -314,7 +314,9 @@ invalidate can arise behind it, and no fill waits more than two cycles after it 
 
 **Hit read first.** In the first cycle that a fill asks, it gives way when the hit link sends
 a beat 0, no hit line register holds the next line, no line read is on its way, and a read hit
-waits for the data port. The fill then takes neither port in that cycle. The hit read takes the
+waits for the data port with a line register free for it by the next edge. The first asking
+cycle counts even when an invalidate or the init walk takes the port in it, so such a fill does
+not give way later. The fill then takes neither port in that cycle. The hit read takes the
 data port, and a read at the head of the request queue may take the tag port. That read can
 hold the fill for one cycle but cannot invalidate, and a fill gives way only once, so the fill
 is still granted within two cycles after it first asks. Without the rule, fills every three
