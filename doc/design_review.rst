@@ -56,7 +56,8 @@ last column gives the result where one exists.
      - serious
      - Two hit line registers, so a hit reads ahead in any cycle that a fill leaves free.
      - ``+test=workload``: 24 read hits back to back, alone and with fills every 2, 3, 4 and
-       5 cycles, ``hit_line_rate_pct`` at least 50 in each.
+       5 cycles, ``hit_line_rate_pct`` at least 50 in each. ``+test=fill_yield`` (in the
+       ``fill_hit`` run): the rule's cases checked edge by edge from the ports.
      - Met since the hit-read-first rule: 50 in all five phases. With the two registers
        alone the figure read 49 with fills every 3 cycles: the burst's second read waited one
        cycle for the tag port behind a fill and then one cycle for the data port behind the
