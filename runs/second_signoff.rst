@@ -97,12 +97,31 @@ counter; the worst hold at FF is a ``fill_data`` input into a staging beat regis
 project's own checks on the same build passed: ``make xcheck check-floorplan check-layers
 check-views`` and ``make scan-shift slvt-share CHECK_NETLIST=build/flow/pfe_eco.v``.
 
-The testbench of this run was that of commit 3c3a5c6. The two mutants that survived (20, the
-offer rotation between entries 3 and 18; 21, the reset of one recency bit of the stream table)
-got the tests of commit b6b4a57 after it: ``+test=rotation`` catches mutant 20 and covers the
-last branch. Mutant 21 removes a reset value that every allocation rewrites before all 20
+The testbench of this run was that of commit 3c3a5c6. Of the two mutants that survived (20, the
+offer rotation between entries 3 and 18; 21, the reset of one recency bit of the stream table),
+``+test=rotation`` of commit b6b4a57 catches mutant 20, and ``+test=wait_limit`` covers the last
+branch. Mutant 21 removes a reset value that every allocation rewrites before all 20
 entries are valid, the only time the recency order decides anything, so no port shows it; the
 sign-off's equivalence proof of it did not finish.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit 60bfbfc, with an empty build folder, 35 min 53 s:
+synthesis through the ECO and its GDS at four threads, then ``signoff run signoff/pfe.toml -j 8``
+and the project's own checks. The flow wrote a signed DEF byte for byte equal to the one above.
+Verdict **SIGNOFF PASS**, 30 checks passed, ``record`` among them (25 of 25 figures within 2% of
+``runs/signoff.csv``); not applicable antenna, rebuilt, levels and faults. ``xcheck``,
+``check-floorplan``, ``check-layers``, ``check-views``, ``scan-shift`` (8 chains, 2,850 shifts)
+and ``slvt-share`` (2.14%) passed, and ``make`` ended with status 0.
+
+The testbench then moved on (commits b6b4a57 and 548736f: the rotation, wait-limit and
+fill-yield tests), so the checks that read it ran again on that clone at commit fae1e83, on the
+same layout: ``signoff run signoff/pfe.toml -j 8 --only
+lock,design,bench,coverage,mutants,gatesim,goals,record`` passed all eight: bench 16 of 16,
+coverage 100% of lines and of branches (249 of 249), mutants 29 of 30 (one proved equivalent)
+and control 20 of 20, gatesim 24 of 24, goals 4 of 4, record 11 of 11. The survivor is
+mutant 21, below.
 
 What it shows
 -------------

@@ -45,9 +45,12 @@ estimate.
 
 ## Status
 
-The block is signed off: one sign-off run gave SIGNOFF PASS, and the project's own checks
-(`xcheck`, `check-floorplan`, `check-layers`, `check-views`, `scan-shift`, `slvt-share`) passed
-on the same build. The RTL was frozen at commit 060c396 and changed twice since, each time for a
+The block is signed off: `make signoff` on a clean clone of commit 60bfbfc rebuilt the signed
+layout byte for byte, gave SIGNOFF PASS (30 checks) and passed the project's own checks
+(`xcheck`, `check-floorplan`, `check-layers`, `check-views`, `scan-shift`, `slvt-share`), in
+36 minutes. The checks that read the testbench passed again on commit fae1e83 (bench, coverage
+100% of lines and branches, mutants 29 of 30, gatesim, goals, record), on the same layout
+(`runs/second_signoff.rst`). The RTL was frozen at commit 060c396 and changed twice since, each time for a
 review finding (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`, DR-3 and DR-15).
 
 Closed:
@@ -68,7 +71,8 @@ Closed:
 Open:
 - The netlist is about 56% of the planned 47,000 instances (DR-9); no logic was added.
 - One mutant of the stream table survives (the reset of a recency bit that no port can show);
-  the argument is in `runs/second_signoff.rst`. Sign-off counts it and passes.
+  the argument is in `runs/second_signoff.rst`, and sign-off's proof of it did not finish.
+  Sign-off counts it and passes.
 - The hit-read-first rule changed the plan's port priorities in one case and has had no review
   of its own (`doc/design_review.rst`).
 - The flow's own hold figure reads about 4 ps better than sign-off's after the ECO.
