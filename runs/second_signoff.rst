@@ -123,6 +123,14 @@ coverage 100% of lines and of branches (249 of 249), mutants 29 of 30 (one prove
 and control 20 of 20, gatesim 24 of 24, goals 4 of 4, record 11 of 11. The survivor is
 mutant 21, below.
 
+Three faults of this design were then listed in ``signoff/pfe.toml`` (commit 5d1c0b0), each a
+patch in ``tests/faults`` that takes out one review fix. ``signoff run signoff/pfe.toml -j 8
+--only faults`` (4 min 42 s) caught all three in the bench: without the demand block behind a
+waiting fill a read of a line that is certainly in the buffer misses (``+test=workload``);
+with the precharge mask ignored a line of bank 5 is sent while its row is closed
+(``+test=precharge``); and without the hit-read-first rule a read's result comes one edge later
+than the tag-port order of the specification (``+test=fill_yield``).
+
 What it shows
 -------------
 
