@@ -13,7 +13,15 @@ DESIGN_JSON ?= design.json
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_PARAMETERS ?=
 
-$(SYNTH_DIR)/pfe.v: $(SYNTH_SOURCES) $(DESIGN_JSON) constraints/pfe_func.sdc tools/synth.tcl
+# Synthesis runs again when the sums of its inputs or its parameters change, not their dates.
+SYNTH_INPUTS := $(SYNTH_SOURCES) $(DESIGN_JSON) constraints/pfe_func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sum: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(SYNTH_INPUTS); echo 'SYNTH_PARAMETERS=$(SYNTH_PARAMETERS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+
+$(SYNTH_DIR)/pfe.v: $(SYNTH_DIR)/inputs.sum
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(SYNTH_PARAMETERS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
