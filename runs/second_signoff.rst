@@ -131,6 +131,18 @@ with the precharge mask ignored a line of bank 5 is sent while its row is closed
 (``+test=precharge``); and without the hit-read-first rule a read's result comes one edge later
 than the tag-port order of the specification (``+test=fill_yield``).
 
+Final run
+---------
+
+``make signoff`` on a fresh clone of commit 7c65f95 (the testbench, the faults and the records
+above), with an empty build folder, 38 min 50 s. The signed DEF was again byte for byte the
+same. Verdict **SIGNOFF PASS**, 31 checks passed (``faults`` 3 of 3 and ``record`` 25 of 25
+among them); not applicable antenna, rebuilt and levels. Coverage 100% of lines (606) and
+branches (249), mutants 29 of 30 (one proved equivalent; the survivor is mutant 21) and control
+20 of 20, gatesim 24 of 24, bench 16 of 16, goals 4 of 4; setup +97.6 ps, hold +13.5 ps, IR
+2.67%, power 55.3 mW as above. The own checks passed and ``make`` ended with status 0. Commit
+c45950e after it changed only when synthesis reruns (on content, not dates).
+
 What it shows
 -------------
 

@@ -18,7 +18,8 @@ and east edges, and the supply pins at the M7 strap ends on the north and south 
 
 Figures come from the second full sign-off run (`runs/second_signoff.rst`, clean clone of commit
 3c3a5c6, `signoff run signoff/pfe.toml -j 8 --record`), which ended **SIGNOFF PASS**, unless
-another run is named. `signoff/pending` is empty.
+another run is named; `make signoff` on commit 7c65f95 gave the same figures. `signoff/pending`
+is empty.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -45,13 +46,12 @@ estimate.
 
 ## Status
 
-The block is signed off: `make signoff` on a clean clone of commit 60bfbfc rebuilt the signed
-layout byte for byte, gave SIGNOFF PASS (30 checks) and passed the project's own checks
-(`xcheck`, `check-floorplan`, `check-layers`, `check-views`, `scan-shift`, `slvt-share`), in
-36 minutes. The checks that read the testbench passed again on commit fae1e83 (bench, coverage
-100% of lines and branches, mutants 29 of 30, gatesim, goals, record), on the same layout
-(`runs/second_signoff.rst`). The RTL was frozen at commit 060c396 and changed twice since, each time for a
-review finding (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`, DR-3 and DR-15).
+The block is signed off: `make signoff` on a clean clone of commit 7c65f95 rebuilt the signed
+layout byte for byte, gave SIGNOFF PASS (31 checks, the three listed faults caught) and passed
+the project's own checks (`xcheck`, `check-floorplan`, `check-layers`, `check-views`,
+`scan-shift`, `slvt-share`), in 39 minutes (`runs/second_signoff.rst`). The RTL was frozen at
+commit 060c396 and changed twice since, each time for a review finding (`doc/spec.rst`, RTL
+freeze; `doc/design_review.rst`, DR-3 and DR-15).
 
 Closed:
 - Specification, interface, both review tables (DR-1 to DR-15) and integration notes in `doc/`.
@@ -59,7 +59,8 @@ Closed:
   hit-read-first rule and the two-cycle bound on a fill's wait.
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
   which chain several tests (`design.json`).
-- Mutants, coverage and gate-level simulation pass in sign-off.
+- Mutants (29 of 30), coverage (100% of lines and branches), gate-level simulation and the
+  three listed faults pass in sign-off.
 - Constraints for `func` and `shift`, the seven-layer stack set-up, synthesis, floorplan, grid,
   scan, clock trees, routing, the hold ECO round and GDS; equivalence of the placed netlist with
   the RTL in CI, and of the signed netlist in sign-off.
