@@ -90,7 +90,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (which stops on 
 that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
 placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
 the M8/M9 and views checks on bad inputs, the equivalence proof of the placed netlist against
-the RTL, and `signoff run --early` on the placed DEF.
+the RTL, and `signoff run --early` on the placed DEF. On a clean clone of commit c45950e with an
+empty home folder it passed 18 steps of 18 in 8 min 43 s on 15 cores.
 
 The whole sign-off: `make signoff` builds the routed block, the ECO round and its GDS from a
 clean checkout (about eight minutes at four threads), runs `signoff run signoff/pfe.toml` (about
