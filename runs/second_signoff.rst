@@ -143,6 +143,14 @@ branches (249), mutants 29 of 30 (one proved equivalent; the survivor is mutant 
 2.67%, power 55.3 mW as above. The own checks passed and ``make`` ended with status 0. Commit
 c45950e after it changed only when synthesis reruns (on content, not dates).
 
+The reference model then held every fill to the interface's bound (commit d2d1cc4), and the
+checks that read the testbench ran again on the clone of the final run, pulled to d2d1cc4, on the
+same layout: ``signoff run signoff/pfe.toml -j 8 --only
+lock,design,bench,coverage,mutants,gatesim,goals,record,faults`` passed all nine. Bench 16 of 16
+with unchanged figures, coverage 100% of lines and branches, mutants 30 of 30 (one proved
+equivalent; sign-off set mutant 21 aside by its rule, without proof, and drew another), control
+20 of 20, gatesim 24 of 24, goals 4 of 4, faults 3 of 3, record 11 of 11.
+
 What it shows
 -------------
 

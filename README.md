@@ -51,7 +51,8 @@ layout byte for byte, gave SIGNOFF PASS (31 checks, the three listed faults caug
 the project's own checks (`xcheck`, `check-floorplan`, `check-layers`, `check-views`,
 `scan-shift`, `slvt-share`), in 39 minutes (`runs/second_signoff.rst`). The RTL was frozen at
 commit 060c396 and changed twice since, each time for a review finding (`doc/spec.rst`, RTL
-freeze; `doc/design_review.rst`, DR-3 and DR-15).
+freeze; `doc/design_review.rst`, DR-3 and DR-15). The checks that read the testbench passed
+again on commit d2d1cc4, whose reference model holds every fill to the interface's bound.
 
 Closed:
 - Specification, interface, both review tables (DR-1 to DR-15) and integration notes in `doc/`.
@@ -59,8 +60,8 @@ Closed:
   hit-read-first rule and the two-cycle bound on a fill's wait.
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
   which chain several tests (`design.json`).
-- Mutants (29 of 30), coverage (100% of lines and branches), gate-level simulation and the
-  three listed faults pass in sign-off.
+- Mutants (30 of 30 on d2d1cc4), coverage (100% of lines and branches), gate-level simulation
+  and the three listed faults pass in sign-off.
 - Constraints for `func` and `shift`, the seven-layer stack set-up, synthesis, floorplan, grid,
   scan, clock trees, routing, the hold ECO round and GDS; equivalence of the placed netlist with
   the RTL in CI, and of the signed netlist in sign-off.
@@ -71,9 +72,9 @@ Closed:
 
 Open:
 - The netlist is about 56% of the planned 47,000 instances (DR-9); no logic was added.
-- One mutant of the stream table survives (the reset of a recency bit that no port can show);
-  the argument is in `runs/second_signoff.rst`, and sign-off's proof of it did not finish.
-  Sign-off counts it and passes.
+- Mutant 21 of the stream table (the reset of a recency bit) is caught by no test; the argument
+  that no port can show it is in `runs/second_signoff.rst`. Sign-off's proof of it did not
+  finish, and its last run set it aside by its own rule and drew another.
 - The hit-read-first rule changed the plan's port priorities in one case and has had no review
   of its own (`doc/design_review.rst`).
 - The flow's own hold figure reads about 4 ps better than sign-off's after the ECO.
@@ -91,7 +92,8 @@ that matches nothing, an unconstrained endpoint, an illegal macro or an unconnec
 placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
 the M8/M9 and views checks on bad inputs, the equivalence proof of the placed netlist against
 the RTL, and `signoff run --early` on the placed DEF. On a clean clone of commit c45950e with an
-empty home folder it passed 18 steps of 18 in 8 min 43 s on 15 cores.
+empty home folder it passed 18 steps of 18 in 8 min 43 s on 15 cores, and on d2d1cc4 in
+8 min 50 s.
 
 The whole sign-off: `make signoff` builds the routed block, the ECO round and its GDS from a
 clean checkout (about eight minutes at four threads), runs `signoff run signoff/pfe.toml` (about
