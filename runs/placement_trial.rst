@@ -3,8 +3,8 @@ Placement of the trial netlist
 
 The flow ran from a clean build folder through synthesis, floorplan, scan swap, stitching and
 placement on the RTL of commit 060c396 (``STREAM_ENTRIES`` = 20), with four threads
-(``make FLOW_DIR=build/lead_flow SYNTH_DIR=build/lead_synth
-SYNTH_NETLIST=build/lead_synth/pfe.v place picture check-floorplan``). It took 93 s.
+(``make FLOW_DIR=build/trial_flow SYNTH_DIR=build/trial_synth
+SYNTH_NETLIST=build/trial_synth/pfe.v place picture check-floorplan``). It took 93 s.
 
 ==========================  ========================================================
 synthesized instances       26,076 (8,422 registers, 10,182 um2 with the SRAMs)
