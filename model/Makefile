@@ -18,11 +18,16 @@ EXPECT_VICTIM_EXCLUSION = read returned
 EXPECT_HOLD_STOPS_DEMAND = fill waited more than two cycles
 EXPECT_WAITING_WRITE_DROPS_FILL = read returned
 EXPECT_YIELD_FIRST_ASK = fill waited more than two cycles
+EXPECT_YIELD_FRESH_ONLY = staging bound
 
 # The pipeline model also runs with one line and long request streams, where
-# the request credits, the hit queue and the hit line registers fill up.
-CONFIGS_pfe_pipe = queues
+# the request credits, the hit queue and the hit line registers fill up, and
+# with two sets, a read burst and six fills every two cycles, where a fill
+# can reach the head of staging late.
+CONFIGS_pfe_pipe = queues staging
 SIZES_queues = LINES=1 ENTRIES=1 DEMANDS=12 PREFETCHES=2
+SIZES_staging = LINES=4 SETS=2 WAYS=1 DEMANDS=9 WRITES=1 READ_LINE_MIN=1 READ_LINE_MAX=1 WRITE_LINE_MAX=0 BURST=true PREFETCHES=6 PRELOADED=1
+BROKEN_pfe_pipe.staging = YIELD_FRESH_ONLY
 
 # run a verifier under the time limit; $(1) name, $(2) expected error or empty
 define run_model
@@ -57,8 +62,9 @@ $(OUT)/$(1).result: $(OUT)/$(1).bin
 	@$$(call run_model,$(1),$(3))
 endef
 
+# $(1) model or configuration, $(2) fix, $(3) its source
 define variant
-$(OUT)/$(1).no-$(2).m: $(1).m | $(OUT)
+$(OUT)/$(1).no-$(2).m: $(3) | $(OUT)
 	sed "s/^\(  $(2):\) true;/\1 false;/" $$< > $$@.tmp
 	grep -q "^  $(2): false;" $$@.tmp
 	mv $$@.tmp $$@
@@ -68,14 +74,15 @@ endef
 
 define config
 $(OUT)/$(1).$(2).m: $(1).m | $(OUT)
-	sed $(foreach s,$(SIZES_$(2)),-e "s/^  $(word 1,$(subst =, ,$(s))): [0-9A-Z_]*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/") $$< > $$@.tmp
+	sed $(foreach s,$(SIZES_$(2)),-e "s/^  $(word 1,$(subst =, ,$(s))): [-0-9A-Za-z_]*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/") $$< > $$@.tmp
 	$(foreach s,$(SIZES_$(2)),grep -q "^  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));" $$@.tmp &&) mv $$@.tmp $$@
 
 $(call verifier,$(1).$(2),$(OUT)/$(1).$(2).m,)
 endef
 
 CHECKS = $(foreach m,$(MODELS),$(OUT)/$(m).result $(foreach c,$(CONFIGS_$(m)),$(OUT)/$(m).$(c).result))
-BROKEN = $(foreach m,$(MODELS),$(foreach f,$(BROKEN_$(m)),$(OUT)/$(m).no-$(f).result))
+BROKEN = $(foreach m,$(MODELS),$(foreach f,$(BROKEN_$(m)),$(OUT)/$(m).no-$(f).result) \
+           $(foreach c,$(CONFIGS_$(m)),$(foreach f,$(BROKEN_$(m).$(c)),$(OUT)/$(m).$(c).no-$(f).result)))
 
 .PHONY: all check broken setup clean
 .SECONDARY:
@@ -96,8 +103,10 @@ $(OUT):
 	mkdir -p $@
 
 $(foreach m,$(MODELS),$(eval $(call verifier,$(m),$(m).m,)))
-$(foreach m,$(MODELS),$(foreach f,$(BROKEN_$(m)),$(eval $(call variant,$(m),$(f)))))
+$(foreach m,$(MODELS),$(foreach f,$(BROKEN_$(m)),$(eval $(call variant,$(m),$(f),$(m).m))))
 $(foreach m,$(MODELS),$(foreach c,$(CONFIGS_$(m)),$(eval $(call config,$(m),$(c)))))
+$(foreach m,$(MODELS),$(foreach c,$(CONFIGS_$(m)),$(foreach f,$(BROKEN_$(m).$(c)),\
+  $(eval $(call variant,$(m).$(c),$(f),$(OUT)/$(m).$(c).m)))))
 
 clean:
 	rm -f $(OUT)/*.m $(OUT)/*.c $(OUT)/*.bin $(OUT)/*.log $(OUT)/*.result

@@ -2,16 +2,27 @@
 
 const
   LINES: 3;
+  SETS: 1;
   WAYS: 2;
   ENTRIES: 3;
   DEMANDS: 3;
   PREFETCHES: 3;
   STAGING: 2;
+  STAGING_BOUND: 4;
   REQUEST_SLOTS: 3;
   HIT_QUEUE: 4;
   HIT_LINES: 2;
   FILL_LATENCY: 1;
   IDLE_LIMIT: 1;
+
+  -- demand stream and start state
+  WRITES: DEMANDS;
+  READ_LINE_MIN: 0;
+  READ_LINE_MAX: LINES-1;
+  WRITE_LINE_MAX: LINES-1;
+  WRITE_SEQ: DEMANDS;
+  BURST: false;
+  PRELOADED: 0;
 
   -- fixes
   INVALIDATE_BYPASS: true;
@@ -21,23 +32,25 @@ const
   WAITING_WRITE_DROPS_FILL: true;
   FILL_YIELD: true;
   YIELD_FIRST_ASK: true;
+  YIELD_FRESH_ONLY: true;
 
 type
   line_t: 0..LINES-1;
+  set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
   entry_t: 0..ENTRIES-1;
   seq_t: 0..DEMANDS-1;
   demand_count_t: 0..DEMANDS;
   prefetch_count_t: 0..PREFETCHES;
-  version_t: 0..DEMANDS;
+  version_t: 0..WRITES;
   request_slot_t: 0..REQUEST_SLOTS-1;
   request_count_t: 0..REQUEST_SLOTS;
   hit_slot_t: 0..HIT_QUEUE-1;
   hit_count_t: 0..HIT_QUEUE;
   line_slot_t: 0..HIT_LINES-1;
-  line_count_t: 0..HIT_LINES;
   staging_slot_t: 0..STAGING-1;
   staging_count_t: 0..STAGING;
+  age_t: 1..STAGING_BOUND;
   latency_t: 0..FILL_LATENCY;
   idle_t: 0..IDLE_LIMIT;
   fill_wait_t: 0..2;
@@ -69,6 +82,7 @@ type
     valid: boolean;
     seq: seq_t;
     kind: kind_t;
+    set: set_t;
     hit: boolean;
     way: way_t;
     ways: way_mask_t;
@@ -76,12 +90,15 @@ type
 
   pending_hit_t: record
     seq: seq_t;
+    set: set_t;
     way: way_t;
   end;
 
-  hit_line_t: record
+  -- hit link output register: idle, beat 0 or beat 1 of the line of seq
+  beat_t: enum { NO_BEAT, BEAT0, BEAT1 };
+  hit_out_t: record
+    beat: beat_t;
     seq: seq_t;
-    second_beat: boolean;
   end;
 
   entry_state_t: enum { FREE, IN_FLIGHT, RETURNED };
@@ -93,9 +110,14 @@ type
     wait: latency_t;
   end;
 
+  -- A staging slot holds the beats of one fill. It is full from the edge of
+  -- beat 1, and age counts the edges since beat 0.
   staged_t: record
+    full: boolean;
     entry: entry_t;
-    complete: boolean;
+    beat0: entry_t;
+    beat1: entry_t;
+    age: age_t;
   end;
 
   tag_t: record
@@ -123,22 +145,28 @@ var
   result: result_t;
 
   -- buffer
-  tags: array [way_t] of tag_t;
-  data: array [way_t] of word_t;
+  tags: array [set_t] of array [way_t] of tag_t;
+  data: array [set_t] of array [way_t] of word_t;
 
-  -- hit queue, line read in flight, hit line registers
+  -- hit queue, line read in flight, hit line registers, hit link output
   hit_queue: array [hit_slot_t] of pending_hit_t;
   hit_count: hit_count_t;
-  line_read: seq_t;
-  line_read_valid: boolean;
-  hit_lines: array [line_slot_t] of hit_line_t;
-  hit_line_count: line_count_t;
+  flight_valid: boolean;
+  flight_seq: seq_t;
+  flight_slot: line_slot_t;
+  line_full: array [line_slot_t] of boolean;
+  line_seq: array [line_slot_t] of seq_t;
+  line_write_slot: line_slot_t;
+  line_read_slot: line_slot_t;
+  out_slot: line_slot_t;
+  hit_out: hit_out_t;
 
   -- tracker, fill link, staging
   tracker: array [entry_t] of entry_rec_t;
   transfers: prefetch_count_t;
   second_beat: entry_t;
   second_beat_due: boolean;
+  -- staging slots in arrival order, the head slot first
   staging: array [staging_slot_t] of staged_t;
   staged: staging_count_t;
   -- cycles that the fill at the head of staging has asked without a grant
@@ -162,6 +190,11 @@ begin
   return (a - 1) % LINES;
 end;
 
+function set_of(l: line_t): set_t;
+begin
+  return l % SETS;
+end;
+
 function work_outstanding(): boolean;
 begin
   for s: seq_t do
@@ -172,10 +205,40 @@ begin
   return staged > 0;
 end;
 
+function hit_link_busy(): boolean;
+begin
+  return flight_valid | line_full[0] | line_full[1] | hit_out.beat != NO_BEAT;
+end;
+
 function pipeline_busy(): boolean;
 begin
   return request_count > 0 | lookup_valid | result.valid | hit_count > 0
-         | line_read_valid | hit_line_count > 0;
+         | hit_link_busy();
+end;
+
+function writes_sent(): demand_count_t;
+var
+  count: demand_count_t;
+begin
+  count := 0;
+  for l: line_t do
+    count := count + dram[l];
+  end;
+  return count;
+end;
+
+-- Reads address lines READ_LINE_MIN to READ_LINE_MAX, and at most WRITES
+-- writes address lines up to WRITE_LINE_MAX. With WRITE_SEQ below DEMANDS,
+-- demand WRITE_SEQ is a write and every other demand a read.
+function offer_allowed(a: offer_t): boolean;
+begin
+  if WRITE_SEQ < DEMANDS & (offer_kind(a) = WRITE) != (sent = WRITE_SEQ) then
+    return false;
+  end;
+  if offer_kind(a) = READ then
+    return offer_line(a) >= READ_LINE_MIN & offer_line(a) <= READ_LINE_MAX;
+  end;
+  return offer_line(a) <= WRITE_LINE_MAX & writes_sent() < WRITES;
 end;
 
 function line_in_flight(l: line_t): boolean;
@@ -205,7 +268,13 @@ end;
 
 function fill_ready(): boolean;
 begin
-  return staged > 0 & staging[0].complete;
+  return staged > 0 & staging[0].full;
+end;
+
+-- the cycle that ends at e+2 of the head fill's beat 0, its first asking cycle
+function fill_fresh(): boolean;
+begin
+  return fill_ready() & staging[0].age = 2;
 end;
 
 function cycle3_read_hit(): boolean;
@@ -213,18 +282,64 @@ begin
   return result.valid & result.kind = READ & result.hit;
 end;
 
--- the hit link sends beat 0 of its only line and no line read is on its way,
+function fill_set(): set_t;
+begin
+  return set_of(tracker[staging[0].entry].line);
+end;
+
+-- the cycle 2 lookup reads the set of the fill at the head of staging
+function fill_hold(): boolean;
+begin
+  return lookup_valid & set_of(lookup.line) = fill_set();
+end;
+
+function out_beat0(): boolean;
+begin
+  return hit_out.beat = BEAT0;
+end;
+
+function hit_candidate(): boolean;
+begin
+  return hit_count > 0 | cycle3_read_hit();
+end;
+
+-- The next line register can take a line at the edge after the read when it
+-- is free, when its line sends beat 0 now, or when its line starts now.
+function line_writable(): boolean;
+begin
+  return !line_full[line_write_slot] | !out_beat0() | out_slot = line_write_slot;
+end;
+
+-- the hit link sends beat 0 with no next line in a register or on its way,
 -- so a pending hit must read in this cycle to keep the link busy
 function line_urgent(): boolean;
 begin
-  return hit_line_count = 1 & !hit_lines[0].second_beat & !line_read_valid
-         & (hit_count > 0 | cycle3_read_hit());
+  return out_beat0() & !line_full[line_read_slot] & !flight_valid
+         & hit_candidate() & line_writable();
 end;
 
--- a fill in its first asking cycle gives way to that read
+-- A fill gives way to that read only in its first asking cycle, and with
+-- YIELD_FRESH_ONLY only when that cycle ends at e+2 of its beat 0.
+function yield_allowed(): boolean;
+begin
+  if !YIELD_FIRST_ASK then
+    return true;
+  end;
+  if YIELD_FRESH_ONLY then
+    return fill_fresh();
+  end;
+  return fill_wait = 0;
+end;
+
 function fill_yield(): boolean;
 begin
-  return FILL_YIELD & fill_ready() & (!YIELD_FIRST_ASK | fill_wait = 0) & line_urgent();
+  return FILL_YIELD & fill_ready() & yield_allowed() & line_urgent();
+end;
+
+-- the data port is kept for a fill that only the fill hold can still stop
+function fill_data_busy(): boolean;
+begin
+  return fill_ready() & !invalidate_now() & !fill_yield();
 end;
 
 function grant(): grant_t;
@@ -232,8 +347,7 @@ begin
   if invalidate_now() then
     return INVALIDATE;
   end;
-  -- the only set of the model: every cycle-2 lookup reads the fill's set
-  if fill_ready() & !fill_yield() & !(FILL_HOLD & lookup_valid) then
+  if fill_ready() & !fill_yield() & !(FILL_HOLD & fill_hold()) then
     return FILL;
   end;
   -- a held fill keeps the port idle, so that it goes in the next cycle; in a
@@ -246,13 +360,13 @@ begin
 end;
 
 -- dead data words are undefined so that equal buffers compare equal
-function way_pending_hit(w: way_t): boolean;
+function way_pending_hit(set: set_t; w: way_t): boolean;
 begin
-  if cycle3_read_hit() & result.way = w then
+  if cycle3_read_hit() & result.set = set & result.way = w then
     return true;
   end;
   for i: hit_slot_t do
-    if i < hit_count & hit_queue[i].way = w then
+    if i < hit_count & hit_queue[i].set = set & hit_queue[i].way = w then
       return true;
     end;
   end;
@@ -261,16 +375,53 @@ end;
 
 procedure tidy_data();
 begin
-  for w: way_t do
-    if !tags[w].valid & !way_pending_hit(w) then
-      undefine data[w];
+  for set: set_t do
+    for w: way_t do
+      if !tags[set][w].valid & !way_pending_hit(set, w) then
+        undefine data[set][w];
+      end;
+    end;
+  end;
+end;
+
+-- The two hit line registers are alike, so they are renamed to keep the
+-- register read next in slot 0.
+procedure rename_line_slots();
+var
+  full: array [line_slot_t] of boolean;
+  seq: array [line_slot_t] of seq_t;
+begin
+  if line_read_slot = 1 then
+    for i: line_slot_t do
+      full[i] := line_full[i];
+      if full[i] then
+        seq[i] := line_seq[i];
+      else
+        undefine seq[i];
+      end;
+    end;
+    for i: line_slot_t do
+      line_full[i] := full[1 - i];
+      if full[1 - i] then
+        line_seq[i] := seq[1 - i];
+      else
+        undefine line_seq[i];
+      end;
+    end;
+    line_read_slot := 0;
+    line_write_slot := 1 - line_write_slot;
+    if out_beat0() then
+      out_slot := 1 - out_slot;
+    end;
+    if flight_valid then
+      flight_slot := 1 - flight_slot;
     end;
   end;
 end;
 
 function victim_allowed(w: way_t): boolean;
 begin
-  return !VICTIM_EXCLUSION | !way_pending_hit(w);
+  return !VICTIM_EXCLUSION | !way_pending_hit(fill_set(), w);
 end;
 
 function any_victim(): boolean;
@@ -311,6 +462,65 @@ begin
     return victim_allowed(v);
   end;
   return v = 0;
+end;
+
+-- Tracker entries are alike, so they are renamed in a fixed order: staged
+-- fills in arrival order, fills in flight by line, then free entries.
+procedure rename_entries();
+var
+  order: array [entry_t] of entry_t;
+  rename: array [entry_t] of entry_t;
+  placed: array [entry_t] of boolean;
+  old: array [entry_t] of entry_rec_t;
+  next: 0..ENTRIES;
+begin
+  next := 0;
+  for e: entry_t do
+    placed[e] := false;
+  end;
+  for i: staging_slot_t do
+    if i < staged then
+      order[next] := staging[i].beat0;
+      placed[staging[i].beat0] := true;
+      next := next + 1;
+    end;
+  end;
+  for l: line_t do
+    for e: entry_t do
+      if !placed[e] & tracker[e].state = IN_FLIGHT & tracker[e].line = l then
+        order[next] := e;
+        placed[e] := true;
+        next := next + 1;
+      end;
+    end;
+  end;
+  for e: entry_t do
+    if !placed[e] then
+      order[next] := e;
+      placed[e] := true;
+      next := next + 1;
+    end;
+  end;
+
+  for k: entry_t do
+    old[k] := tracker[k];
+    rename[order[k]] := k;
+  end;
+  for k: entry_t do
+    tracker[k] := old[order[k]];
+  end;
+  for i: staging_slot_t do
+    if i < staged then
+      staging[i].beat0 := rename[staging[i].beat0];
+      if staging[i].full then
+        staging[i].entry := rename[staging[i].entry];
+        staging[i].beat1 := rename[staging[i].beat1];
+      end;
+    end;
+  end;
+  if second_beat_due then
+    second_beat := rename[second_beat];
+  end;
 end;
 
 -- a finished demand keeps no fields, so that histories merge
@@ -385,21 +595,38 @@ begin
   lookup_valid := false;
   undefine result;
   result.valid := false;
-  for w: way_t do
-    tags[w].valid := false;
-    undefine tags[w].line;
-    undefine data[w];
+  -- The first PRELOADED ways of set s hold lines s, s + SETS and so on, as
+  -- left by fills that ended before the first demand.
+  for set: set_t do
+    for w: way_t do
+      if w < PRELOADED & set + SETS * w < LINES then
+        tags[set][w].valid := true;
+        tags[set][w].line := set + SETS * w;
+        data[set][w].line := set + SETS * w;
+        data[set][w].version := 0;
+      else
+        tags[set][w].valid := false;
+        undefine tags[set][w].line;
+        undefine data[set][w];
+      end;
+    end;
   end;
   for i: hit_slot_t do
     undefine hit_queue[i];
   end;
   hit_count := 0;
-  undefine line_read;
-  line_read_valid := false;
+  flight_valid := false;
+  undefine flight_seq;
+  undefine flight_slot;
   for i: line_slot_t do
-    undefine hit_lines[i];
+    line_full[i] := false;
+    undefine line_seq[i];
   end;
-  hit_line_count := 0;
+  line_write_slot := 0;
+  line_read_slot := 0;
+  undefine out_slot;
+  hit_out.beat := NO_BEAT;
+  undefine hit_out.seq;
   for e: entry_t do
     tracker[e].state := FREE;
     undefine tracker[e].line;
@@ -422,12 +649,14 @@ end;
 -- edge that ends it: a request offered while req_ready is high (a), a prefetch
 -- transfer of line p (p = LINES: none), beat 0 of the fill of entry f
 -- (f = ENTRIES: none) carrying DRAM data as at its transfer or, with r, as at
--- this edge, and the victim way v of a fill written in this cycle.
+-- this edge, and the victim way v of a fill written in this cycle. With BURST
+-- the front end offers a demand at every edge that req_ready allows.
 
 ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
   rule "cycle"
     (f = ENTRIES -> !r)
-    & (a = 0 | (ready & sent < DEMANDS))
+    & (a = 0 | (ready & sent < DEMANDS & offer_allowed(a)))
+    & (a = 0 -> !(BURST & ready & sent < DEMANDS))
     & (f = ENTRIES | (!second_beat_due & tracker[f].state = IN_FLIGHT & tracker[f].wait = FILL_LATENCY))
     & (p = LINES | (transfers < PREFETCHES & free_entry_exists() & !line_in_flight(p)))
     & victim_choice(v)
@@ -441,11 +670,14 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     compare_way: way_t;
     head: request_t;
     filled: entry_t;
+    set: set_t;
     read_seq: seq_t;
+    read_set: set_t;
     read_way: way_t;
     reading: boolean;
-    room: boolean;
-    last_beat_out: boolean;
+    beat0_out: boolean;
+    start_line: boolean;
+    start_bypass: boolean;
     park_cycle3: boolean;
     next_result: result_t;
     s: seq_t;
@@ -457,6 +689,9 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     fill_waits := fill_ready() & port != FILL;
     if fill_waits & fill_wait = 2 then
       error "fill waited more than two cycles";
+    end;
+    if staged > 0 & staging[0].age = STAGING_BOUND & port != FILL then
+      error "staging bound: fill not written or dropped by e+4 of its beat 0";
     end;
     writes_fill := fill_writes();
     undefine e;
@@ -474,8 +709,10 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     end;
     if lookup_valid then
       for w: way_t do
-        matches[w] := tags[w].valid & tags[w].line = lookup.line;
-        if INVALIDATE_BYPASS & port = INVALIDATE & result.ways[w] then
+        matches[w] := tags[set_of(lookup.line)][w].valid
+                      & tags[set_of(lookup.line)][w].line = lookup.line;
+        if INVALIDATE_BYPASS & port = INVALIDATE & result.set = set_of(lookup.line)
+           & result.ways[w] then
           matches[w] := false;
         end;
       end;
@@ -488,31 +725,32 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     end;
 
     -- data port: a fill write first, then the oldest pending hit
-    last_beat_out := hit_line_count > 0 & hit_lines[0].second_beat;
-    room := hit_line_count + (line_read_valid ? 1 : 0) - (last_beat_out ? 1 : 0) < HIT_LINES;
     reading := false;
     park_cycle3 := cycle3_read_hit();
     undefine read_seq;
+    undefine read_set;
     undefine read_way;
-    if port != FILL & room then
+    if !fill_data_busy() & line_writable() then
       if hit_count > 0 then
         reading := true;
         read_seq := hit_queue[0].seq;
+        read_set := hit_queue[0].set;
         read_way := hit_queue[0].way;
       elsif cycle3_read_hit() then
         reading := true;
         read_seq := result.seq;
+        read_set := result.set;
         read_way := result.way;
         park_cycle3 := false;
       end;
     end;
     if reading then
-      check_line_data(read_seq, data[read_way]);
+      check_line_data(read_seq, data[read_set][read_way]);
     end;
 
     -- progress
     if work_outstanding() & port = IDLE & !reading & !lookup_valid & !result.valid
-       & !line_read_valid & hit_line_count = 0 then
+       & !hit_link_busy() then
       if idle_cycles = IDLE_LIMIT then
         error "pipeline stopped with work outstanding";
       end;
@@ -521,37 +759,53 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
       idle_cycles := 0;
     end;
 
-    -- edge: hit link output
-    if hit_line_count > 0 then
-      if hit_lines[0].second_beat then
-        for i: line_slot_t do
-          if i + 1 < hit_line_count then
-            hit_lines[i] := hit_lines[i + 1];
-          end;
-        end;
-        hit_line_count := hit_line_count - 1;
-        undefine hit_lines[hit_line_count];
-      else
-        receive_line(hit_lines[0].seq);
-        hit_lines[0].second_beat := true;
-      end;
+    -- edge: hit link output, beat 0 reaches the front end
+    beat0_out := out_beat0();
+    start_line := !beat0_out & line_full[line_read_slot];
+    start_bypass := !beat0_out & !line_full[line_read_slot] & flight_valid;
+    if beat0_out then
+      receive_line(hit_out.seq);
+      hit_out.beat := BEAT1;
+    elsif start_line then
+      hit_out.beat := BEAT0;
+      hit_out.seq := line_seq[line_read_slot];
+    elsif start_bypass then
+      hit_out.beat := BEAT0;
+      hit_out.seq := flight_seq;
+    else
+      hit_out.beat := NO_BEAT;
+      undefine hit_out.seq;
     end;
 
-    -- edge: line read result into a hit line register
-    if line_read_valid then
-      if hit_line_count = HIT_LINES then
-        error "hit line register overrun";
+    -- edge: line read result into a hit line register; the register of a
+    -- line in its beat 0 cycle is free after this edge
+    for i: line_slot_t do
+      if flight_valid & flight_slot = i then
+        if line_full[i] & !(beat0_out & out_slot = i) then
+          error "hit line register overrun";
+        end;
+        line_full[i] := true;
+        line_seq[i] := flight_seq;
+      elsif beat0_out & out_slot = i then
+        line_full[i] := false;
+        undefine line_seq[i];
       end;
-      hit_lines[hit_line_count].seq := line_read;
-      hit_lines[hit_line_count].second_beat := false;
-      hit_line_count := hit_line_count + 1;
+    end;
+    if start_line | start_bypass then
+      out_slot := line_read_slot;
+      line_read_slot := 1 - line_read_slot;
+    else
+      undefine out_slot;
     end;
     if reading then
-      line_read := read_seq;
-      line_read_valid := true;
+      flight_valid := true;
+      flight_seq := read_seq;
+      flight_slot := line_write_slot;
+      line_write_slot := 1 - line_write_slot;
     else
-      undefine line_read;
-      line_read_valid := false;
+      flight_valid := false;
+      undefine flight_seq;
+      undefine flight_slot;
     end;
 
     -- edge: hit queue
@@ -569,6 +823,7 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
         error "hit queue overflow";
       end;
       hit_queue[hit_count].seq := result.seq;
+      hit_queue[hit_count].set := result.set;
       hit_queue[hit_count].way := result.way;
       hit_count := hit_count + 1;
     end;
@@ -582,17 +837,21 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     if port = INVALIDATE then
       for w: way_t do
         if result.ways[w] then
-          tags[w].valid := false;
-          undefine tags[w].line;
+          tags[result.set][w].valid := false;
+          undefine tags[result.set][w].line;
         end;
       end;
     elsif port = FILL then
       filled := staging[0].entry;
+      if staging[0].beat0 != filled | staging[0].beat1 != filled then
+        error "fill written with the data of another fill";
+      end;
       if writes_fill then
-        tags[v].valid := true;
-        tags[v].line := tracker[filled].line;
-        data[v].line := tracker[filled].line;
-        data[v].version := tracker[filled].version;
+        set := set_of(tracker[filled].line);
+        tags[set][v].valid := true;
+        tags[set][v].line := tracker[filled].line;
+        data[set][v].line := tracker[filled].line;
+        data[set][v].version := tracker[filled].version;
       end;
       for i: staging_slot_t do
         if i + 1 < staged then
@@ -616,6 +875,7 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     if lookup_valid then
       next_result.seq := lookup.seq;
       next_result.kind := lookup.kind;
+      next_result.set := set_of(lookup.line);
       next_result.hit := compare_hit;
       if lookup.kind = READ & compare_hit then
         next_result.way := compare_way;
@@ -658,24 +918,30 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
       lookup_valid := false;
     end;
 
-    -- edge: fill link
-    if second_beat_due then
-      for i: staging_slot_t do
-        if i < staged & staging[i].entry = second_beat then
-          staging[i].complete := true;
-        end;
+    -- edge: fill link; beat 1 goes to the slot of beat 0 and makes it full
+    for i: staging_slot_t do
+      if i < staged then
+        staging[i].age := staging[i].age + 1;
       end;
+    end;
+    if second_beat_due then
+      staging[staged - 1].beat1 := second_beat;
+      staging[staged - 1].entry := second_beat;
+      staging[staged - 1].full := true;
       undefine second_beat;
       second_beat_due := false;
     end;
     if f != ENTRIES then
       if staged = STAGING then
-        error "fill lost for lack of staging";
+        error "staging bound: beat 0 written into a full staging slot";
       end;
       tracker[f].state := RETURNED;
       undefine tracker[f].wait;
-      staging[staged].entry := f;
-      staging[staged].complete := false;
+      staging[staged].full := false;
+      undefine staging[staged].entry;
+      staging[staged].beat0 := f;
+      undefine staging[staged].beat1;
+      staging[staged].age := 1;
       staged := staged + 1;
       second_beat := f;
       second_beat_due := true;
@@ -746,6 +1012,8 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
       fill_wait := 0;
     end;
     tidy_data();
+    rename_line_slots();
+    rename_entries();
   end;
 end;
 
