@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=write_read",
-      "+test=fill_hit+fill_hold+fill_yield",
+      "+test=fill_hit+fill_hold+fill_yield+fill_late",
       "+test=row_rule+row_lag+precharge",
       "+test=config+wait_limit",
       "+test=stream+rotation",
