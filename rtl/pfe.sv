@@ -110,6 +110,7 @@ module pfe
   logic [SET_W-1:0]       line_req_set;
   logic [WAY_W-1:0]       line_req_way;
   logic                   fill_head_valid;
+  logic                   fill_head_fresh;
   logic [3:0]             pend_valid;
   logic [3:0][SET_W-1:0]  pend_set;
   logic [3:0][WAY_W-1:0]  pend_way;
@@ -174,6 +175,7 @@ module pfe
     .line_req_way     (line_req_way),
     .read_miss_done   (read_miss_done),
     .fill_head_valid  (fill_head_valid),
+    .fill_head_fresh  (fill_head_fresh),
     .fill_trk_la      (fill_trk_la),
     .fill_trk_live    (fill_trk_live),
     .fill_trk_stale   (fill_trk_stale),
@@ -215,6 +217,7 @@ module pfe
     .fill_set        (fill_set),
     .fill_victim     (fill_victim),
     .fill_head_valid (fill_head_valid),
+    .fill_head_fresh (fill_head_fresh),
     .fill_trk_index  (fill_trk_index),
     .fill_done_index (fill_done_index),
     .pend_valid      (pend_valid),

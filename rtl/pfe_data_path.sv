@@ -31,6 +31,7 @@ module pfe_data_path
   input  logic [SET_W-1:0]        fill_set,
   input  logic [WAY_W-1:0]        fill_victim,
   output logic                    fill_head_valid,
+  output logic                    fill_head_fresh,
   output logic [TRK_INDEX_W-1:0]  fill_trk_index,
   output logic [TRK_INDEX_W-1:0]  fill_done_index,
   output logic [3:0]              pend_valid,
@@ -51,6 +52,7 @@ module pfe_data_path
   logic [ID_W-1:0]        fill_id_q;
   logic                   beat0_open;
   logic [1:0]             stage_full;
+  logic [1:0]             stage_fresh;
   logic [TRK_INDEX_W-1:0] stage_index [2];
   logic                   stage_write_slot;
   logic                   stage_head_slot;
@@ -161,10 +163,13 @@ module pfe_data_path
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_full <= '0;
+      stage_fresh <= '0;
       stage_write_slot <= 1'b0;
       stage_head_slot <= 1'b0;
     end else begin
+      stage_fresh <= '0;
       if (beat0_open) begin
+        stage_fresh[stage_write_slot] <= 1'b1;
         stage_full[stage_write_slot] <= 1'b1;
         stage_write_slot <= !stage_write_slot;
       end
@@ -182,6 +187,11 @@ module pfe_data_path
   end
 
   assign fill_head_valid = stage_full[stage_head_slot];
+
+  // A line is fresh in the cycle after its beat 1, the first cycle in which it can ask for the
+  // tag port. Only then may it give way to a hit read.
+  assign fill_head_fresh = stage_fresh[stage_head_slot];
+
   assign fill_trk_index = stage_index[stage_head_slot];
   assign fill_done_index = stage_index[stage_head_slot];
   assign stage_line = stage_head_slot ? {stage_beat1[1], stage_beat0[1]}

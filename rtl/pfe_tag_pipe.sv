@@ -44,6 +44,7 @@ module pfe_tag_pipe
   output logic                         read_miss_done,
 
   input  logic                         fill_head_valid,
+  input  logic                         fill_head_fresh,
   input  logic [LA_W-1:0]              fill_trk_la,
   input  logic                         fill_trk_live,
   input  logic                         fill_trk_stale,
@@ -103,7 +104,6 @@ module pfe_tag_pipe
   logic fill_grant;
   logic fill_hold;
   logic dmd_grant;
-  logic fill_asked;
   logic fill_yield;
   logic s2_demand;
   logic s2_read;
@@ -139,10 +139,11 @@ module pfe_tag_pipe
   // known at the end of the cycle and the fill must not replace it.
   assign fill_hold = s2_demand & (s2_la[SET_LSB +: SET_W] == fill_set);
 
-  // In the first cycle that it asks, a fill gives way to a hit read that the hit link needs
-  // at once, and a demand read may take the free tag slot. A read can hold the fill for one
-  // cycle but never invalidate, so the fill still goes within two cycles.
-  assign fill_yield = fill_request & !fill_asked & line_urgent;
+  // A fill gives way to a hit read that the hit link needs at once, and a demand read may take
+  // the free tag slot, but only in the cycle after its beat 1. A fill that reaches the head later,
+  // behind a held fill, must go at once, or the next fill but one overwrites its staging line.
+  // A read can hold the fill for one cycle but never invalidate, so the fill still goes by e+4.
+  assign fill_yield = fill_request & fill_head_fresh & line_urgent;
 
   // A waiting fill keeps demands off the port even while it is held, so that a run of
   // lookups to its set cannot starve it.
@@ -153,14 +154,6 @@ module pfe_tag_pipe
   // The data port is kept for a fill that only the hold can still stop, which leaves the slow
   // set compare out of the hit read decision.
   assign fill_data_busy = fill_request & !walk_active & !s3_invalidate & !fill_yield;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_asked <= 1'b0;
-    end else begin
-      fill_asked <= fill_request & !fill_pop;
-    end
-  end
 
   assign head_advance = head_valid & (!head_demand | dmd_grant);
   assign fill_pop = fill_grant | (fill_head_valid & !fill_trk_live);

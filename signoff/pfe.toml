@@ -66,3 +66,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/fill_never_yields.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_fill_yields.patch"
+fails = "bench"
