@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
 # outline
 # The die is 2:1, east-west. Its height is solved from the core area that gives the target
 # utilization with cells, taps and macros; taps are estimated from the rows of the last pass.
+# The width is rounded down to whole steps of 0.144 um, the common pitch of the M3 and M5
+# tracks, so that copies abutting east and west keep their edge pins on the chip's tracks.
 set site_height 0.27
+set pin_grid 0.144
 set margin $::env(CORE_MARGIN)
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
@@ -56,7 +59,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set rows [expr {round(($die_height - 2 * $margin) / $site_height)}]
     set core_height [expr {$rows * $site_height}]
     set die_height [expr {$core_height + 2 * $margin}]
-    set die_width [expr {2 * $die_height}]
+    set die_width [expr {floor(2 * $die_height / $pin_grid + 1e-6) * $pin_grid}]
     set core_width [expr {$die_width - 2 * $margin}]
     set tap_total [expr {$rows * (2 + ceil($core_width / $::env(TAP_DISTANCE))) * $tap_area}]
 }

@@ -114,10 +114,14 @@ plan_pins $names south $fill_layer $control_centre $::env(SOUTH_CONTROL_WIDTH)
 set names [concat {hit_rsp_valid hit_rsp_hit} [ports hit_rsp_id*] {hit_valid hit_last} [ports hit_id*]]
 plan_pins $names south $hit_layer $control_centre $::env(SOUTH_CONTROL_WIDTH)
 
-# west and east: bit k of the mesh at the same height on both edges, clock in the middle
+# west and east: bit k of the mesh at the same height on both edges, and nothing else there
 plan_pins [ports mesh_in*] west $side_layer [expr {($core_y0 + $core_y1) / 2}] $core_height
 plan_pins [ports mesh_out*] east $side_layer [expr {($core_y0 + $core_y1) / 2}] $core_height
-plan_pins {mesh_rst_n mesh_clk} west $side_layer [expr {($core_y0 + $core_y1) / 2}] [expr {2 * $spacing}]
+
+# north: the mesh clock and reset over the west stage
+# Copies abut east to west, so a pin on the west edge other than mesh_in faces the neighbour's
+# edge and can't be reached, and one among the mesh_in pins pushes a bit off its mesh_out height.
+plan_pins {mesh_rst_n mesh_clk} north $north_layer [expr {$core_x0 + $fence_width / 2}] $fence_width
 
 set placed 0
 dict for {key targets} $pin_plan {
