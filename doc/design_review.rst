@@ -125,8 +125,9 @@ last column gives the result where one exists.
        at the first synthesis and tracked against 47,000 in the README and the run table.
      - ``runs/first_synthesis.rst``, with the cell count and the ``STREAM_ENTRIES`` choice.
      - The first synthesis gave 24,703 cells at 16 entries and 25,892 at 20, so
-       ``STREAM_ENTRIES`` is set to 20, the allowed value nearest 47,000. The block is about
-       55% of the estimate, and the ceiling is about 3.6 times its count.
+       ``STREAM_ENTRIES`` is set to 20, the allowed value nearest 47,000. The block was about
+       55% of the estimate. Closed by correcting the planned size to the measured count at 20
+       entries: the cell limit is now 52,000, twice about 26,100.
    * - DR-10
      - The four testbench figures, as first named, cannot all be met in one run. At the full
        fill rate the tag port is half busy, and hits that meet fill writes are contended.
@@ -168,9 +169,9 @@ earliest transfer is at n+7. The models added two rules, both now in the RTL: a 
 demands off the tag port, and a fill is dropped when a write to its line waits for the tag port
 (``spec.rst``, Model checking). The hit-read-first rule of DR-3 gives the plan's port priorities
 (tag port: invalidate, fill, demand; data port: fill, then hit read) one exception, in a fill's
-first asking cycle; it has had no review of its own, and the pipeline model and the bench are
-its only checks. The block is about half the planned size, so the die is 217.08 x 108.54 um
-instead of the planned 225 x 112 um.
+first asking cycle. It and the multi-bank precharge of DR-15 were reviewed afterwards (see
+Review of the changes after the plan). The block is about half the first planned size, so the
+die is 217.08 x 108.54 um instead of the planned 225 x 112 um.
 
 
 Second review
@@ -250,3 +251,83 @@ between them, and each test also runs alone.
        ``precharge_mask``.
      - Passes. The RTL before the change fails it: a line of bank 3 is sent after a
        precharge of all banks. Sign-off of the changed block: ``runs/full_signoff.rst``.
+
+
+Review of the changes after the plan
+====================================
+
+The two architecture changes made during the design, the hit-read-first rule of DR-3 and the
+multi-bank precharge of DR-15, were reviewed afterwards against the requirements, the plan and
+the specification's sections on the pipeline, ports, staging, candidates and issue. One serious
+fault was shown. The precharge mask and both timing budgets held, as did these cases: one fill
+with a give-way, the give-way read holding it and an older write hit invalidating next; a write
+hit in the give-way cycle; a same-line write and read around a give-way; a give-way read in the
+fill's own set; fills every three cycles under a hit burst; credits and the hit queue; a
+controller reset in mid-traffic; a precharge of all banks sampled at e with candidates entering
+at e+1 and e+2; a precharge of all banks followed by activates; a mask that does not name an
+entering candidate's bank; the prefetch register holding a candidate across a precharge of all
+banks; an activate's mask forced to zero; the mask compare and the give-way decision against the
+1.111 ns cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 20 22 21
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-16
+     - Fills F3 (set 5), F4, F5 and F6 arrive one line every two cycles while read hits keep the
+       hit link busy. A write hit in set 5 holds F3 and its invalidate stops F3 again, so F3 is
+       granted at its own e+4 and F4 first asks at its e+3, one cycle late. The rule let a fill
+       give way in its first asking cycle whenever that came, so F4 gives way to a hit read,
+       the next demand's compare in its set holds it, and it is granted at e+5. F6's beat 0 has
+       by then overwritten F4's beat 0 in the same staging slot, and F4's pop clears the full
+       bit that F6's beat 1 set at the same edge. F4's line is written with mixed data, F6 is
+       lost, its tracker entry leaks, and ``FILLS`` and ``FILL_DROPS`` miss it.
+     - serious
+     - A fill gives way only in the cycle that ends at e+2 of its own beat 0 (``stage_fresh``
+       in ``pfe_data_path``, commit 08c974a). A late fill is then granted by e+3, because the
+       line ahead kept demands off the tag port while it waited. The specification states the
+       staging bound from each fill's own beat 0 (Fill staging, Hit read first), and so does
+       ``interface.rst`` (Fill link).
+     - ``+test=fill_late`` (in the ``fill_hit`` run), with the trace from the ports and eight
+       more variants; the pipeline model's staging run with the fix on and off
+       (``make model``); the listed fault ``late_fill_yields``, which takes the fix out.
+     - The test passes and fails on the RTL before the fix: F4's line returns wrong bytes, F6's
+       line misses, ``FILLS`` reads 7 for 8 and two tracker entries stay taken. The model
+       passes, and stops with the staging bound error with the fix off. The trace needs a
+       backlog of read hits in the hit queue (three configuration reads and four read hits
+       ahead), which the random runs never build.
+
+Other ways for a fill to reach the head of staging late were looked for, in the RTL and with
+variants of ``+test=fill_late``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line ahead
+     - result
+   * - held by a hold and an invalidate
+     - the DR-16 case: the next fill is one cycle late and, with the fix, never gives way
+   * - stopped by the invalidates of two older write hits
+     - the next fill is one cycle late; driven only while the hit link needed no read
+   * - stale, and dropped at its tag write
+     - the same timing as a written line, so the next fill is one cycle late; driven only while
+       the hit link needed no read
+   * - ignored (tracker entry not in flight)
+     - leaves staging in one cycle with no grant, so the next fill is on time
+   * - controller reset in mid-fill
+     - staging, the tracker and the counters are cleared, later lines are ignored, and all 32
+       entries are free afterwards
+   * - mesh reset
+     - no effect on fills
+
+With the fix, no fill can be two cycles late: the line ahead would have to be granted at its own
+e+5. A bounded formal search of the fill and hit paths, outside the repository, found the DR-16
+overrun 24 cycles after reset on the RTL before the fix and none within 45 cycles on the fixed
+RTL; it is not a proof.

@@ -393,7 +393,8 @@ cycle after its acceptance, whether or not it has the tag port yet). A fill is a
 when a demand write to its line is accepted but has not taken the tag port at the fill's tag
 write. A dropped fill is counted in
 ``FILL_DROPS``. When beat 1 is sampled at edge e+1, the tag and data are written, or the fill is
-dropped, by edge e+4 at the latest. A written line is visible to every read accepted at edge e+4
+dropped, by edge e+4 at the latest. The bound counts from each line's own beats, also for a line
+that follows others back to back. A written line is visible to every read accepted at edge e+4
 or later. A read accepted earlier may hit or miss it.
 
 

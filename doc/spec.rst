@@ -310,18 +310,28 @@ The tag port makes one access a cycle, to one set, and is granted in this order:
 set, because that lookup's way is known only at the end of the cycle. A held fill leaves the
 tag port idle for that cycle. A waiting fill blocks demands even while it is held, so a run of
 lookups to its set cannot starve it. While a fill waits no demand is granted, so no new hold or
-invalidate can arise behind it, and no fill waits more than two cycles after it first asks.
+invalidate can arise behind it. A fill that asks in the cycle that ends at e+2 of its own beat 0
+(see Fill staging) is therefore granted by e+4, and a fill that reaches the head later is granted
+by e+3 (see Hit read first).
 
-**Hit read first.** In the first cycle that a fill asks, it gives way when the hit link sends
-a beat 0, no hit line register holds the next line, no line read is on its way, and a read hit
-waits for the data port with a line register free for it by the next edge. The first asking
-cycle counts even when an invalidate or the init walk takes the port in it, so such a fill does
-not give way later. The fill then takes neither port in that cycle. The hit read takes the
-data port, and a read at the head of the request queue may take the tag port. That read can
-hold the fill for one cycle but cannot invalidate, and a fill gives way only once, so the fill
-is still granted within two cycles after it first asks. Without the rule, fills every three
-cycles leave one start-up bubble in a burst of read hits, because the burst's second read
-loses its tag-port cycle to one fill and its data-port cycle to the next (DR-3).
+**Hit read first.** A fill gives way only in the cycle that ends at e+2 of its own beat 0, the
+first cycle in which it can ask, and only when the hit link sends a beat 0, no hit line
+register holds the next line, no line read is on its way, and a read hit waits for the data
+port with a line register free for it by the next edge. The fill then takes neither port in that
+cycle. The hit read takes the data port, and a read at the head of the request queue may take
+the tag port. That read can hold the fill for one cycle but cannot invalidate, so the fill is
+granted by e+4. Without the rule, fills every three cycles leave one start-up bubble in a burst
+of read hits, because the burst's second read loses its tag-port cycle to one fill and its
+data-port cycle to the next (DR-3).
+
+A fill reaches the head late when the line ahead of it is granted at that line's own e+4, after
+a hold and an invalidate from demands granted before the fills arrived. Such a fill never gives
+way. The line ahead kept demands off the port for all of its wait, so nothing holds the late fill
+and it is granted in its first asking cycle, e+3 of its own beat 0. The first version of the rule
+let a fill give way in its first asking cycle whenever that came. With lines back to back, a late
+fill then gave way, was held by the read that took its slot and was granted at e+5, one edge after
+the line two behind it had written its beat 0 into the same staging slot (DR-16). The register
+``stage_fresh`` marks a slot in the cycle after its beat 1, and only a fresh head may give way.
 
 A staged fill whose tracker entry is not in flight is removed from staging in one cycle, with
 no grant, no write and no count.
@@ -423,6 +433,13 @@ at the head asks for the tag port from the cycle that ends at e+2 and is granted
 the latest, and the slot is free from that edge. Lines come at most one every two cycles, so the
 next line takes the other slot, the line after it (beat 0 at e+4 or later) finds this one free,
 and no fill is lost for lack of staging.
+
+The bound counts from each fill's own beat 0, not from the cycle in which it reaches the head.
+In a run of back-to-back lines a fill can reach the head one cycle late, when the line ahead used
+all of its own bound, and it still has to be granted by its own e+4 (see Hit read first). A
+grant at e+5 would be too late twice over: the beat 0 of the line two behind has already
+overwritten the slot, and the pop of the late fill clears the full bit that this line's beat 1
+sets at the same edge.
 
 The line is written with the tag at the grant, so it is visible to every demand whose cycle 1
 ends after edge e+4, that is, to every read accepted at e+4 or later.
@@ -1018,12 +1035,13 @@ block, SRAMs included:
      - 25,892
      - 4,356 um\ :sup:`2`
 
-Each entry costs about 300 cells. The netlist is far smaller than the plan's estimate of
+Each entry costs about 300 cells. The netlist is far smaller than the plan's first estimate of
 47,000 cells (about 6,700 um\ :sup:`2`), so ``STREAM_ENTRIES`` is set to 20, the value of the
-allowed 12 to 20 that comes nearest. The block stays at about 55% of the estimate, and DR-9
-tracks the difference against the locked cell limit. The first-synthesis run record is
-``runs/first_synthesis.rst``. Where the floorplan figures below come from the 16-entry
-netlist, they say so; the routed block has 20 entries.
+allowed 12 to 20 that comes nearest. The block stayed at about 55% of that estimate (DR-9). The
+planned size was then corrected to the measured count at 20 entries, about 26,100 synthesized
+cells, and the specification's cell limit is now 52,000, twice that count. The first-synthesis
+run record is ``runs/first_synthesis.rst``. Where the floorplan figures below come from the
+16-entry netlist, they say so; the routed block has 20 entries.
 
 RTL freeze
 ==========
@@ -1033,9 +1051,30 @@ The RTL was frozen at commit 060c396, the RTL that the first full sign-off run j
 (23,562 um\ :sup:`2`), with the core at 212.76 x 104.22 um. A later change to the RTL needs a
 reason from a report, a review or a failing test.
 
-One change followed, for the second review's DR-15: the precharge event's bank mask, in
-``pfe_pkg``, ``pfe_issue``, ``pfe_cand_queue`` and ``pfe``. It added about 230 cells, and the
-floorplan script gave the same outline.
+Three changes followed, each for a review finding, and the floorplan script gave the same
+outline after each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - finding
+     - commit
+     - change
+   * - DR-15
+     - e3ccb1e
+     - The precharge event's bank mask, in ``pfe_pkg``, ``pfe_issue``, ``pfe_cand_queue`` and
+       ``pfe``. About 230 cells.
+   * - DR-3
+     - 84a076e
+     - Hit read first: a waiting fill gives way once to a hit read that the hit link needs at
+       once, in ``pfe_tag_pipe``, ``pfe_data_path`` and ``pfe``.
+   * - DR-16
+     - 08c974a
+     - The give-way is limited to a fill in the cycle after its beat 1 (``stage_fresh`` in
+       ``pfe_data_path``, ``fill_head_fresh`` into ``pfe_tag_pipe``), because a late fill that
+       gave way overran fill staging. Two flops and a few gates; the ``fill_asked`` register
+       is gone.
 
 
 Floorplan
@@ -1421,7 +1460,7 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 3
      - 3
      - 3
-     - 3,930,303
+     - 1,759,393
      - no error
    * - ``pfe_pipe``, queues
      - 1
@@ -1429,7 +1468,15 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 1
      - 12
      - 2
-     - 716,093
+     - 848,312
+     - no error
+   * - ``pfe_pipe``, staging
+     - 4 in 2 sets
+     - 1
+     - 3
+     - 9
+     - 6
+     - 754,352
      - no error
 
 Each fix is a constant in the models, and ``make model`` also runs each model with the fix
@@ -1460,6 +1507,10 @@ turned off and requires it to fail:
    * - a fill gives way to a hit read only in its first asking cycle
      - a fill gives way twice, and a read granted in between holds it, so it waits three cycles
      - yes
+   * - a fill gives way only in the cycle after its beat 1 (staging run)
+     - a fill that reaches the head one cycle late gives way, is held by the read that took its
+       slot and misses e+4 of its own beat 0 (DR-16)
+     - yes
 
 The last two rules were found by the models and are not in the design review. The models also
 fixed these rules, which the sections above state:
@@ -1486,7 +1537,15 @@ cycle after acceptance, so a prefetch in flight at that edge is stale whatever t
 for, and a fill whose line has a write waiting in the port register or skid buffer at its tag
 write is dropped, which covers a prefetch transferred after the write's acceptance.
 
-The models leave out more than one set, so an error in a set compare is not found. They also
+The staging run models both staging slots, fills arriving one line every two cycles and the hit
+link's output, line registers and read in flight exactly as the RTL computes ``line_urgent``.
+It checks that every fill is written or dropped by e+4 of its own beat 0 and that no beat 0 is
+written into a full slot. To stay within the time limit it has two sets of one way, nine demands
+back to back (reads of one line and at most one write to another) and six prefetches of any
+line, returned in any order. The pipeline model counts request credits after each edge, so it
+accepts a little more than the RTL, and leaves out killed tracker entries.
+
+The other runs leave out more than one set, so an error in a set compare is not found. They also
 leave out the stream table, the candidate queue and the open-row rule (a prefetch of any line
 not in flight may be transferred at any edge), configuration packets, the scheduler's
 answers to misses, reset, the init walk, the counters, the mesh and pseudo-LRU (they try every
