@@ -1,6 +1,7 @@
 """Hand-off views of a block: what an integrator reading them would trip over."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -8,6 +9,9 @@ import sys
 ABOVE_M7 = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 CORNERS = ("ss", "tt", "ff")
 CLOCKS = ("clk", "mesh_clk")
+SCAN_INPUTS = ("scan_in", "scan_en")
+SCAN_OUTPUTS = ("scan_out",)
+INTERNAL = ("get_pins", "get_cells", "get_nets", "get_lib_pins", "all_registers", "-reference_pin")
 
 failures = []
 
@@ -57,7 +61,72 @@ def def_die(path):
 
 # LEF
 
-def check_lef(path, design, ports, die):
+def technology_spacing(path):
+    """{routing layer: [(width from which it applies, spacing)]} in um, from the technology LEF's
+    SPACING and the rows of its SPACINGTABLE."""
+    spacing = {}
+    text = read_text(path)
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+        found = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+        if not (re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M) and found):
+            continue
+        rules = [(0.0, float(found.group(1)))]
+        table = re.search(r"^\s*SPACINGTABLE\s+PARALLELRUNLENGTH\s+[\d.\s]+((?:WIDTH\s+[\d.\s]+)+);", body, re.M)
+        if table:
+            rows = [row.split()[1:] for row in re.findall(r"WIDTH\s+[\d.\s]+", table.group(1))]
+            rules += [(float(row[0]), float(row[-1])) for row in rows]
+        spacing[name] = rules
+    if not spacing:
+        raise ValueError("no routing layer with a SPACING")
+    return spacing
+
+
+def required_spacing(rules, *rects):
+    """Spacing between shapes, looked up at the wider of their widths."""
+    width = max(min(rect[2] - rect[0], rect[3] - rect[1]) for rect in rects)
+    return max(spacing for start, spacing in rules if width >= start - 1e-6)
+
+
+def layer_rects(text):
+    """{layer: [rect]} of the LAYER and RECT lines of a PIN or OBS body."""
+    rects = {}
+    layer = None
+    for line in text.splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)", line)
+        if found:
+            layer = found.group(1)
+        found = re.match(r"\s*RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if found and layer:
+            rects.setdefault(layer, []).append(tuple(float(value) for value in found.groups()))
+    return rects
+
+
+def check_openings(signal_pins, obstructions, spacing):
+    """Every signal pin shape must keep its layer's spacing to the obstructions of that layer."""
+    closed = []
+    for name, shapes in signal_pins.items():
+        for layer, rects in shapes.items():
+            if layer not in spacing:
+                fail("lef", f"pin {name} is on {layer}, which has no spacing in the technology LEF")
+                continue
+            for pin in rects:
+                limits = []
+                for obstruction in obstructions.get(layer, []):
+                    limit = required_spacing(spacing[layer], pin, obstruction)
+                    gap = max(obstruction[0] - pin[2], pin[0] - obstruction[2], obstruction[1] - pin[3], pin[1] - obstruction[3])
+                    if gap < limit - 1e-4:
+                        limits.append(limit)
+                if limits:
+                    closed.append((name, layer, max(limits)))
+                    break
+    for name, layer, limit in closed[:5]:
+        fail("lef", f"pin {name} has no opening on {layer}: an obstruction lies within {limit} um")
+    if len(closed) > 5:
+        fail("lef", f"{len(closed)} signal pins have no opening in all")
+    return len(closed)
+
+
+def check_lef(path, design, ports, die, spacing):
     text = read_text(path)
     macro = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (design, design), text, re.S | re.M)
     if not macro:
@@ -71,9 +140,12 @@ def check_lef(path, design, ports, die):
         fail("lef", f"die {width} x {height} um differs from the DEF's {die[0]} x {die[1]} um")
 
     pins = {}
+    signal_pins = {}
     for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         use = re.search(r"^\s*USE\s+(\w+)", pin, re.M)
         pins[name] = (use.group(1) if use else "SIGNAL", re.findall(r"^\s*LAYER\s+(\S+)", pin, re.M))
+        if pins[name][0] not in ("POWER", "GROUND") and name not in ("VDD", "VSS"):
+            signal_pins[name] = layer_rects(pin)
     missing = [port for port in ports if port not in pins]
     for port in missing[:5]:
         fail("lef", f"port {port} has no PIN")
@@ -92,6 +164,8 @@ def check_lef(path, design, ports, die):
 
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     blocked = set(re.findall(r"^\s*LAYER\s+(\S+)", obstruction.group(1), re.M)) if obstruction else set()
+    closed = check_openings(signal_pins, layer_rects(obstruction.group(1)) if obstruction else {}, spacing)
+    print(f"lef: {len(signal_pins) - closed} of {len(signal_pins)} signal pins opened on their layer")
     unblocked = [f"M{level}" for level in range(1, 8) if f"M{level}" not in blocked]
     if unblocked:
         fail("lef", f"no obstruction on {' '.join(unblocked)}")
@@ -150,6 +224,7 @@ def parse_liberty(path):
     library, end = parse_group(tokens, start)
     if end != len(tokens):
         raise ValueError("text after the library group")
+    library["arguments"] = [token.strip('"') for token in tokens[2:start - 2] if token != ","]
     return library
 
 
@@ -189,9 +264,26 @@ def clock_to_output(pins):
     return delays
 
 
-def check_liberty(path, design, ports):
+def check_scan_arcs(name, pins, ports):
+    """Shift model: every scan input has a setup and a hold arc, every scan output a clock-to-output arc."""
+    scan = [port for port in ports if port.split("[")[0] in SCAN_INPUTS + SCAN_OUTPUTS]
+    for kind in SCAN_INPUTS + SCAN_OUTPUTS:
+        if not any(port.split("[")[0] == kind for port in scan):
+            fail(name, f"the netlist has no port {kind}")
+    for port in scan:
+        types = {timing["attributes"].get("timing_type") for timing in subgroups(pins.get(port, {"groups": []}), "timing")}
+        if port.split("[")[0] in SCAN_INPUTS:
+            if not any(kind.startswith("setup") for kind in types) or not any(kind.startswith("hold") for kind in types):
+                fail(name, f"{port} has no setup or hold arc")
+        elif not types & {"rising_edge", "falling_edge"}:
+            fail(name, f"{port} has no clock-to-output arc")
+
+
+def check_liberty(path, design, ports, library_name, scan=False):
     name = os.path.basename(path)
     library = parse_liberty(path)
+    if library["arguments"] != [library_name]:
+        fail(name, f"library {' '.join(library['arguments'])}, not {library_name}")
     if library["attributes"].get("time_unit") != "1ps":
         fail(name, f"time unit {library['attributes'].get('time_unit')}, not 1ps")
     cells = [cell for cell in subgroups(library, "cell") if cell["arguments"] == [design]]
@@ -216,6 +308,8 @@ def check_liberty(path, design, ports):
         for kind in ("setup_rising", "hold_rising", "rising_edge"):
             if not kinds.get((clock, kind)):
                 fail(name, f"no {kind} arc on {clock}")
+    if scan:
+        check_scan_arcs(name, pins, ports)
     return clock_to_output(pins)
 
 
@@ -238,11 +332,59 @@ def check_spef(path, design):
     return nets
 
 
+# SDC for the chip
+
+def check_chip_sdc(path, ports):
+    """Clocks and port delays on the block's ports alone, and the clock insertion of every corner."""
+    name = os.path.basename(path)
+    text = read_text(path)
+    figures = {}
+    for clock, corner, mean, low, high in re.findall(
+            r"^#\s+(\w+)\s+(ss|tt|ff)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\d+\s*$", text, re.M):
+        figures[(clock, corner)] = (float(mean), float(low), float(high))
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            if (clock, corner) not in figures:
+                fail(name, f"no insertion delay of {clock} at {corner.upper()}")
+                continue
+            mean, low, high = figures[(clock, corner)]
+            if not low <= mean <= high or mean <= 0:
+                fail(name, f"insertion of {clock} at {corner.upper()}: mean {mean} ps outside {low} to {high} ps")
+        if (clock, "ss") in figures and (clock, "ff") in figures and figures[(clock, "ff")][0] >= figures[(clock, "ss")][0]:
+            fail(name, f"insertion of {clock} at FF is not below SS")
+
+    commands = re.sub(r"\\\n", " ", "\n".join(line.split("#", 1)[0] for line in text.splitlines()))
+    for word in INTERNAL:
+        if re.search(r"(?<![\w-])%s\b" % re.escape(word), commands):
+            fail(name, f"names {word}")
+    patterns = []
+    for group in re.findall(r"get_ports\s+(\{[^}]*\}|[^\s\]]+)", commands):
+        patterns += group.strip("{}").split()
+    names = set(ports)
+    unknown = sorted({pattern for pattern in set(patterns) if pattern not in names
+                      and not any(fnmatch.fnmatchcase(port, pattern.replace("[", "[[]")) for port in ports)})
+    for pattern in unknown[:5]:
+        fail(name, f"get_ports {pattern} matches no port of the block")
+    for clock in CLOCKS:
+        if not re.search(r"create_clock\b[^\n]*-name\s+%s\b[^\n]*get_ports\s+\{?%s\}?\]" % (clock, clock), commands):
+            fail(name, f"no clock {clock} on its port")
+        latency = re.search(r"set_clock_latency\s+([\d.]+)\s+\[get_clocks\s+\{?%s\}?\]" % clock, commands)
+        if not latency:
+            fail(name, f"no latency on {clock}")
+        elif (clock, "ss") in figures and abs(float(latency.group(1)) - figures[(clock, "ss")][0]) > 0.05:
+            fail(name, f"latency of {clock} {latency.group(1)} ps is not its mean insertion at SS")
+    for command in ("set_input_delay", "set_output_delay"):
+        if command not in commands:
+            fail(name, f"no {command}")
+    return len(patterns)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--design", default="pfe")
+    parser.add_argument("--tech-lef", required=True)
     arguments = parser.parse_args()
     design = arguments.design
     base = os.path.join(arguments.views, design)
@@ -260,38 +402,47 @@ def main():
 
     ports = step(f"{design}.v", lambda: netlist_ports(base + ".v", design), base + ".v")
     die = step("def", lambda: def_die(arguments.def_file), arguments.def_file)
-    if ports and die:
-        pins = step("lef", lambda: check_lef(base + ".lef", design, ports, die), base + ".lef")
+    spacing = step("tech lef", lambda: technology_spacing(arguments.tech_lef), arguments.tech_lef)
+    if ports and die and spacing:
+        pins = step("lef", lambda: check_lef(base + ".lef", design, ports, die, spacing), base + ".lef")
         if pins:
             print(f"lef: {pins} pins, die {die[0]} x {die[1]} um, {len(ports)} signal ports in the netlist")
     else:
         step("lef", lambda: None, base + ".lef")
 
-    delays = {}
-    for corner in CORNERS:
-        path = f"{base}_{corner}.lib"
-        delays[corner] = step(os.path.basename(path), lambda: check_liberty(path, design, ports or []), path)
-    if delays.get("ss") and delays.get("ff"):
-        common = sorted(set(delays["ff"]) & set(delays["ss"]))
-        slower = [key for key in common if delays["ff"][key] >= delays["ss"][key]]
-        for clock, pin in slower[:5]:
-            fail(f"{design}_ff.lib", f"{clock} {pin} {delays['ff'][(clock, pin)]:.1f} ps is not below SS"
-                 f" ({delays['ss'][(clock, pin)]:.1f} ps)")
-        if len(slower) > 5:
-            fail(f"{design}_ff.lib", f"{len(slower)} clock-to-output arcs not below SS in all")
-        if not common:
-            fail(f"{design}_ff.lib", "no clock-to-output arc to compare with SS")
-    for corner, found in delays.items():
-        for clock in CLOCKS:
-            worst = [delay for (related, pin), delay in (found or {}).items() if related == clock and pin != "period"]
-            if worst:
-                print(f"{corner}: {len(worst)} outputs on {clock}, clock-to-output up to {max(worst):.1f} ps")
+    for mode in ("", "_shift"):
+        delays = {}
+        for corner in CORNERS:
+            model = f"{design}{mode}_{corner}"
+            path = f"{base}{mode}_{corner}.lib"
+            delays[corner] = step(model + ".lib", lambda: check_liberty(path, design, ports or [], model, bool(mode)), path)
+        fast = f"{design}{mode}_ff.lib"
+        if delays.get("ss") and delays.get("ff"):
+            common = sorted(set(delays["ff"]) & set(delays["ss"]))
+            slower = [key for key in common if delays["ff"][key] >= delays["ss"][key]]
+            for clock, pin in slower[:5]:
+                fail(fast, f"{clock} {pin} {delays['ff'][(clock, pin)]:.1f} ps is not below SS"
+                     f" ({delays['ss'][(clock, pin)]:.1f} ps)")
+            if len(slower) > 5:
+                fail(fast, f"{len(slower)} clock-to-output arcs not below SS in all")
+            if not common:
+                fail(fast, "no clock-to-output arc to compare with SS")
+        for corner, found in delays.items():
+            for clock in CLOCKS:
+                worst = [delay for (related, pin), delay in (found or {}).items() if related == clock and pin != "period"]
+                if worst:
+                    print(f"{design}{mode}_{corner}: {len(worst)} outputs on {clock}, clock-to-output up to {max(worst):.1f} ps")
 
     nets = step(f"{design}.spef", lambda: check_spef(base + ".spef", design), base + ".spef")
     if nets:
         print(f"spef: {nets} nets")
     for suffix in ("_func.sdc", "_shift.sdc"):
         step(design + suffix, lambda: None, base + suffix)
+    for suffix in ("_chip.sdc", "_chip_shift.sdc"):
+        path = base + suffix
+        patterns = step(design + suffix, lambda: check_chip_sdc(path, ports or []), path)
+        if patterns:
+            print(f"{design}{suffix}: {patterns} port patterns checked")
     gds = step(design + ".gds", lambda: open(base + ".gds", "rb").read(4), base + ".gds")
     if gds is not None and gds != b"\x00\x06\x00\x02":
         fail(design + ".gds", "no GDS header")

@@ -61,6 +61,30 @@ MACRO pfe
         RECT 119.9 21 120 21.02 ;
     END
   END mesh_out[1]
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 52 49.9 52.024 50 ;
+    END
+  END scan_in[0]
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 54 49.9 54.024 50 ;
+    END
+  END scan_en
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 56 49.9 56.024 50 ;
+    END
+  END scan_out[0]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
@@ -87,11 +111,17 @@ MACRO pfe
     LAYER M2 ;
      RECT 0 0 120 50 ;
     LAYER M3 ;
-     RECT 0 0 120 50 ;
+     RECT 0 0.2 120 50 ;
+     RECT 0 0 39.9 0.2 ;
+     RECT 40.12 0 120 0.2 ;
     LAYER M4 ;
-     RECT 0 0 120 50 ;
+     RECT 0 0 120 19.8 ;
+     RECT 0 21.2 120 50 ;
+     RECT 0.2 19.8 119.8 21.2 ;
     LAYER M5 ;
-     RECT 0 0 120 50 ;
+     RECT 0 0 120 49.8 ;
+     RECT 0 49.8 49.8 50 ;
+     RECT 56.2 49.8 120 50 ;
     LAYER M6 ;
      RECT 0 0 120 50 ;
     LAYER M7 ;

@@ -54,6 +54,15 @@ library (pfe_ss) {
         }
       }
     }
+    pin("scan_in[0]") {
+      direction : input;
+    }
+    pin("scan_en") {
+      direction : input;
+    }
+    pin("scan_out[0]") {
+      direction : output;
+    }
     bus("mesh_out") {
       bus_type : mesh_out;
       direction : output;

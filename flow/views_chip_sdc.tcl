@@ -1,0 +1,75 @@
+# Constraints of one mode (VIEWS_MODE) for the chip, on the block's ports alone, with the block's
+# clock insertion at each corner
+
+set start [clock seconds]
+set_thread_count $::env(FLOW_THREADS)
+set design $::env(DESIGN_NAME)
+set mode $::env(VIEWS_MODE)
+
+# insertion of every corner, from the timing model sessions
+set insertion {}
+foreach file $::env(VIEWS_INSERTION_FILES) {
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line clock corner mean minimum maximum registers
+        dict set insertion $clock $corner [list $mean $minimum $maximum $registers]
+    }
+    close $handle
+}
+foreach clock {clk mesh_clk} {
+    foreach corner {ss tt ff} {
+        if {![dict exists $insertion $clock $corner]} {
+            error "views: no insertion of $clock at $corner in $::env(VIEWS_INSERTION_FILES)"
+        }
+    }
+}
+
+# Without the tree, the mode's SDC gives every port delay against the clock alone, and the
+# clocks stay ideal.
+read_db $::env(VIEWS_DB)
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+}
+set ::clock_tree_built 0
+read_sdc $::env(VIEWS_MODE_SDC)
+
+# The timing models hold the block's own derates, so the chip gets none from here.
+unset_timing_derate
+
+# The port budgets count from the registers' mean clock edge, so each ideal clock gets the
+# mean insertion at SS as its latency.
+foreach clock {clk mesh_clk} {
+    set_clock_latency [lindex [dict get $insertion $clock ss] 0] [get_clocks $clock]
+}
+
+set body $::env(VIEWS_DIR)/${design}_chip_$mode.body
+write_sdc -no_timestamp $body
+
+set sdc [expr {$mode eq "func" ? "${design}_chip.sdc" : "${design}_chip_$mode.sdc"}]
+set out [open $::env(VIEWS_DIR)/$sdc w]
+puts $out "# $design, $mode mode, on the block's ports alone (ps, fF)"
+puts $out "# Written by flow/views_chip_sdc.tcl from [file tail $::env(VIEWS_MODE_SDC)] and the signed layout."
+puts $out "#"
+puts $out "# Clock insertion from the clock port to the register clock pins, on the signed layout with"
+puts $out "# its parasitics, one corner a session, without a driving cell at the port (ps). Each pin"
+puts $out "# counts midway between its early and late arrival. SRAM clock pins are left out."
+puts $out "#"
+puts $out [format "#   %-9s %-7s %7s %7s %7s %10s" clock corner mean min max registers]
+foreach clock {clk mesh_clk} {
+    foreach corner {ss tt ff} {
+        lassign [dict get $insertion $clock $corner] mean minimum maximum registers
+        puts $out [format "#   %-9s %-7s %7.1f %7.1f %7.1f %10d" $clock $corner $mean $minimum $maximum $registers]
+    }
+}
+puts $out "#"
+puts $out "# Port delays count from the registers' mean clock edge, as in the block's own constraints,"
+puts $out "# so each clock carries its mean insertion at SS as an ideal latency. For TT or FF, set the"
+puts $out "# latency to that corner's mean above. The timing models hold the block's derates."
+puts $out ""
+set handle [open $body]
+puts -nonewline $out [read $handle]
+close $handle
+close $out
+file delete $body
+
+puts [format "views: %s chip constraints took %d s" $mode [expr {[clock seconds] - $start}]]

@@ -1,0 +1,130 @@
+library (pfe_shift_tt) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,fF);
+  cell ("pfe") {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("mesh_clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("fill_valid") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("120");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("90");
+        }
+      }
+    }
+    pin("mesh_in[0]") {
+      direction : input;
+      timing() {
+        related_pin : "mesh_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("120");
+        }
+      }
+      timing() {
+        related_pin : "mesh_clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("90");
+        }
+      }
+    }
+    pin("scan_in[0]") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("120");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("90");
+        }
+      }
+    }
+    pin("scan_en") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("120");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("90");
+        }
+      }
+    }
+    pin("hit_valid") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("384");
+        }
+      }
+    }
+    pin("hit_last") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("240");
+        }
+      }
+    }
+    pin("scan_out[0]") {
+      direction : output;
+    }
+    bus("mesh_out") {
+      bus_type : mesh_out;
+      direction : output;
+      pin("mesh_out[0]") {
+        direction : output;
+        timing() {
+          related_pin : "mesh_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("120");
+          }
+        }
+      }
+      pin("mesh_out[1]") {
+        direction : output;
+        timing() {
+          related_pin : "mesh_clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("120");
+          }
+        }
+      }
+    }
+  }
+}
