@@ -7,6 +7,10 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 SIM = poppy sim
 EQUIV = eqcheck
 
+# Options of the ECO round's hold repair: pad only the endpoints under the margin, and aim those
+# the guard past it
+export HOLD_REPAIR_OPTIONS = -hold_missed_only -hold_beyond $(ECO_HOLD_GUARD)
+
 # synthesis
 SYNTH_DIR ?= build/synth
 DESIGN_JSON ?= design.json
