@@ -10,16 +10,16 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_SETUP = 40
 export ECO_HOLD_ROUNDS = 3
 export ECO_EDITS = flow/eco_hold.tcl
-# Parasitics of the final layout to repair against; empty for our own extraction
+# Parasitics of the final layout to repair against; empty for sign-off's extraction of its DEF
 export ECO_SPEF ?=
 
 ECO_INPUT_DB := $(FLOW_DIR)/$(DESIGN_NAME)_final.odb
 ECO_GDS := $(FLOW_DIR)/$(DESIGN_NAME)_eco.gds
-ECO_INPUTS := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) $(ECO_INPUT_DB) $(ECO_SPEF) flow/eco.tcl $(ECO_EDITS) flow/report.tcl \
-  flow/gds.py
+ECO_INPUTS := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) $(ECO_INPUT_DB) $(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl flow/extract.tcl \
+  $(ECO_EDITS) flow/report.tcl flow/gds.py
 ECO_SETTINGS := $(SETUP_SETTINGS) ECO_HOLD_MARGIN ECO_HOLD_GUARD ECO_HOLD_BUFFER ECO_HOLD_BUFFER_SETUP \
-  ECO_HOLD_ROUNDS ECO_EDITS ECO_SPEF SETUP_MARGIN SLEW_MARGIN SCAN_ENABLE SHIFT_SDC_FILE RCX_RULES FILL_CELLS \
-  TAP_CELL_NAME GDS_LAYER_TECH GDS_CELLS GDS_ALLOW_EMPTY PYTHON_EXE
+  ECO_HOLD_ROUNDS ECO_EDITS ECO_SPEF HOLD_REPAIR_OPTIONS SETUP_MARGIN SLEW_MARGIN SCAN_ENABLE SHIFT_SDC_FILE \
+  RCX_RULES FILL_CELLS TAP_CELL_NAME GDS_LAYER_TECH GDS_CELLS GDS_ALLOW_EMPTY PYTHON_EXE
 
 .PHONY: eco
 
@@ -37,4 +37,5 @@ $(ECO_GDS): $(STAMPS)/eco.sum
 	ECO_STEP=extract $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_extract.log
 	ECO_STEP=repair $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-$(FLOW_DIR)/$(DESIGN_NAME)_eco.odb $(FLOW_DIR)/$(DESIGN_NAME)_eco.def $(FLOW_DIR)/$(DESIGN_NAME)_eco.v: $(ECO_GDS) ;
+$(FLOW_DIR)/$(DESIGN_NAME)_eco.odb $(FLOW_DIR)/$(DESIGN_NAME)_eco.def $(FLOW_DIR)/$(DESIGN_NAME)_eco.v \
+  $(FLOW_DIR)/$(DESIGN_NAME)_eco.spef: $(ECO_GDS) ;

@@ -51,7 +51,7 @@ proc miss_count {misses} {
     return $total
 }
 
-# parasitics of each corner from our own extraction; ASAP7 has one set of rules for both
+# one SPEF for both corners; ASAP7 has one set of rules
 proc read_parasitics {spef} {
     foreach scene {slow fast} {
         read_spef -corner $scene $spef
@@ -66,16 +66,20 @@ proc summaries {stage report} {
     read_sdc $::env(SDC_FILE)
 }
 
-# The extraction drops the router's patches, so it runs in a session of its own that writes no
-# database. A SPEF named in ECO_SPEF, such as sign-off's own of this layout, takes its place: our
-# extraction gave some nets a third more capacitance than sign-off's, so hold read up to 6.6 ps
-# better here.
+# Parasitics come from OpenROAD's extraction of the DEF, which gives sign-off's SPEF. The layout
+# tool's own extraction gave the nets about a fifth more capacitance from the same rules, so hold
+# read 4 ps better than at sign-off at the worst endpoint and up to 9 ps at others near the margin.
+proc extract_as_signoff {def spef} {
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -no_init \
+        -threads $::env(FLOW_THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+}
+
+# A SPEF named in ECO_SPEF takes the place of the extraction.
 if {$eco_step eq "extract"} {
     if {$::env(ECO_SPEF) ne ""} {
         file copy -force $::env(ECO_SPEF) ${design}_eco_input.spef
     } else {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef ${design}_eco_input.spef
+        extract_as_signoff ${design}_final.def ${design}_eco_input.spef
     }
     read_parasitics ${design}_eco_input.spef
     summaries eco_input ${design}_eco_input
@@ -219,7 +223,7 @@ if {$repair} {
 }
 puts "eco: $changes"
 
-# The database and DEF are written before extraction, which drops the router's patches.
+# The DEF is written first, since the extraction reads it.
 write_db ${design}_eco.odb
 write_def ${design}_eco.def
 write_verilog -remove_cells $physical_cells ${design}_eco.v
@@ -229,8 +233,7 @@ if {$markers > 0 || $antennas > 0} {
 
 # timing on extracted wires
 set step [clock seconds]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef ${design}_eco.spef
+extract_as_signoff ${design}_eco.def ${design}_eco.spef
 read_parasitics ${design}_eco.spef
 report_design_area
 summaries eco ${design}_eco

@@ -1,8 +1,5 @@
 # Edits of the ECO round: limits and setup where they miss, then hold to ECO_HOLD_MARGIN in both modes
 
-# repair target
-set repair_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}]
-
 # The case analysis of scan_en would hide its buffer tree from repair_design.
 set electrical [expr {[dict get $misses func electrical] + [dict get $misses shift electrical]}]
 if {$electrical > 0} {
@@ -17,11 +14,12 @@ if {[dict get $misses func setup] > 0} {
     repair_timing -setup -setup_margin $setup_margin
 }
 
-# Without -hold_missed_only the repair also pads endpoints that already meet the margin: 3,634
-# buffers instead of 1,635 on the routed block.
+# Repair pads only the endpoints under the margin and aims those ECO_HOLD_GUARD past it
+# (HOLD_REPAIR_OPTIONS, in tools/tools.mk). With the guard added to the margin instead, the 1,502
+# endpoints between 15 and 18 ps were padded too: 1,679 buffers where 146 endpoints missed.
 foreach sdc [list $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)] {
     read_sdc $sdc
-    repair_timing -hold -hold_margin $repair_margin -setup_margin $setup_margin -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::env(HOLD_REPAIR_OPTIONS)
 }
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each endpoint still under the margin gets a

@@ -91,8 +91,9 @@ write_verilog -remove_cells $physical_cells ${views}.v
 write_verilog -include_pwr_gnd -remove_cells $physical_cells ${views}_pg.v
 
 # parasitics
+# The ECO round's SPEF is OpenROAD's extraction of the signed DEF, as sign-off extracts it; this
+# tool's own extraction would give a top about a fifth more capacitance and hold about 4 ps better.
 # The rules hold one model for every corner, so one file serves SS, TT and FF.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef ${views}.spef
+file copy -force $::env(VIEWS_SPEF) ${views}.spef
 
 puts [format "views: took %d s" [expr {[clock seconds] - $start}]]
