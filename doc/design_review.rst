@@ -168,10 +168,10 @@ stream table runs one cycle later than planned, so a candidate enters the queue 
 earliest transfer is at n+7. The models added two rules, both now in the RTL: a held fill keeps
 demands off the tag port, and a fill is dropped when a write to its line waits for the tag port
 (``spec.rst``, Model checking). The hit-read-first rule of DR-3 gives the plan's port priorities
-(tag port: invalidate, fill, demand; data port: fill, then hit read) one exception, in a fill's
-first asking cycle. It and the multi-bank precharge of DR-15 were reviewed afterwards (see
-Review of the changes after the plan). The block is about half the first planned size, so the
-die is 217.08 x 108.54 um instead of the planned 225 x 112 um.
+(tag port: invalidate, fill, demand; data port: fill, then hit read) one exception, in the cycle
+after a fill's beat 1 (DR-16). It and the multi-bank precharge of DR-15 were reviewed afterwards
+(see Review of the changes after the plan). The block is about half the first planned size, so
+the die is 217.008 x 108.54 um instead of the planned 225 x 112 um.
 
 
 Second review

@@ -2,12 +2,14 @@
 Integrating ``pfe``
 ====================
 
-The chip places ``pfe`` 12 times, once for each DDR5 channel. Each copy is a 217.08 x 108.54 um
+The chip places ``pfe`` 12 times, once for each DDR5 channel. Each copy is a 217.008 x 108.54 um
 rectangle, long axis east-west, with its request, prefetch and open-row links on the north edge,
 toward the channel's front end and scheduler, and its fill and hit links on the south edge,
 toward the channel's data path. A 320-bit segment of the on-die mesh enters on its west edge and
 leaves on its east edge. All 12 copies use the same views, and no copy depends on another except
-through the mesh. The outline is the one frozen with the RTL (``spec.rst``, RTL freeze).
+through the mesh, and copies abut east to west so that ``mesh_out`` of one meets ``mesh_in`` of
+the next. The outline is the one frozen with the RTL, with its width rounded down to the track
+grid (``spec.rst``, RTL freeze and Floorplan).
 
 
 Pins
@@ -22,9 +24,10 @@ Pins
      - pins
      - layer
    * - north
-     - ``row_*`` and ``pf_*`` over the west logic, ``req_*`` over the tag macros (near
-       x = 139 um), ``clk``, ``rst_n`` and ``scan_en`` in the middle, and the scan chain ends
-     - 163
+     - ``mesh_clk`` and ``mesh_rst_n`` over the west mesh stage, ``row_*`` and ``pf_*`` over
+       the west logic, ``req_*`` over the tag macros (near x = 139 um), ``clk``, ``rst_n`` and
+       ``scan_en`` in the middle, and the scan chain ends
+     - 165
      - M5
    * - south
      - ``fill_*`` and ``hit_*``. Each 128-bit half of ``fill_data`` and ``hit_data`` sits
@@ -33,8 +36,8 @@ Pins
      - 554
      - M3 (``fill_*``), M5 (``hit_*``)
    * - west
-     - ``mesh_in[319:0]``, ``mesh_clk``, ``mesh_rst_n``
-     - 322
+     - ``mesh_in[319:0]`` only, because the neighbour's east edge abuts it
+     - 320
      - M4
    * - east
      - ``mesh_out[319:0]``, bit k at the same height as ``mesh_in[k]``
@@ -118,32 +121,43 @@ Hand-off views
 ==============
 
 ``make views`` writes them into ``build/flow/views`` from the signed database, the final one
-after the ECO round, and ``make check-views`` holds them to the DEF and the netlist.
+after the ECO round, and ``make check-views`` holds them to the DEF, the netlist and the
+technology LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - view
      - contents
    * - ``pfe.gds``
      - the routed block with the kit's cells merged in, on M1 to M7 only, with no shape on M8,
-       M9 or their vias. The SRAM cells are empty: the chip merges the SRAMs' own layouts
+       M9 or their vias. The SRAM cells are empty, and the chip merges the SRAMs' own layouts
    * - ``pfe.lef``
      - the abstract with the outline, the signal pins on their edges and layers, ``VDD`` and
        ``VSS`` as power and ground pins on M7 at the ends of the straps on the north and south
-       edges, and obstructions on M1 to M7 over the whole block
+       edges, and obstructions on M1 to M7 over the whole block except for an opening around
+       each signal pin on the pin's own layer. Wires of other nets that reach into an opening
+       remain obstructions
    * - ``pfe_ss.lib``, ``pfe_tt.lib``, ``pfe_ff.lib``
      - timing models of the functional mode at SS, TT and FF, each written in a session with
        only that corner's libraries, from the routed netlist and its parasitics, and from the
        functional constraints without their driving cells. The SRAMs' one typical view serves
        at every corner, so arcs through them are estimates
+   * - ``pfe_shift_ss.lib``, ``pfe_shift_tt.lib``, ``pfe_shift_ff.lib``
+     - timing models of scan shift, written the same way from the shift constraints, with
+       ``scan_en`` left free so that it has arcs
    * - ``pfe.v``, ``pfe_pg.v``
      - the routed netlist with the scan chains stitched, without fill and taps, and the same
        with its supply connections
    * - ``pfe.spef``
      - the extracted parasitics. The extraction rules hold one model, so one file serves every
        corner
+   * - ``pfe_chip.sdc``, ``pfe_chip_shift.sdc``
+     - the constraints of each mode for the chip, on the block's ports alone. They hold the
+       clocks, the port delays, the case analysis on ``scan_en``, the bounds on the reset pins,
+       the drivers and loads, and the clock insertion of every corner in their header. They
+       hold no derates, because the timing models already include them
    * - ``pfe_func.sdc``, ``pfe_shift.sdc``
      - the block's constraints of each mode as OpenSTA writes them back, with every figure
        resolved. The port delays that follow the clock tree refer to a register clock pin
@@ -152,20 +166,167 @@ after the ECO round, and ``make check-views`` holds them to the DEF and the netl
      - the script in ``stack/`` that derives the seven-layer technology from the installed
        kit, which the chip uses too
 
+Each library is named by its corner, and the shift ones by mode as well (``pfe_shift_ss``),
+while the cell is ``pfe`` in all six. The chip therefore loads either the functional or the shift
+file of a corner for a mode, and the same instances link to it. The shift models have setup and
+hold arcs on ``scan_in`` and ``scan_en`` and clock-to-output arcs on ``scan_out``, against
+``clk`` for chains 0 to 5 and ``mesh_clk`` for chains 6 and 7. In the functional models
+``scan_en`` has no arc, because it is held at 0 there.
+
+
+Openings around the pins
+------------------------
+
+``write_abstract_lef`` blocks every layer over the whole block, and ``flow/abstract_open.py``
+then cuts an opening around each of the 1359 signal pins on its own layer, from the technology
+LEF of the seven-layer stack. Across the pin's track the opening reaches the layer's width plus
+its spacing to a wide shape beyond the pin, and along the track it reaches that spacing. The
+obstruction is wide, so the spacing is the largest one in the layer's spacing table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 25 25
+
+   * - layer
+     - width (um)
+     - spacing (um)
+     - opening across (um)
+     - opening along (um)
+   * - M3
+     - 0.018
+     - 0.018
+     - 0.036
+     - 0.018
+   * - M4
+     - 0.024
+     - 0.072
+     - 0.096
+     - 0.072
+   * - M5
+     - 0.024
+     - 0.072
+     - 0.096
+     - 0.072
+
+The wires of other nets that reach into the openings (115 of them on the signed layout) stay in
+the abstract as obstructions of their own size. The layers above each pin stay blocked, so a
+router reaches a pin on its own layer, along its track from outside the outline, and lands on
+it within the outline at the kit's spacing.
+
+
+Placement grid
+--------------
+
+The copies must still sit on the routing grid. The chip uses the tracks of the stack's script,
+on which M3 repeats every 0.036 um from 0.009 um and M5 every 0.048 um from 0.012 um in x, and
+M4 every 0.048 um from 0.012 um in y. The pins lie on the same tracks counted from the block's
+origin, so the lower left corner of each copy must stand on the grid below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - orientation
+     - x (um)
+     - y (um)
+   * - ``R0``
+     - a multiple of 0.144
+     - a multiple of 0.048
+   * - ``MX``
+     - a multiple of 0.144
+     - 0.012 plus a multiple of 0.048
+   * - ``MY``, ``R180``
+     - not usable
+     - not usable
+
+A copy mirrored about the y axis would need x at 0.018 um plus a multiple of 0.036 um for its M3
+pins and a multiple of 0.048 um for its M5 pins, which no x gives. The width, 217.008 um, is
+1507 steps of 0.144 um, so copies abut east to west on the grid (the floorplan rounds the width
+down to these steps for that reason). The height is 0.012 um past a multiple of 0.048 um, so an
+``MX`` copy can abut an ``R0`` copy from above.
+
+We placed one copy in a top of 240 x 130 um with 16 nets to pins on M3, M4 and M5 on all four
+edges, and routed them with OpenROAD's router. In ``R0`` at (10.08, 10.08) um and in ``MX`` at
+(10.08, 10.092) um every net routed without a violation. With the copy moved off the grid by
+0.072 um in x, or by 0.01 um in x and y, the router stopped on an M5 pin without an access
+point (``clk``, DRT-0073). In ``MY`` and ``R180`` it stopped on an M3 pin (``fill_data[130]``)
+with x at 10.08 um, and on ``clk`` with x at 10.098 um. The abstract without openings
+also routed on the grid in ``R0`` and lost the access points 0.01 um off it.
+
+
+Clock insertion
+---------------
+
+``make views`` measures the insertion from each clock port to the register clock pins in the
+functional model's session of each corner, on the signed layout with its parasitics and without
+a driving cell at the port. Each pin counts midway between its early and late arrival under the
+block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 16 16 24
+
+   * - clock
+     - corner
+     - mean (ps)
+     - min (ps)
+     - max (ps)
+     - register pins
+   * - ``clk``
+     - SS
+     - 226.9
+     - 211.0
+     - 261.3
+     - 7781
+   * - ``clk``
+     - TT
+     - 165.9
+     - 154.3
+     - 187.2
+     - 7781
+   * - ``clk``
+     - FF
+     - 131.4
+     - 121.3
+     - 146.1
+     - 7781
+   * - ``mesh_clk``
+     - SS
+     - 158.4
+     - 154.1
+     - 162.5
+     - 642
+   * - ``mesh_clk``
+     - TT
+     - 121.0
+     - 117.3
+     - 123.1
+     - 642
+   * - ``mesh_clk``
+     - FF
+     - 99.0
+     - 94.7
+     - 101.8
+     - 642
+
+The same table stands in the header of ``pfe_chip.sdc`` and ``pfe_chip_shift.sdc``. Their port
+delays count from the registers' mean clock edge, as in the block's own constraints, so each
+ideal clock carries its SS mean as latency (226.9 ps on ``clk``, 158.4 ps on ``mesh_clk``). To
+use them at TT or FF, set that latency to the corner's mean from the table.
+
 Points for the chip's flow:
 
 * The timing models include the block's on-chip-variation derates (5% on cells, 10% on the
   SRAMs). A top that derates library cells should leave the ``pfe`` cell out of its derates.
-* The obstructions cover the pins' layers over the whole block, so the router reaches a pin only
-  from outside the outline, along its track. Place each copy on the tracks (``place_macro``).
-  A trial top with eight nets to pins on M3, M4 and M5 on all four edges routed clean that way,
-  and off the tracks every pin lost its access points. That trial is the only top routed so far.
+* Place each copy on the grid above. Off the grid the trial's pins lost their access points,
+  with the openings or without them.
 * The LEF has no antenna figures, so a net that crosses the block's edge can break the antenna
   rule at the top while ``check_antennas`` passes.
-* There is no shift-mode timing model: in the functional model ``scan_en`` is held at 0, so
-  ``scan_in`` and ``scan_en`` have no arcs.
-* Flat timing of a top against the block's netlist and SPEF gives hold a few ps worse than the
-  block alone; the ECO round leaves a hold margin at FF for that (``runs/full_signoff.rst``).
+* In the shift models every other port also has arcs, from the functional and the scan paths
+  together at the 10 ns shift period, because ``scan_en`` is not held there.
+* Flat timing of a top against the block's netlist and SPEF can give hold a few ps worse than
+  the block alone; the ECO round leaves a margin of 15 ps at FF for that (``spec.rst``, Hold
+  margin).
 
 
 Clocks
@@ -218,7 +379,7 @@ must be joined.
 Still open
 ==========
 
-* The block is about 26,000 cells at 20 entries, about 56% of the planned 47,000 (DR-9).
 * The SRAMs' timing, power and IR figures rest on typical views and stated powers, and their
   GDS cells are empty.
-* Only a trial top of eight nets has been routed against the abstract.
+* The LEF has no antenna figures.
+* The chip SDCs carry the SS insertion as the clocks' latency; at TT and FF it is set by hand.

@@ -1011,6 +1011,52 @@ wires are estimated.
      - 30
      - 69 ps
 
+Hold margin
+-----------
+
+The hold ECO round leaves at least 15 ps of hold slack at every endpoint, at SS and FF in both
+modes, on top of the constraints' 8 ps of hold uncertainty, read on sign-off's parasitics. The
+margin is what the block keeps so that a top that times it flat, with its netlist and SPEF or
+with its timing models, still meets hold. Only FF matters, because hold at SS stays above 30 ps.
+The terms are for the worst endpoint at FF (``runs/hold_eco.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - term
+     - ps
+     - source
+   * - hold that flat timing of a top takes inside a block
+     - 6
+     - 4 to 6 ps on other ASAP7 blocks in the sign-off command's notes on closing
+   * - routing of the ECO's new cells
+     - 0.7
+     - a trial of the round
+   * - reference pin of the port budgets, one timing session against another
+     - 0.4
+     - 13.8, 13.1 and 13.5 ps in three sessions, the same endpoint
+   * - the round's extraction against sign-off's
+     - 0
+     - the round extracts as sign-off does; the router's own extraction read 4.0 ps better
+   * - hand-off SPEF against sign-off's
+     - 0
+     - ``make views`` copies the round's SPEF
+   * - clock port driver in every arc of the timing models
+     - 0
+     - the models are written from constraints without ``set_driving_cell``
+   * - fast model written with the slow corner loaded
+     - 0
+     - each corner's model is written in a session of its own
+   * - **sum**
+     - **7.1**
+     -
+
+The terms add up to 7.1 ps. Before the round read sign-off's parasitics they added up to 15.1 ps,
+which is where the 15 ps came from. The margin stays at 15 ps, and the 7.9 ps that no term claims
+now covers what is not timed: sign-off grounds every coupling capacitance, so crosstalk on hold
+paths is not seen, and the flat-timing term is taken from other blocks, not measured on ``pfe``.
+
 
 Size
 ====
@@ -1050,6 +1096,12 @@ The RTL was frozen at commit 060c396, the RTL that the first full sign-off run j
 (``runs/full_signoff.rst``). Its outline is the die of that run: 217.08 x 108.54 um
 (23,562 um\ :sup:`2`), with the core at 212.76 x 104.22 um. A later change to the RTL needs a
 reason from a report, a review or a failing test.
+
+For the release the width was rounded down by 0.072 um to 217.008 um, 1,507 steps of 0.144 um,
+the common pitch of the M3 and M5 tracks. Copies that abut east to west at the block's width
+then keep their north and south pins on the chip's tracks, which a router needs to reach them
+(``integration.rst``, Placement grid). The die is 217.008 x 108.54 um (23,554 um\ :sup:`2`),
+within the specification's outline limit, and the core 212.688 x 104.22 um.
 
 Three changes followed, each for a review finding, and the floorplan script gave the same
 outline after each:
@@ -1126,7 +1178,7 @@ die of about 217.1 x 108.5 um (estimate).
     |   |                          |    |       |    |    |       |    |        |   |
     +---+--------------------------+----+-------+----+----+-------+----+--------+---+
          south: fill_data and hit_data under L and H, control west of A, VDD and VSS
-         west: mesh_in, mesh_clk, mesh_rst_n                        east: mesh_out
+         west: mesh_in                                              east: mesh_out
 
          A and B: low halves of banks 0 and 1, C and D: high halves of banks 0 and 1
 
@@ -1215,7 +1267,7 @@ Mesh stages
 -----------
 
 Mesh stage 1 is an exclusive fence at the west edge (x = 2.16 to 6.48 um) and stage 2 one at
-the east edge (x = 208.44 to 212.76 um), each 4.32 um wide over the full height. Each fence
+the east edge (x = 208.368 to 212.688 um), each 4.32 um wide over the full height. Each fence
 holds its 320 flops and the 320 cells between them and their ports. The 320 wires of the middle
 stage are planned east-west over the logic and the data macros on M6, with repeaters outside the
 macros, and cross about 202 um in one mesh cycle. At placement ``mesh_clk`` has 363.5 ps of
@@ -1235,10 +1287,10 @@ Pins
      - pins
      - layer
    * - north
-     - ``row_*`` and ``pf_*`` over the west logic, ``req_*`` over the tag macros, ``clk``,
-       ``rst_n`` and ``scan_en`` in the middle, each chain's ``scan_in`` and ``scan_out`` over
-       its area
-     - 163
+     - ``mesh_clk`` and ``mesh_rst_n`` over the west mesh stage, ``row_*`` and ``pf_*`` over the
+       west logic, ``req_*`` over the tag macros, ``clk``, ``rst_n`` and ``scan_en`` in the
+       middle, each chain's ``scan_in`` and ``scan_out`` over its area
+     - 165
      - M5
    * - south
      - ``fill_data`` and ``hit_data`` under channels L and H, the links' control west of
@@ -1246,8 +1298,8 @@ Pins
      - 554
      - M3 (``fill_*``), M5 (``hit_*``)
    * - west
-     - ``mesh_in[319:0]``, ``mesh_clk``, ``mesh_rst_n``
-     - 322
+     - ``mesh_in[319:0]``
+     - 320
      - M4
    * - east
      - ``mesh_out[319:0]``, bit k at the same height as ``mesh_in[k]``
@@ -1259,7 +1311,11 @@ Pins
      - M7
 
 Signal pins keep a pitch of at least 0.144 um and stay off the tracks of the power straps. On
-the west edge the 322 pins are spread over the 103.14 um of the core height.
+the west edge the 320 pins are spread over the core height, and bit k of ``mesh_out`` sits at
+exactly the height of ``mesh_in[k]``, so that abutted copies meet pin to pin. The plan put
+``mesh_clk`` and ``mesh_rst_n`` on the west edge too. There they would face the neighbour's east
+edge, where a router cannot reach them, and they would push some mesh bits off the height of
+their ``mesh_out`` partners, so they stand on the north edge over the west mesh stage.
 
 
 Power grid
