@@ -282,8 +282,8 @@ proc pin_edge {box} {
 }
 
 set pin_targets {
-    {clk rst_n req_* row_* pf_* scan_*} north {M5}
-    {mesh_clk mesh_rst_n mesh_in*} west {M4}
+    {clk rst_n req_* row_* pf_* scan_* mesh_clk mesh_rst_n} north {M5}
+    {mesh_in*} west {M4}
     {mesh_out*} east {M4}
     {fill_* hit_*} south {M3 M5}
     {VDD VSS} {north south} {M7}

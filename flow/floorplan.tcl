@@ -46,8 +46,10 @@ foreach inst [$block getInsts] {
 # The die is 2:1, east-west. Its height is solved from the core area that gives the target
 # utilization with cells, taps and macros; taps are estimated from the rows of the last pass.
 # The width is rounded down to whole steps of 0.144 um, the common pitch of the M3 and M5
-# tracks, so that copies abutting east and west keep their edge pins on the chip's tracks.
+# tracks, so that copies abutting east and west keep their edge pins on the chip's tracks. The
+# core then takes whole sites, so the east margin may be a little wider than the west one.
 set site_height 0.27
+set site_width 0.054
 set pin_grid 0.144
 set margin $::env(CORE_MARGIN)
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
@@ -60,7 +62,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_height [expr {$rows * $site_height}]
     set die_height [expr {$core_height + 2 * $margin}]
     set die_width [expr {floor(2 * $die_height / $pin_grid + 1e-6) * $pin_grid}]
-    set core_width [expr {$die_width - 2 * $margin}]
+    set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
     set tap_total [expr {$rows * (2 + ceil($core_width / $::env(TAP_DISTANCE))) * $tap_area}]
 }
 set core_x0 $margin
