@@ -240,7 +240,7 @@ early: $(PLACED_DEF)
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad place check-placed-bad \
   check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
-  check-views-bad equiv early
+  check-views-bad trial-pins-bad trial-timing-bad equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -260,8 +260,11 @@ ci:
 SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views
 .PHONY: signoff
 
+# --release adds the release bars: nothing may stand in signoff/pending.
+SIGNOFF_FLAGS ?= --release
+
 signoff: $(SIGNED_GDS) $(SIGNED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift slvt-share CHECK_NETLIST=$(SIGNED_NETLIST) || status=1; \
@@ -270,3 +273,4 @@ signoff: $(SIGNED_GDS) $(SIGNED_DEF)
 # ECO round and hand-off views
 include flow/eco.mk
 include flow/views.mk
+include flow/trial_top.mk
