@@ -1101,7 +1101,7 @@ For the release the width was rounded down by 0.072 um to 217.008 um, 1,507 step
 the common pitch of the M3 and M5 tracks. Copies that abut east to west at the block's width
 then keep their north and south pins on the chip's tracks, which a router needs to reach them
 (``integration.rst``, Placement grid). The die is 217.008 x 108.54 um (23,554 um\ :sup:`2`),
-within the specification's outline limit, and the core 212.688 x 104.22 um.
+within the specification's outline limit, and the core, in whole sites, 212.652 x 104.22 um.
 
 Three changes followed, each for a review finding, and the floorplan script gave the same
 outline after each:
@@ -1267,7 +1267,7 @@ Mesh stages
 -----------
 
 Mesh stage 1 is an exclusive fence at the west edge (x = 2.16 to 6.48 um) and stage 2 one at
-the east edge (x = 208.368 to 212.688 um), each 4.32 um wide over the full height. Each fence
+the east edge (x = 210.492 to 214.812 um), each 4.32 um wide over the full height. Each fence
 holds its 320 flops and the 320 cells between them and their ports. The 320 wires of the middle
 stage are planned east-west over the logic and the data macros on M6, with repeaters outside the
 macros, and cross about 202 um in one mesh cycle. At placement ``mesh_clk`` has 363.5 ps of

@@ -55,4 +55,85 @@ if {[info exists ::env(VIEWS_INSERTION_FILE)]} {
     close $out
 }
 
+# derates of the clock-to-output arcs
+# write_timing_model derates the setup, hold and pulse width checks but writes the clock-to-output
+# arcs at underated delays. Each output's tables are therefore scaled by its arrival with the
+# derates over its arrival without them, late in the plain groups and early in the groups with an
+# sdf_cond, which hold the early times. The derates scale delays and never slews, so one ratio
+# holds at every load and clock slew of a path that takes a single derate.
+set arrivals {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}
+set derated {}
+foreach port [get_ports -filter "direction == output"] {
+    foreach arrival $arrivals {
+        dict set derated [get_name $port] $arrival [get_property $port $arrival]
+    }
+}
+unset_timing_derate
+set ratios {}
+set late_factors {}
+set early_factors {}
+foreach port [get_ports -filter "direction == output"] {
+    foreach arrival $arrivals {
+        set plain [get_property $port $arrival]
+        if {$plain > 0 && $plain < 1e9} {
+            set ratio [expr {[dict get $derated [get_name $port] $arrival] / $plain}]
+            dict set ratios [get_name $port] $arrival $ratio
+            if {[string match arrival_max_* $arrival]} {
+                lappend late_factors $ratio
+            } else {
+                lappend early_factors $ratio
+            }
+        }
+    }
+}
+
+set lib $::env(VIEWS_DIR)/$model.lib
+set in [open $lib]
+set lines [split [read -nonewline $in] \n]
+close $in
+set pin ""
+set edge_arc 0
+set factor ""
+set scaled 0
+set tables 0
+set out [open $lib.new w]
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set edge_arc 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set edge_arc 0
+        set early 0
+        set tables 0
+    } elseif {[regexp {^\s*timing_type : \w+_edge;} $line]} {
+        set edge_arc 1
+    } elseif {[regexp {^\s*sdf_cond :} $line]} {
+        if {$tables} {
+            error "views: sdf_cond of $pin after its tables"
+        }
+        set early 1
+    } elseif {$edge_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+        set arrival [expr {$early ? "arrival_min_$edge" : "arrival_max_$edge"}]
+        if {![dict exists $ratios $pin $arrival]} {
+            error "views: $pin has a clock-to-output arc but no $arrival"
+        }
+        set factor [dict get $ratios $pin $arrival]
+        incr scaled
+        incr tables
+    } elseif {$factor ne "" && [regexp {^(\s*(?:values\()?")([^"]+)(".*)$} $line -> head values tail]} {
+        set values [lmap value [split $values ,] {format %.2f [expr {$value * $factor}]}]
+        set line $head[join $values ,]$tail
+    } elseif {[regexp {^\s*\}} $line]} {
+        set factor ""
+    }
+    puts $out $line
+}
+close $out
+if {!$scaled} {
+    error "views: no clock-to-output table in $lib"
+}
+file rename -force $lib.new $lib
+puts [format "views: %d clock-to-output tables derated, late by %.4f to %.4f, early by %.4f to %.4f" \
+    $scaled [tcl::mathfunc::min {*}$late_factors] [tcl::mathfunc::max {*}$late_factors] \
+    [tcl::mathfunc::min {*}$early_factors] [tcl::mathfunc::max {*}$early_factors]]
+
 puts [format "views: %s %s model took %d s" $mode $corner [expr {[clock seconds] - $start}]]
