@@ -254,13 +254,32 @@ with x at 10.08 um, and on ``clk`` with x at 10.098 um. The abstract without ope
 also routed on the grid in ``R0`` and lost the access points 0.01 um off it.
 
 
+Two copies side by side
+-----------------------
+
+``make trial-top`` builds a small top from the views alone, after ``make views``. Two copies in
+``R0`` abut at x = 0 and 217.008 um, ``mesh_out[k]`` of the west copy meets ``mesh_in[k]`` of the
+east copy pin to pin on M4, every other signal pin has a port of the top, and M6 rails along the
+north and south edges join the copies' M7 supply pins. ``checks/trial_pins.py`` first checks
+that each mesh bit's pins face each other on one layer at one height and that nothing else
+stands on the west or east edge. The router leaves 0 violations and nothing above M7. The mesh
+path between the copies is then timed at SS and FF twice, on the timing models and flat with
+both netlists and SPEF, which is the project's flat timing across a hierarchy. On the release
+views both methods agree within 1 ps, with at least 547 ps of setup slack at SS, 68.7 ps of hold
+slack at FF, and the 350 ps budgets out of and into the block met (``runs/trial_top.rst``).
+
+Flat timing needs one SPEF in which each net that crosses a copy's edge is whole. Read with
+``read_spef -path`` for each copy beside the top's SPEF, such nets were timed without their
+wires, so ``flow/trial_top_spef.py`` joins the pieces at the copies' pins.
+
 Clock insertion
 ---------------
 
 ``make views`` measures the insertion from each clock port to the register clock pins in the
 functional model's session of each corner, on the signed layout with its parasitics and without
 a driving cell at the port. Each pin counts midway between its early and late arrival under the
-block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are left out.
+block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are left out. The
+figures below are those of the release layout (``runs/release_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -274,50 +293,54 @@ block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are 
      - register pins
    * - ``clk``
      - SS
-     - 226.9
-     - 211.0
-     - 261.3
-     - 7781
+     - 221.0
+     - 201.2
+     - 248.5
+     - 7782
    * - ``clk``
      - TT
-     - 165.9
-     - 154.3
-     - 187.2
-     - 7781
+     - 162.0
+     - 146.5
+     - 181.4
+     - 7782
    * - ``clk``
      - FF
-     - 131.4
-     - 121.3
-     - 146.1
-     - 7781
+     - 128.5
+     - 114.0
+     - 145.4
+     - 7782
    * - ``mesh_clk``
      - SS
-     - 158.4
-     - 154.1
-     - 162.5
+     - 170.0
+     - 166.0
+     - 173.2
      - 642
    * - ``mesh_clk``
      - TT
-     - 121.0
-     - 117.3
-     - 123.1
+     - 131.7
+     - 126.7
+     - 136.2
      - 642
    * - ``mesh_clk``
      - FF
-     - 99.0
-     - 94.7
-     - 101.8
+     - 109.1
+     - 103.4
+     - 114.3
      - 642
 
 The same table stands in the header of ``pfe_chip.sdc`` and ``pfe_chip_shift.sdc``. Their port
 delays count from the registers' mean clock edge, as in the block's own constraints, so each
-ideal clock carries its SS mean as latency (226.9 ps on ``clk``, 158.4 ps on ``mesh_clk``). To
+ideal clock carries its SS mean as latency (221.0 ps on ``clk``, 170.0 ps on ``mesh_clk``). To
 use them at TT or FF, set that latency to the corner's mean from the table.
 
 Points for the chip's flow:
 
 * The timing models include the block's on-chip-variation derates (5% on cells, 10% on the
   SRAMs). A top that derates library cells should leave the ``pfe`` cell out of its derates.
+  The writer derates only the checks, so ``make views`` scales each clock-to-output table by
+  its output's derated over underated arrival (1.05 late, 0.95 early). The models' clock-tree
+  latency groups (``min_clock_tree_path``, ``max_clock_tree_path``) stay underated; use the
+  insertion table above instead.
 * Place each copy on the grid above. Off the grid the trial's pins lost their access points,
   with the openings or without them.
 * The LEF has no antenna figures, so a net that crosses the block's edge can break the antenna

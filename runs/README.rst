@@ -15,7 +15,12 @@ e80cb45*   placement   +63.2          0           -18.5     none        not run 
 0095d60    routed      +74.0          0           +6.4      none        0         38697  6,090    full_signoff.rst (sign-off)
 e3ccb1e    routed      +64.4          0           +8.3      none        0         39828  6,164    second_signoff.rst (layout checks)
 3c3a5c6    ECO         +97.6          0           +13.5     none        0         41350  6,281    second_signoff.rst (SIGNOFF PASS)
+c959668+   ECO         +97.8          0           +15.0     none        0         39961  6,180    hold_eco.rst (ECO change)
+22734bb    ECO         +75.8          0           +15.0     none        0         39753  6,163    release_signoff.rst (SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the
 units changed after it only in one port rename.
+
+\+ The ECO change on the signed RTL and flow (84a076e, 554389d); sign-off ran its layout and
+timing checks only.

@@ -68,9 +68,10 @@ On the rebuilt block ``signoff run signoff/pfe.toml -j 4 --only
 slack,clocks,electrical,sdc,constrained,routing,placement,grid,macros`` passed all nine groups
 (SIGNOFF PARTIAL, 28 min): setup +91.6 ps (func, SS), hold +12.0 ps (FF), port skew 20.3 ps,
 against +97.6 ps, +13.5 ps and 24.9 ps for the signed block (``runs/second_signoff.rst``).
-``make check-floorplan`` fails in one item only, because ``checks/floorplan.tcl`` still expects
-both pins on the west edge:
-``FAIL pin: 1361 ports checked: {mesh_clk on the north edge, M5} {mesh_rst_n on the north edge, M5}``.
+``make check-floorplan`` then failed in one item only, because ``checks/floorplan.tcl`` still
+expected both pins on the west edge
+(``FAIL pin: 1361 ports checked: {mesh_clk on the north edge, M5} {mesh_rst_n on the north edge, M5}``).
+The check now expects them on the north edge (commit 22734bb).
 
 
 Routing
@@ -85,20 +86,20 @@ views and placement                             router result
 gap), its ``mesh_clk`` and ``mesh_rst_n`` left  y 54.05 to 54.22 (bit 159 beside
 out                                             ``mesh_rst_n``)
 8e36349 with the new pin plan, 72 nm gap        0 violations
-e455eee                                         0 violations, copies abut exactly
+22734bb (release)                               0 violations, copies abut exactly
 ==============================================  =============================================
 
 The first two rows were diagnostic runs of ``flow/trial_top.tcl`` with the two unreachable pins
 disconnected. The outline of 217.08 um is no multiple of the M5 pitch (48 nm), so a copy at
 that x has all its M5 pins half a track off, and ``place_macro`` moves it to 217.152 um, the
-next x on every layer's tracks. Commit e455eee holds the new pin plan, the outline rounded down
-to 217.008 um (a multiple of 0.144 um), the abstract that opens the pin layers around every
-signal pin and the ECO round on sign-off's parasitics. Its block was built from a clean folder
-(synthesis to views, 7 min), and there ``place_macro`` keeps the east copy at the block's width.
+next x on every layer's tracks. The floorplan now rounds the width down to 217.008 um, a
+multiple of 0.144 um, and the core to whole sites (commits d45fb56 and 22734bb).
 
-In that run the top has 2,396 nets, 2,074 signal ports and 18,387 um of wire (M3 4,667, M4
-5,968, M5 7,752 um) with 6 vias. The layer check found no shape on M8, M9, V7, V8 or V9 in the
-top's GDS or DEF (``layers: ... 0 failures``).
+The release run (views of the block built from a clean clone of 22734bb, timing models rewritten
+with the derate fix of 5b586c5, ``make trial-top`` at four threads) placed the copies at x = 0
+and 217.008 um, 0.000 um apart. The top has 2,396 nets, 2,074 signal ports and 18,387 um of
+wire (M3 4,667, M4 5,968, M5 7,752 um), and the router ended with 0 violations. The layer check
+found no shape on M8, M9, V7, V8 or V9 in the top's GDS or DEF (``layers: ... 0 failures``).
 
 
 Timing of the mesh between the copies
@@ -119,11 +120,13 @@ hierarchical pin, and the timing script stops if a driver with a load is left un
 (given the top's SPEF alone, it stopped on 84,948 drivers). Two unused full-adder outputs in
 each copy have no net in the block's SPEF and are let through.
 
-Figures from e455eee, in ps. ``out`` is from the west copy's ``mesh_clk`` pin to its
+Figures of the release run, in ps. ``out`` is from the west copy's ``mesh_clk`` pin to its
 ``mesh_out`` pin, ``wire`` is the top's net, ``in`` is what the east copy's ``mesh_in`` pin
 requires against its own ``mesh_clk`` pin (setup or hold time with the uncertainty), and
 ``change`` is the flat slack minus the models' slack. Flat, ``out`` ends at the west copy's
-output buffer and ``wire`` runs to the east copy's input buffer.
+output buffer and ``wire`` runs to the east copy's input buffer, and the clock is taken from
+the first point inside each copy, so ``out`` and ``in`` are split differently from the models
+while their sum agrees.
 
 Setup at SS:
 
@@ -131,14 +134,14 @@ Setup at SS:
 mesh   model                        flat
 bit    out    wire   in     slack   out    wire   in     slack   change
 =====  =====  =====  =====  ======  =====  =====  =====  ======  ======
-234    444.3  0.0    -35.8  590.8   465.7  0.6    -36.0  568.9   -21.9
-217    419.4  0.0    -14.3  594.2   439.6  0.6    -14.5  573.5   -20.7
-215    406.6  0.0    -6.6   599.3   426.1  0.7    -6.9   579.3   -20.0
-301    420.5  0.0    -21.4  600.2   440.8  0.5    -21.4  579.3   -20.9
-280    401.8  0.0    -3.1   600.6   421.1  0.6    -3.1   580.6   -20.0
+304    466.1  0.0    -16.1  547.2   455.7  0.5    -8.2   547.9   +0.7
+317    464.7  0.0    -16.0  548.5   454.3  0.5    -8.1   549.2   +0.7
+270    456.6  0.0    -14.0  554.6   446.3  0.4    -6.1   555.3   +0.7
+297    451.1  0.0    -11.7  557.8   441.3  0.4    -3.8   558.0   +0.2
+319    453.7  0.0    -15.6  559.1   443.6  0.5    -7.6   559.4   +0.3
 =====  =====  =====  =====  ======  =====  =====  =====  ======  ======
 
-Over all 320 paths, flat minus models ranges from -21.9 to -15.5 ps (mean -17.8 ps).
+Over all 320 paths, flat minus models ranges from +0.1 to +1.0 ps (mean +0.3 ps).
 
 Hold at FF:
 
@@ -146,32 +149,32 @@ Hold at FF:
 mesh   model                        flat
 bit    out    wire   in     slack   out    wire   in     slack   change
 =====  =====  =====  =====  ======  =====  =====  =====  ======  ======
-221    182.5  0.0    109.5  70.3    172.9  0.5    109.4  61.3    -9.0
-54     183.1  0.0    109.5  70.9    173.5  0.4    109.4  61.8    -9.1
-5      182.3  0.0    108.7  70.9    172.7  0.5    108.7  61.8    -9.1
-12     183.7  0.0    110.0  71.0    174.0  0.5    109.9  61.9    -9.1
-66     183.5  0.0    109.8  71.0    173.8  0.4    109.6  61.9    -9.1
+257    168.9  0.0    95.3   68.8    160.1  0.4    85.8   68.7    -0.1
+292    169.7  0.0    95.5   69.3    160.7  0.5    85.9   69.2    -0.1
+245    168.2  0.0    93.8   69.5    159.1  0.6    84.3   69.4    -0.1
+140    168.7  0.0    94.1   69.7    159.9  0.3    84.6   69.6    -0.1
+275    170.7  0.0    94.4   71.4    161.8  0.4    84.9   71.3    -0.1
 =====  =====  =====  =====  ======  =====  =====  =====  ======  ======
 
-Over all 320 paths, flat minus models ranges from -12.2 to -9.0 ps (mean -10.1 ps).
+Over all 320 paths, flat minus models ranges from -0.5 to 0.0 ps (mean -0.1 ps).
 
-The difference lies in ``out``. Flat timing run again with every derate at 1.0 shows why: the
-models' clock-to-output arcs equal flat timing without derates, and their setup and hold arcs
-equal flat timing with them.
+Before the derate fix the models read the same top 15.4 to 21.5 ps better at SS setup and 9.0
+to 12.3 ps better at FF hold than flat timing. Flat timing run again with every derate at 1.0
+showed why: the models' clock-to-output arcs equalled flat timing without derates, and their
+setup and hold arcs flat timing with them. ``write_timing_model`` derates the checks only, so
+``flow/views_corner.tcl`` now scales each clock-to-output table by its output's derated over
+underated arrival (exactly 1.05 late and 0.95 early on every output at every corner).
 
-=====  ======  ==============  ===============  =============  ===============
-bit    corner  models ``out``  flat, no derate  models ``in``  flat, derated
-=====  ======  ==============  ===============  =============  ===============
-234    SS      444.3           443.5            -35.8          -36.0
-221    FF      182.5           182.0            109.5          109.4
-=====  ======  ==============  ===============  =============  ===============
+=========  ========  ========  ========  ========
+worst      models,   models,   flat
+slack      before    after
+=========  ========  ========  ========  ========
+SS setup   569.4     547.2     547.9
+FF hold    77.7      68.8      68.7
+=========  ========  ========  ========  ========
 
-So a top timed on the models misses the 5% derate of the launching copy's clock tree and
-output path, about 20 ps at SS and 10 ps at FF on these paths, although the integration notes
-state that the models include the block's derates.
-
-The budgets count from the clock at the block's reference register, 194.9 ps inside the west
-copy and 195.8 ps inside the east one at SS (flat); the models' figures use the same latencies.
+The budgets count from the clock at the block's reference register, 168.5 ps inside the west
+copy and 168.9 ps inside the east one at SS (flat); the models' figures use the same latencies.
 The outside delay after the west copy's ``mesh_out`` is the wire and the east copy's share less
 one uncertainty, and the input delay at the east copy's ``mesh_in`` is the west copy's share and
 the wire, each corrected for the skew between the copies' clock pins:
@@ -179,25 +182,21 @@ the wire, each corrected for the skew between the copies' clock pins:
 =========  ==========================================  ===================================
 method     outside delay after ``mesh_out`` (of 350)   input delay at ``mesh_in`` (of 350)
 =========  ==========================================  ===================================
-models     162.5 ps (bit 280)                          249.2 ps (bit 234)
-flat       163.2 ps (bit 280)                          271.3 ps (bit 234)
+models     139.9 ps (bit 170)                          300.0 ps (bit 304)
+flat       149.7 ps (bit 170)                          291.4 ps (bit 304)
 =========  ==========================================  ===================================
-
-With the new pin plan on 8e36349 (72 nm gap) the figures were close: worst setup +529.1 ps on
-the models and +506.9 ps flat, worst hold +83.8 and +74.6 ps, budgets 192.8 and 299.3 ps at
-most.
 
 
 Run time
 --------
 
-``make trial-top`` took 3 min 25 s on the views of e455eee at four threads (5 min 17 s in an
-earlier run beside other jobs): 2 s for placement and routing, about 40 s for the flat SPEF,
-66 to 68 s for each flat corner and 2 s for each model corner. It stays out of CI. The pin
+``make trial-top`` took about 4 minutes at four threads beside other jobs: 2 s for placement
+and routing, about 40 s for the flat SPEF, 66 to 81 s for each flat corner and 2 s for each
+model corner. It stays out of CI. The pin
 check fails as it must on a bad abstract (``make trial-pins-bad``, input
 ``tests/cases/trial_pins_bad.lef``), and the comparison on bad reports with a missed input
 budget and a negative hold slack (``make trial-timing-bad``, ``tests/cases/trial_timing_bad``).
-Each takes under a second and could join CI.
+Each takes under a second and runs in CI.
 
 
 Not checked
@@ -210,8 +209,7 @@ Not checked
 * The clock ports drive both copies through bare wire, with 38 ps of slew at the copies'
   ``mesh_clk`` pins and 48 ps at their ``clk`` pins at SS, against a BUFx4 driver in the
   block's constraints. A chip would buffer each copy's clock.
-* Why the timing models' clock-to-output arcs come without the derates; only their effect was
-  measured.
-* Sign-off on the block of e455eee; the partial sign-off above ran on 8e36349 with the new pin
-  plan.
-* ``checks/floorplan.tcl`` still expects ``mesh_clk`` and ``mesh_rst_n`` on the west edge.
+* The models' clock-tree latency groups stay underated; only the clock-to-output tables are
+  scaled.
+* Sign-off of the block ran on the release layout (``runs/release_signoff.rst``); the partial
+  sign-off above ran on 8e36349 with the new pin plan.
