@@ -70,6 +70,60 @@ minutes. The lines of the report:
 ``--record`` cannot be combined with ``--release`` ("CI and releases compare figures with the
 record"), so the release run below ran on the recorded figures.
 
+The release run
+---------------
+
+``make signoff`` on a clean clone of the release commit 79743ec, with an empty build folder,
+rebuilt the layout (its DEF and GDS byte for byte those of the recorded run), ran ``signoff run
+signoff/pfe.toml -j 8 --release --out build/signoff/full`` and then the project's own checks on
+the signed layout. It ended with exit code 0 after 44 min 22 s. The release bars found nothing
+open (``signoff/pending`` is empty), and every figure lay within the record's 2%.
+
+::
+
+    PASS  lock        2 of 2 items passed
+    PASS  size        2 of 2 items passed
+    PASS  design      14 of 14 items passed
+    PASS  structure   7 of 7 items passed
+    PASS  placement   4 of 4 items passed
+    PASS  grid        7 of 7 items passed
+    PASS  equiv       6 of 6 items passed
+    PASS  parasitics  3 of 3 items passed
+    PASS  electrical  13 of 13 items passed
+    PASS  slack       36 of 36 items passed
+    PASS  corners     11 of 11 items passed
+    PASS  frozen      7 of 7 items passed
+    PASS  crossings   3 of 3 items passed
+    PASS  lvs         7 of 7 items passed
+    PASS  bench       16 of 16 items passed
+    PASS  coverage    3 of 3 items passed
+    PASS  power       4 of 4 items passed
+    PASS  routing     6 of 6 items passed
+    PASS  macros      11 of 11 items passed
+    PASS  exceptions  3 of 3 items passed
+    PASS  constrained 19 of 19 items passed
+    PASS  clocks      16 of 16 items passed
+    PASS  sdc         23 of 23 items passed
+    PASS  ir          2 of 2 items passed
+    PASS  gatesim     24 of 24 items passed
+    PASS  drc         3 of 3 items passed
+    PASS  mutants     2 of 2 items passed
+    PASS  rtl         6 of 6 items passed
+    PASS  goals       5 of 5 items passed
+    PASS  faults      4 of 4 items passed
+    PASS  record      25 of 25 items passed
+    SIGNOFF PASS pfe: 31 passed; not applicable: antenna, rebuilt, levels
+
+    XCHECK PASS: control outputs known from controller edge 7 and mesh edge 10 to the end
+    floorplan check: all passed
+    layers: build/flow/pfe_eco.gds and build/flow/pfe_eco.def, 0 failures
+    views: 0 failures
+    SCAN SHIFT PASS: 8 chains, 2850 shifts
+    slvt share: 877 of 39761 instances are SLVT (2.21%), limit 25%
+    SLVT SHARE PASS
+
+Its figures equal those of the recorded run in the table below.
+
 ==================================  ===================  ===================
 figure                              second sign-off      release layout
 ==================================  ===================  ===================

@@ -16,9 +16,10 @@ and east edges, and the supply pins at the M7 strap ends on the north and south 
 
 ## Targets and results
 
-Figures come from the release sign-off (`runs/release_signoff.rst`, clean clone of commit
-22734bb, `signoff run signoff/pfe.toml -j 8 --record`), which ended **SIGNOFF PASS**, unless
-another run is named. `signoff/pending` is empty.
+Figures come from the release sign-off (`runs/release_signoff.rst`): `make signoff` on a clean
+clone of the release commit 79743ec, which runs `signoff run signoff/pfe.toml --release` and
+ended **SIGNOFF PASS**, unless another run is named. The recorded run on the same layout
+(commit 22734bb, `--record`) gave the same figures. `signoff/pending` is empty.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -46,8 +47,10 @@ estimate.
 
 ## Status
 
-The block is signed off. The release layout gave SIGNOFF PASS with all 30 applicable checks,
-goals 5 of 5 and the four listed faults caught, and the project's own checks passed on it
+The block is signed off. `make signoff` on a clean clone of the release commit 79743ec rebuilt
+the layout, gave SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the four listed faults
+caught, the record within 2%) and passed the project's own checks (`xcheck`, `check-floorplan`,
+`check-layers`, `check-views`, `scan-shift`, `slvt-share`), in 44 minutes
 (`runs/release_signoff.rst`). The RTL was frozen at commit 060c396 and changed three times
 since, each time for a review finding (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`,
 DR-3, DR-15 and DR-16).
@@ -92,7 +95,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (which stops on 
 that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
 placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
 the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the equivalence proof of the
-placed netlist against the RTL, and `signoff run --early` on the placed DEF.
+placed netlist against the RTL, and `signoff run --early` on the placed DEF. On a clean clone of commit 79743ec with an
+empty home folder it passed 20 steps of 20 in 8 min 42 s on 15 cores.
 
 The whole sign-off: `make signoff` builds the routed block, the ECO round, its GDS and the views
 from a clean checkout (about ten minutes at four threads), runs `signoff run signoff/pfe.toml
@@ -114,7 +118,7 @@ each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. What is signed off is the block `pfe` at
+Release 1.0 is commit 79743ec, tagged `v1.0` in this repository. What is signed off is the block `pfe` at
 `STREAM_ENTRIES` = 20: its RTL, the routed and ECO-repaired layout that `make signoff` rebuilds
 from the checkout, and the SIGNOFF PASS of `signoff run --release` on it with the project's own
 checks (`runs/release_signoff.rst`).
