@@ -301,7 +301,8 @@ banks; an activate's mask forced to zero; the mask compare and the give-way deci
        line misses, ``FILLS`` reads 7 for 8 and two tracker entries stay taken. The model
        passes, and stops with the staging bound error with the fix off. The trace needs a
        backlog of read hits in the hit queue (three configuration reads and four read hits
-       ahead), which the random runs never build.
+       ahead), which the random runs never build. Sign-off of the changed block, with the
+       fault listed: ``runs/release_signoff.rst``.
 
 Other ways for a fill to reach the head of staging late were looked for, in the RTL and with
 variants of ``+test=fill_late``:
