@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=write_read",
+      "+test=write_read+victim",
       "+test=fill_hit+fill_hold+fill_yield+fill_late",
       "+test=row_rule+row_lag+precharge",
       "+test=config+wait_limit",
