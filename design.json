@@ -61,7 +61,7 @@
       "+test=write_read",
       "+test=fill_hit+fill_hold+fill_yield+fill_late",
       "+test=row_rule+row_lag+precharge",
-      "+test=config+wait_limit",
+      "+test=config+wait_limit+cfg_pending",
       "+test=stream+rotation",
       "+test=address",
       "+test=reset_clk",
