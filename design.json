@@ -61,7 +61,7 @@
       "+test=write_read+victim",
       "+test=fill_hit+fill_hold+fill_yield+fill_late",
       "+test=row_rule+row_lag+precharge",
-      "+test=config+wait_limit+wait_drop",
+      "+test=config+wait_limit+wait_drop+cfg_pending",
       "+test=stream+rotation",
       "+test=address",
       "+test=reset_clk",
