@@ -1615,3 +1615,23 @@ waiting write (``+test=fill_hit``: four timed trials in which a fill whose line 
 held in the skid buffer must be dropped, with exact ``FILLS`` and ``FILL_DROPS``). The fill
 starvation case has no testbench case of its own; the throughput checks of ``+test=workload``
 bound the lookups that fills may cost.
+
+The models try every allowed victim, so the pseudo-LRU is left to the testbench. The reference
+model replays each set's fills and demands since the last reset in the order that this
+specification fixes and requires each read to hit or to miss wherever the timing is certain. A
+fill with beat 0 at edge e is granted between e+2 and e+4, and no fill is granted in cycle 1 or 2
+of a demand to its set, so a read sees the fill exactly when its cycle 3 ends at e+5 or later.
+The model does not follow the tag port's arbitration, so it leaves a set unjudged until the next
+reset once a read hit's cycle 3 ends inside a fill's grant window (the two may share an edge), a
+read hit may still wait for its data read while a fill to its set is granted, or a fill may be
+dropped. ``+test=victim`` then pins the victim choice in all 64 sets from the ports: four lines
+touched in an order of each set's own, a fifth and a sixth fill, a fill granted at the edge of a
+read hit of its victim way (the hit's way is pending and its touch comes first), and after each
+of two controller resets a line held in two ways. Reset values of the bits other than bit 0 do
+not show at the ports, because swapping the two ways of a pair changes nothing that a read can
+see. A reset value of bit 0 shows only through a line held in two ways, of which a read returns
+and touches the lower one.
+
+``+test=wait_drop`` fills the candidate queue with eight candidates of a closed row at
+``WAIT_LIMIT`` 7, 255, 1 and 0 and pins every drop edge with reads of ``CAND_DROPS``; the row then
+opens and no dropped line may be sent.
