@@ -17,6 +17,7 @@ e3ccb1e    routed      +64.4          0           +8.3      none        0       
 3c3a5c6    ECO         +97.6          0           +13.5     none        0         41350  6,281    second_signoff.rst (SIGNOFF PASS)
 c959668+   ECO         +97.8          0           +15.0     none        0         39961  6,180    hold_eco.rst (ECO change)
 22734bb    ECO         +75.8          0           +15.0     none        0         39753  6,163    release_signoff.rst (SIGNOFF PASS)
+828ef4c    ECO         +75.8          0           +15.0     none        0         39753  6,163    release_1_0_1.rst (SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the

@@ -16,10 +16,11 @@ and east edges, and the supply pins at the M7 strap ends on the north and south 
 
 ## Targets and results
 
-Figures come from the release sign-off (`runs/release_signoff.rst`): `make signoff` on a clean
-clone of the release commit 79743ec, which runs `signoff run signoff/pfe.toml --release` and
-ended **SIGNOFF PASS**, unless another run is named. The recorded run on the same layout
-(commit 22734bb, `--record`) gave the same figures. `signoff/pending` is empty.
+Figures come from the release 1.0.1 sign-off (`runs/release_1_0_1.rst`): `make signoff` on a
+clean clone of the release commit 828ef4c, which runs `signoff run signoff/pfe.toml --release` and
+ended **SIGNOFF PASS**, unless another run is named. The release 1.0 run (79743ec,
+`runs/release_signoff.rst`) and the recorded run (22734bb, `--record`) built the same layout and
+gave the same figures. `signoff/pending` is empty.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -47,11 +48,11 @@ estimate.
 
 ## Status
 
-The block is signed off. `make signoff` on a clean clone of the release commit 79743ec rebuilt
+The block is signed off. `make signoff` on a clean clone of the release commit 828ef4c rebuilt
 the layout, gave SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the four listed faults
 caught, the record within 2%) and passed the project's own checks (`xcheck`, `check-floorplan`,
-`check-layers`, `check-views`, `scan-shift`, `slvt-share`), in 44 minutes
-(`runs/release_signoff.rst`). The RTL was frozen at commit 060c396 and changed three times
+`check-layers`, `check-views`, `scan-shift`, `slvt-share`), in 38 minutes
+(`runs/release_1_0_1.rst`). The RTL was frozen at commit 060c396 and changed three times
 since, each time for a review finding (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`,
 DR-3, DR-15 and DR-16).
 
@@ -61,9 +62,14 @@ Closed:
   by `+test=fill_late`, the pipeline model's staging run and the fault `late_fill_yields`.
 - Both Murphi models (`make model`), with each fix shown to be needed.
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
-  which chain several tests (`design.json`).
+  which chain several tests (`design.json`). The reference model predicts the victim of every
+  read whose timing is certain, and `+test=victim`, `+test=wait_drop` and `+test=cfg_pending`
+  pin the victim choice in all 64 sets, every candidate drop edge and the pending-way rule.
 - Mutants (30 of 30, control 20 of 20), coverage (100% of lines and branches), gate-level
-  simulation and the four listed faults pass in sign-off.
+  simulation and the four listed faults pass in sign-off. Draws with `--seed 7`, `8` and `9`
+  leave no survivor but four of seed 9, which no run short enough for the bench can show
+  (`runs/release_1_0_1.rst`). Sign-off proved mutant 21 of the stream table equivalent in the
+  release 1.0.1 run.
 - Constraints for `func` and `shift`, the seven-layer stack set-up, synthesis, floorplan, grid,
   scan, clock trees, routing, the hold ECO round on sign-off's parasitics (217 cells,
   `runs/hold_eco.rst`) and GDS; equivalence of the placed netlist with the RTL in CI, and of the
@@ -75,9 +81,10 @@ Closed:
   copies, each seen to fail on a bad input.
 
 Open:
-- Mutant 21 of the stream table (the reset of a recency bit) is caught by no test; the argument
-  that no port can show it is in `runs/second_signoff.rst`. Sign-off's proof of it did not
-  finish.
+- Four mutants of the draw with `--seed 9` survive, with sign-off's proofs unfinished: way 3's
+  tag macro enabled in idle cycles, bit 18 of a configuration read's value (a counter needs
+  262,144 events to reach it), and two reset values of the stream table's recency matrix. The
+  arguments are in `runs/release_1_0_1.rst`.
 - The SRAM figures are estimates, and their GDS cells are empty (the decks take them as black
   boxes).
 - The flow's stage reports before the ECO round use the router's own extraction and read setup
@@ -95,8 +102,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (which stops on 
 that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
 placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
 the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the equivalence proof of the
-placed netlist against the RTL, and `signoff run --early` on the placed DEF. On a clean clone of commit 79743ec with an
-empty home folder it passed 20 steps of 20 in 8 min 42 s on 15 cores.
+placed netlist against the RTL, and `signoff run --early` on the placed DEF. On a clean clone of commit 828ef4c with an
+empty home folder it passed 20 steps of 20 in 8 min 27 s on 15 cores.
 
 The whole sign-off: `make signoff` builds the routed block, the ECO round, its GDS and the views
 from a clean checkout (about ten minutes at four threads), runs `signoff run signoff/pfe.toml
@@ -139,10 +146,24 @@ checked by `make check-views`:
 
 `make trial-top` then builds two abutted copies from these views alone and times the mesh
 between them (`runs/trial_top.rst`); `doc/integration.rst` holds the placement grid, the clock
-insertion and the chip's duties. What stays open is listed under Status: mutant 21, the SRAM
-estimates and empty SRAM cells, the router's own extraction in the stage reports, the views'
-missing antenna figures and underated clock-tree latency groups, and the trial top's unrun DRC,
-LVS and IR drop.
+insertion and the chip's duties. What stayed open at release 1.0 was mutant 21 (since proved
+equivalent), the SRAM estimates and empty SRAM cells, the router's own extraction in the stage
+reports, the views' missing antenna figures and underated clock-tree latency groups, and the
+trial top's unrun DRC, LVS and IR drop.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 828ef4c, tagged `v1.0.1` in this repository. The RTL, the flow and the
+layout are those of release 1.0; the testbench and its reference model changed. Draws of
+mutants with other seeds had found faults in single pseudo-LRU sets and candidate-queue slots
+that the bench did not catch. The model now replays each set's fills and demands and predicts
+every read whose timing is certain, and three tests were added: `+test=victim` (the victim
+choice in all 64 sets, a fill at a read hit's edge, and a line held in two ways after a
+controller reset), `+test=wait_drop` (every drop edge at `WAIT_LIMIT` 7, 255, 1 and 0, with
+`CAND_DROPS`) and `+test=cfg_pending` (a configuration read in the hit queue is never a pending
+way). `make signoff` on a clean clone of 828ef4c ended SIGNOFF PASS with `--release`, with the
+figures of release 1.0, and `runs/signoff.csv` was kept (`runs/release_1_0_1.rst`). What stays
+open is listed under Status.
 
 ## Repository
 
