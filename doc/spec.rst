@@ -1633,7 +1633,7 @@ see. A reset value of bit 0 shows only through a line held in two ways, of which
 and touches the lower one.
 
 ``+test=wait_drop`` fills the candidate queue with eight candidates of a closed row at
-``WAIT_LIMIT`` 7, 255, 1 and 0 and pins every drop edge with reads of ``CAND_DROPS``; the row then
-opens and no dropped line may be sent. ``+test=cfg_pending`` holds a configuration read in the hit
+``WAIT_LIMIT`` 7, 255, 1 and 0 and pins every drop edge with reads of ``CAND_DROPS``. The row then
+opens, and no dropped line may be sent. ``+test=cfg_pending`` holds a configuration read in the hit
 queue, with a value that reads as the set and victim way of a fill granted meanwhile, and requires
 the fill to take that way, because configuration reads are never pending.
