@@ -12,8 +12,6 @@ EQUIV = eqcheck
 export HOLD_REPAIR_OPTIONS = -hold_missed_only -hold_beyond $(ECO_HOLD_GUARD)
 
 # synthesis
-SYNTH_DIR ?= build/synth
-DESIGN_JSON ?= design.json
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_PARAMETERS ?=
 
@@ -22,7 +20,7 @@ SYNTH_INPUTS := $(SYNTH_SOURCES) $(DESIGN_JSON) constraints/pfe_func.sdc tools/s
 
 $(SYNTH_DIR)/inputs.sum: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha1sum $(SYNTH_INPUTS); echo 'SYNTH_PARAMETERS=$(SYNTH_PARAMETERS)'; } > $@.new
+	@{ sha1sum $(SYNTH_INPUTS); echo 'SYNTH_PARAMETERS=$(SYNTH_PARAMETERS)'; echo 'CLK_PERIOD_PS=$(CLK_PERIOD_PS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
 $(SYNTH_DIR)/pfe.v: $(SYNTH_DIR)/inputs.sum
@@ -34,8 +32,7 @@ $(SYNTH_DIR)/pfe.v: $(SYNTH_DIR)/inputs.sum
 # equivalence of a netlist with the RTL, in functional mode
 # eqcheck refuses links in its paths and inputs in its own folder, so it runs in the real folder
 # behind build/equiv, with its inputs in in/ below it.
-EQUIV_NETLIST ?= build/flow/pfe_placed.v
-EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(FLOW_DIR)/pfe_placed.v
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib) \
     asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     fakeram_256x128.lib fakeram7_64x28.lib
