@@ -1,5 +1,6 @@
 # pfe: synthesis, floorplan and placement, and the checks of the layout
 
+include flow/grade.mk
 include tools/tools.mk
 include stack/stack.mk
 include flow/config.mk
@@ -31,7 +32,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-SETUP_SETTINGS := DESIGN_NAME TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES \
+SETUP_SETTINGS := DESIGN_NAME CLK_PERIOD_PS TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES \
   SET_RC_TCL DONT_USE_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_THREADS
 SETUP_INPUTS := $(SDC_FILE) $(TECH_LEF) $(SET_RC_TCL) flow/setup.tcl
 
@@ -218,8 +219,6 @@ clean:
 FORCE:
 
 # sign-off command, by group
-SIGNOFF_CONFIG := signoff/pfe.toml
-SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: bench function coverage early ci

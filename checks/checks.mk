@@ -1,6 +1,5 @@
 # Scan shift, four-state reset and SLVT share checks
 
-CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
 CHECK_NETLIST ?= $(FLOW_DIR)/$(DESIGN_NAME)_placed.v
 SCAN_CHAIN_FILE ?= $(FLOW_DIR)/$(DESIGN_NAME)_scan_chains.txt

@@ -3,7 +3,11 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
+# The grade sets the controller period: 1111 ps for pfe, 1000 ps for pfe_1000.
 set clk_period 1111
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
 set mesh_period 1000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name mesh_clk -period $mesh_period [get_ports mesh_clk]

@@ -3,8 +3,6 @@
 # setup
 export DESIGN_NAME = pfe
 export STACK_DIR ?= build/stack
-export FLOW_DIR ?= build/flow
-export SYNTH_NETLIST ?= build/synth/pfe.v
 export SDC_FILE ?= constraints/pfe_func.sdc
 export FLOW_THREADS ?= 4
 

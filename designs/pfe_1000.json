@@ -1,0 +1,96 @@
+{
+  "top": "pfe",
+  "files": [
+    "rtl/pfe_pkg.sv",
+    "rtl/pfe_clock_gate.sv",
+    "rtl/pfe_reset_sync.sv",
+    "rtl/pfe_sram_data.sv",
+    "rtl/pfe_sram_tag.sv",
+    "rtl/pfe_req_in.sv",
+    "rtl/pfe_tag_pipe.sv",
+    "rtl/pfe_data_path.sv",
+    "rtl/pfe_stream_table.sv",
+    "rtl/pfe_cand_queue.sv",
+    "rtl/pfe_issue.sv",
+    "rtl/pfe_tracker.sv",
+    "rtl/pfe_config.sv",
+    "rtl/pfe_mesh_stage.sv",
+    "rtl/pfe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mesh_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mesh_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pfe_tb",
+    "files": [
+      "tb/pfe_ref.sv",
+      "tb/pfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/bench/index.txt",
+      "tests/cases/bench/write_read_same_line.txt",
+      "tests/cases/bench/stale_fill.txt",
+      "tests/cases/bench/precharge_mask.txt"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=write_read+victim",
+      "+test=fill_hit+fill_hold+fill_yield+fill_late",
+      "+test=row_rule+row_lag+precharge",
+      "+test=config+wait_limit+wait_drop+cfg_pending",
+      "+test=stream+rotation",
+      "+test=address",
+      "+test=reset_clk",
+      "+test=reset_mesh",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/pfe_ref.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
