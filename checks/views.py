@@ -334,22 +334,23 @@ def check_spef(path, design):
 
 # SDC for the chip
 
-def check_chip_sdc(path, ports):
-    """Clocks and port delays on the block's ports alone, and the clock insertion of every corner."""
+def check_chip_sdc(path, ports, corner):
+    """Clocks and port delays on the block's ports alone, the clock insertion of every corner, and
+    the latency of its own corner."""
     name = os.path.basename(path)
     text = read_text(path)
     figures = {}
-    for clock, corner, mean, low, high in re.findall(
+    for clock, table_corner, mean, low, high in re.findall(
             r"^#\s+(\w+)\s+(ss|tt|ff)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\d+\s*$", text, re.M):
-        figures[(clock, corner)] = (float(mean), float(low), float(high))
+        figures[(clock, table_corner)] = (float(mean), float(low), float(high))
     for clock in CLOCKS:
-        for corner in CORNERS:
-            if (clock, corner) not in figures:
-                fail(name, f"no insertion delay of {clock} at {corner.upper()}")
+        for table_corner in CORNERS:
+            if (clock, table_corner) not in figures:
+                fail(name, f"no insertion delay of {clock} at {table_corner.upper()}")
                 continue
-            mean, low, high = figures[(clock, corner)]
+            mean, low, high = figures[(clock, table_corner)]
             if not low <= mean <= high or mean <= 0:
-                fail(name, f"insertion of {clock} at {corner.upper()}: mean {mean} ps outside {low} to {high} ps")
+                fail(name, f"insertion of {clock} at {table_corner.upper()}: mean {mean} ps outside {low} to {high} ps")
         if (clock, "ss") in figures and (clock, "ff") in figures and figures[(clock, "ff")][0] >= figures[(clock, "ss")][0]:
             fail(name, f"insertion of {clock} at FF is not below SS")
 
@@ -371,8 +372,8 @@ def check_chip_sdc(path, ports):
         latency = re.search(r"set_clock_latency\s+([\d.]+)\s+\[get_clocks\s+\{?%s\}?\]" % clock, commands)
         if not latency:
             fail(name, f"no latency on {clock}")
-        elif (clock, "ss") in figures and abs(float(latency.group(1)) - figures[(clock, "ss")][0]) > 0.05:
-            fail(name, f"latency of {clock} {latency.group(1)} ps is not its mean insertion at SS")
+        elif (clock, corner) in figures and abs(float(latency.group(1)) - figures[(clock, corner)][0]) > 0.05:
+            fail(name, f"latency of {clock} {float(latency.group(1)):.1f} ps is not its mean insertion at {corner.upper()}")
     for command in ("set_input_delay", "set_output_delay"):
         if command not in commands:
             fail(name, f"no {command}")
@@ -438,11 +439,13 @@ def main():
         print(f"spef: {nets} nets")
     for suffix in ("_func.sdc", "_shift.sdc"):
         step(design + suffix, lambda: None, base + suffix)
-    for suffix in ("_chip.sdc", "_chip_shift.sdc"):
-        path = base + suffix
-        patterns = step(design + suffix, lambda: check_chip_sdc(path, ports or []), path)
-        if patterns:
-            print(f"{design}{suffix}: {patterns} port patterns checked")
+    for mode in ("", "_shift"):
+        for corner in CORNERS:
+            suffix = f"_chip{mode}_{corner}.sdc"
+            path = base + suffix
+            patterns = step(design + suffix, lambda: check_chip_sdc(path, ports or [], corner), path)
+            if patterns:
+                print(f"{design}{suffix}: {patterns} port patterns checked")
     gds = step(design + ".gds", lambda: open(base + ".gds", "rb").read(4), base + ".gds")
     if gds is not None and gds != b"\x00\x06\x00\x02":
         fail(design + ".gds", "no GDS header")

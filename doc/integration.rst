@@ -153,11 +153,12 @@ technology LEF.
    * - ``pfe.spef``
      - the extracted parasitics. The extraction rules hold one model, so one file serves every
        corner
-   * - ``pfe_chip.sdc``, ``pfe_chip_shift.sdc``
-     - the constraints of each mode for the chip, on the block's ports alone. They hold the
-       clocks, the port delays, the case analysis on ``scan_en``, the bounds on the reset pins,
-       the drivers and loads, and the clock insertion of every corner in their header. They
-       hold no derates, because the timing models already include them
+   * - ``pfe_chip_{ss,tt,ff}.sdc``, ``pfe_chip_shift_{ss,tt,ff}.sdc``
+     - the constraints of each mode for the chip at each corner, on the block's ports alone.
+       They hold the clocks with that corner's insertion as latency, the port delays, the case
+       analysis on ``scan_en``, the bounds on the reset pins, the drivers and loads, and the
+       clock insertion of every corner in their header. They hold no derates, because the timing
+       models already include them
    * - ``pfe_func.sdc``, ``pfe_shift.sdc``
      - the block's constraints of each mode as OpenSTA writes them back, with every figure
        resolved. The port delays that follow the clock tree refer to a register clock pin
@@ -328,10 +329,9 @@ figures below are those of the release layout (``runs/release_signoff.rst``).
      - 114.3
      - 642
 
-The same table stands in the header of ``pfe_chip.sdc`` and ``pfe_chip_shift.sdc``. Their port
-delays count from the registers' mean clock edge, as in the block's own constraints, so each
-ideal clock carries its SS mean as latency (221.0 ps on ``clk``, 170.0 ps on ``mesh_clk``). To
-use them at TT or FF, set that latency to the corner's mean from the table.
+The same table stands in the header of every chip SDC. Their port delays count from the
+registers' mean clock edge, as in the block's own constraints, so each ideal clock carries the
+mean of its file's corner as latency (at SS 221.0 ps on ``clk`` and 170.0 ps on ``mesh_clk``).
 
 Points for the chip's flow:
 

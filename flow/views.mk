@@ -14,7 +14,7 @@ VIEW_LIB_FILES_ff = $(FAST_LIB_FILES)
 VIEW_BASE := $(VIEWS_DIR)/$(DESIGN_NAME)
 LAYOUT_VIEWS := $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE)_pg.v $(VIEW_BASE).spef
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib $(VIEW_BASE)_shift_$(corner).lib)
-CHIP_VIEWS := $(VIEW_BASE)_chip.sdc $(VIEW_BASE)_chip_shift.sdc
+CHIP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_chip_$(corner).sdc $(VIEW_BASE)_chip_shift_$(corner).sdc)
 COPIED_VIEWS := $(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc $(VIEW_BASE).gds
 
 .PHONY: views check-views check-views-bad
@@ -98,22 +98,23 @@ $(VIEW_BASE)_shift_$(1).lib: $(STAMPS)/views_shift_$(1).sum
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-# constraints of each mode for the chip, on the ports alone, with the insertion of every corner
+# constraints of each mode and corner for the chip, on the ports alone, with that corner's insertion
 define chip_view
-CHIP_VIEW_INPUTS_$(1) := $(SIGNED_DB) $(INSERTION_FILES) $(2) flow/views_chip_sdc.tcl $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)
+CHIP_VIEW_INPUTS_$(1)_$(4) := $(SIGNED_DB) $(INSERTION_FILES) $(2) flow/views_chip_sdc.tcl $(SLOW_LIB_FILES) \
+    $(MACRO_LIB_FILES)
 
-$(STAMPS)/views_chip_$(1).sum: $$(CHIP_VIEW_INPUTS_$(1)) FORCE
-	$$(call content_stamp,$$(CHIP_VIEW_INPUTS_$(1)),DESIGN_NAME VIEWS_DIR)
+$(STAMPS)/views_chip_$(1)_$(4).sum: $$(CHIP_VIEW_INPUTS_$(1)_$(4)) FORCE
+	$$(call content_stamp,$$(CHIP_VIEW_INPUTS_$(1)_$(4)),DESIGN_NAME VIEWS_DIR)
 
-$(3): $(STAMPS)/views_chip_$(1).sum
+$(3): $(STAMPS)/views_chip_$(1)_$(4).sum
 	@mkdir -p $(LOGS)
 	@rm -f $$@
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(SIGNED_DB) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(2) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(SIGNED_DB) VIEWS_MODE=$(1) VIEWS_CORNER=$(4) VIEWS_MODE_SDC=$(2) \
 	    VIEWS_INSERTION_FILES="$(INSERTION_FILES)" $(PNR_RUN) flow/views_chip_sdc.tcl 2>&1 \
-	    | tee $(LOGS)/views_chip_$(1).log || { rm -f $$@; exit 1; }
+	    | tee $(LOGS)/views_chip_$(1)_$(4).log || { rm -f $$@; exit 1; }
 endef
-$(eval $(call chip_view,func,$(SDC_FILE),$(VIEW_BASE)_chip.sdc))
-$(eval $(call chip_view,shift,$(SHIFT_SDC_FILE),$(VIEW_BASE)_chip_shift.sdc))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call chip_view,func,$(SDC_FILE),$(VIEW_BASE)_chip_$(corner).sdc,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call chip_view,shift,$(SHIFT_SDC_FILE),$(VIEW_BASE)_chip_shift_$(corner).sdc,$(corner))))
 
 # constraints of each mode, resolved, and the GDS as it is
 define mode_view
@@ -145,8 +146,9 @@ check-views: views $(SIGNED_DEF) $(TECH_LEF)
 # VDD partly on M6, VSS as a signal, hit_last without an opening and an M8 blockage; an SS model
 # without hit_last and with mesh_clk as no clock; a TT model cut short; an FF model slower than SS
 # on hit_valid; shift models without arcs on scan_en (SS) or scan_out (TT), and one named as the
-# functional FF library; a SPEF of another design; no shift SDC; a chip SDC without the FF
-# insertion of mesh_clk that names a register pin, and a shift one with a port inside the block.
+# functional FF library; a SPEF of another design; no shift SDC; an SS chip SDC without the FF
+# insertion of mesh_clk that names a register pin, an FF one with the SS latency on clk, and an SS
+# shift one with a port inside the block.
 check-views-bad: $(TECH_LEF)
 	@out=$$($(CHECK_VIEWS) --views $(VIEWS_BAD_DIR) --def $(VIEWS_BAD_DIR)/pfe.def 2>&1); status=$$?; \
 	echo "$$out"; \
@@ -166,7 +168,8 @@ check-views-bad: $(TECH_LEF)
 	&& echo "$$out" | grep -q 'FAIL pfe_shift_ff.lib: library pfe_ff, not pfe_shift_ff' \
 	&& echo "$$out" | grep -q 'FAIL pfe.spef: design pfe_top' \
 	&& echo "$$out" | grep -q 'FAIL pfe_shift.sdc: missing' \
-	&& echo "$$out" | grep -q 'FAIL pfe_chip.sdc: no insertion delay of mesh_clk at FF' \
-	&& echo "$$out" | grep -q 'FAIL pfe_chip.sdc: names get_pins' \
-	&& echo "$$out" | grep -q 'FAIL pfe_chip_shift.sdc: get_ports u_scan/scan_en matches no port' \
+	&& echo "$$out" | grep -q 'FAIL pfe_chip_ss.sdc: no insertion delay of mesh_clk at FF' \
+	&& echo "$$out" | grep -q 'FAIL pfe_chip_ss.sdc: names get_pins' \
+	&& echo "$$out" | grep -q 'FAIL pfe_chip_ff.sdc: latency of clk 226.9 ps is not its mean insertion at FF' \
+	&& echo "$$out" | grep -q 'FAIL pfe_chip_shift_ss.sdc: get_ports u_scan/scan_en matches no port' \
 	&& echo "check-views-bad: the check failed on the bad views, as it must"

@@ -1,10 +1,11 @@
-# Constraints of one mode (VIEWS_MODE) for the chip, on the block's ports alone, with the block's
-# clock insertion at each corner
+# Constraints of one mode (VIEWS_MODE) and corner (VIEWS_CORNER) for the chip, on the block's ports
+# alone, with the block's clock insertion at that corner
 
 set start [clock seconds]
 set_thread_count $::env(FLOW_THREADS)
 set design $::env(DESIGN_NAME)
 set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
 
 # insertion of every corner, from the timing model sessions
 set insertion {}
@@ -37,17 +38,17 @@ read_sdc $::env(VIEWS_MODE_SDC)
 unset_timing_derate
 
 # The port budgets count from the registers' mean clock edge, so each ideal clock gets the
-# mean insertion at SS as its latency.
+# mean insertion at this corner as its latency.
 foreach clock {clk mesh_clk} {
-    set_clock_latency [lindex [dict get $insertion $clock ss] 0] [get_clocks $clock]
+    set_clock_latency [lindex [dict get $insertion $clock $corner] 0] [get_clocks $clock]
 }
 
-set body $::env(VIEWS_DIR)/${design}_chip_$mode.body
+set body $::env(VIEWS_DIR)/${design}_chip_${mode}_$corner.body
 write_sdc -no_timestamp $body
 
-set sdc [expr {$mode eq "func" ? "${design}_chip.sdc" : "${design}_chip_$mode.sdc"}]
+set sdc [expr {$mode eq "func" ? "${design}_chip_$corner.sdc" : "${design}_chip_${mode}_$corner.sdc"}]
 set out [open $::env(VIEWS_DIR)/$sdc w]
-puts $out "# $design, $mode mode, on the block's ports alone (ps, fF)"
+puts $out "# $design, $mode mode, [string toupper $corner] corner, on the block's ports alone (ps, fF)"
 puts $out "# Written by flow/views_chip_sdc.tcl from [file tail $::env(VIEWS_MODE_SDC)] and the signed layout."
 puts $out "#"
 puts $out "# Clock insertion from the clock port to the register clock pins, on the signed layout with"
@@ -56,15 +57,15 @@ puts $out "# counts midway between its early and late arrival. SRAM clock pins a
 puts $out "#"
 puts $out [format "#   %-9s %-7s %7s %7s %7s %10s" clock corner mean min max registers]
 foreach clock {clk mesh_clk} {
-    foreach corner {ss tt ff} {
-        lassign [dict get $insertion $clock $corner] mean minimum maximum registers
-        puts $out [format "#   %-9s %-7s %7.1f %7.1f %7.1f %10d" $clock $corner $mean $minimum $maximum $registers]
+    foreach table_corner {ss tt ff} {
+        lassign [dict get $insertion $clock $table_corner] mean minimum maximum registers
+        puts $out [format "#   %-9s %-7s %7.1f %7.1f %7.1f %10d" $clock $table_corner $mean $minimum $maximum $registers]
     }
 }
 puts $out "#"
 puts $out "# Port delays count from the registers' mean clock edge, as in the block's own constraints,"
-puts $out "# so each clock carries its mean insertion at SS as an ideal latency. For TT or FF, set the"
-puts $out "# latency to that corner's mean above. The timing models hold the block's derates."
+puts $out "# so each clock carries its mean insertion at [string toupper $corner] as an ideal latency. The timing models"
+puts $out "# hold the block's derates."
 puts $out ""
 set handle [open $body]
 puts -nonewline $out [read $handle]
@@ -72,4 +73,4 @@ close $handle
 close $out
 file delete $body
 
-puts [format "views: %s chip constraints took %d s" $mode [expr {[clock seconds] - $start}]]
+puts [format "views: %s chip constraints at %s took %d s" $mode $corner [expr {[clock seconds] - $start}]]

@@ -1,4 +1,4 @@
-# pfe, shift mode, on the block's ports alone (ps, fF)
+# pfe, shift mode, SS corner, on the block's ports alone (ps, fF)
 #   clock     corner     mean     min     max  registers
 #   clk       ss        226.9   211.0   261.3       7781
 #   clk       tt        165.9   154.3   187.2       7781

@@ -1,0 +1,14 @@
+# pfe, func mode, FF corner, on the block's ports alone (ps, fF)
+#   clock     corner     mean     min     max  registers
+#   clk       ss        226.9   211.0   261.3       7781
+#   clk       tt        165.9   154.3   187.2       7781
+#   clk       ff        131.4   121.3   146.1       7781
+#   mesh_clk  ss        158.4   154.1   162.5        642
+#   mesh_clk  tt        121.0   117.3   123.1        642
+#   mesh_clk  ff        101.2    98.0   104.9        642
+create_clock -name clk -period 1111.0000 [get_ports {clk}]
+create_clock -name mesh_clk -period 1000.0000 [get_ports {mesh_clk}]
+set_clock_latency 226.9000 [get_clocks {clk}]
+set_clock_latency 101.2000 [get_clocks {mesh_clk}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max [get_ports {fill_valid}]
+set_output_delay 500.0000 -clock [get_clocks {clk}] -max [get_ports {hit_valid}]
