@@ -273,3 +273,18 @@ signoff: $(SIGNED_GDS) $(SIGNED_DEF)
 include flow/eco.mk
 include flow/views.mk
 include flow/trial_top.mk
+
+# setup endpoints under SLACK_LIMIT (ps) at SS, by start point, on the parasitics that sign-off
+# extracts from the DEF of SLACK_STAGE
+SLACK_STAGE ?= final
+SLACK_LIMIT ?= 42
+SLACK_BASE = $(FLOW_DIR)/$(DESIGN_NAME)_$(SLACK_STAGE)
+.PHONY: slack-groups
+
+slack-groups: $(SLACK_BASE).def
+	@mkdir -p $(LOGS)
+	EXTRACT_DEF=$(SLACK_BASE).def EXTRACT_SPEF=$(SLACK_BASE)_extracted.spef \
+	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(LOGS)/slack_extract.log 2>&1
+	SLACK_DB=$(SLACK_BASE).odb SLACK_SPEF=$(SLACK_BASE)_extracted.spef SLACK_LIMIT=$(SLACK_LIMIT) \
+	    SLACK_REPORT=$(SLACK_BASE)_slack_groups.rpt $(PNR_RUN) flow/slack_groups.tcl > $(LOGS)/slack_groups.log 2>&1
+	head -40 $(SLACK_BASE)_slack_groups.rpt
