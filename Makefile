@@ -275,13 +275,14 @@ include flow/views.mk
 include flow/trial_top.mk
 
 # setup endpoints under SLACK_LIMIT (ps) at SS, by start point, on the parasitics that sign-off
-# extracts from the DEF of SLACK_STAGE
+# extracts from the DEF of SLACK_STAGE, which it times as it stands and never rebuilds
 SLACK_STAGE ?= final
 SLACK_LIMIT ?= 42
 SLACK_BASE = $(FLOW_DIR)/$(DESIGN_NAME)_$(SLACK_STAGE)
 .PHONY: slack-groups
 
-slack-groups: $(SLACK_BASE).def
+slack-groups:
+	@test -f $(SLACK_BASE).def -a -f $(SLACK_BASE).odb || { echo "slack-groups: no $(SLACK_BASE).def or .odb"; exit 1; }
 	@mkdir -p $(LOGS)
 	EXTRACT_DEF=$(SLACK_BASE).def EXTRACT_SPEF=$(SLACK_BASE)_extracted.spef \
 	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(LOGS)/slack_extract.log 2>&1
