@@ -241,6 +241,13 @@ CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad
   check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
   check-views-bad trial-pins-bad trial-timing-bad equiv early
 
+# The 1,000 MHz grade builds its own netlist and placement, and repeats the placed-design, floorplan,
+# equivalence and early sign-off steps on them.
+CI_STEPS += place-1000 check-floorplan-1000 equiv-1000 early-1000
+
+%-1000:
+	$(MAKE) --no-print-directory GRADE=pfe_1000 $*
+
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
