@@ -94,12 +94,14 @@ module pfe
   logic [CFG_ADDR_W-1:0]  cfg_addr;
   logic [CFG_WDATA_W-1:0] cfg_wr_data;
   logic [CFG_RDATA_W-1:0] cfg_rd_data;
-  logic [TRK_INDEX_W-1:0] fill_trk_index;
+  logic                   stage_load;
+  logic                   stage_load_slot;
+  logic [TRK_INDEX_W-1:0] stage_load_index;
+  logic                   stage_head_slot;
   logic [LA_W-1:0]        fill_trk_la;
   logic                   fill_trk_live;
   logic                   fill_trk_stale;
   logic                   fill_done_valid;
-  logic [TRK_INDEX_W-1:0] fill_done_index;
   logic                   evt_fill_written;
   logic                   evt_fill_dropped;
 
@@ -218,8 +220,10 @@ module pfe
     .fill_victim     (fill_victim),
     .fill_head_valid (fill_head_valid),
     .fill_head_fresh (fill_head_fresh),
-    .fill_trk_index  (fill_trk_index),
-    .fill_done_index (fill_done_index),
+    .stage_load      (stage_load),
+    .stage_load_slot (stage_load_slot),
+    .stage_load_index (stage_load_index),
+    .stage_head_slot (stage_head_slot),
     .pend_valid      (pend_valid),
     .pend_set        (pend_set),
     .pend_way        (pend_way),
@@ -349,9 +353,11 @@ module pfe
     .accepted_la     (accepted_la),
     .cand_la         (cand_la),
     .cand_tracked    (cand_tracked),
+    .stage_load      (stage_load),
+    .stage_load_slot (stage_load_slot),
+    .stage_load_index (stage_load_index),
+    .stage_head_slot (stage_head_slot),
     .fill_done_valid (fill_done_valid),
-    .fill_done_index (fill_done_index),
-    .fill_trk_index  (fill_trk_index),
     .fill_trk_la     (fill_trk_la),
     .fill_trk_live   (fill_trk_live),
     .fill_trk_stale  (fill_trk_stale),

@@ -32,8 +32,10 @@ module pfe_data_path
   input  logic [WAY_W-1:0]        fill_victim,
   output logic                    fill_head_valid,
   output logic                    fill_head_fresh,
-  output logic [TRK_INDEX_W-1:0]  fill_trk_index,
-  output logic [TRK_INDEX_W-1:0]  fill_done_index,
+  output logic                    stage_load,
+  output logic                    stage_load_slot,
+  output logic [TRK_INDEX_W-1:0]  stage_load_index,
+  output logic                    stage_head_slot,
   output logic [3:0]              pend_valid,
   output logic [3:0][SET_W-1:0]   pend_set,
   output logic [3:0][WAY_W-1:0]   pend_way,
@@ -53,9 +55,7 @@ module pfe_data_path
   logic                   beat0_open;
   logic [1:0]             stage_full;
   logic [1:0]             stage_fresh;
-  logic [TRK_INDEX_W-1:0] stage_index [2];
   logic                   stage_write_slot;
-  logic                   stage_head_slot;
   logic [BEAT_W-1:0]      stage_beat0 [2];
   logic [BEAT_W-1:0]      stage_beat1 [2];
   logic [LINE_W-1:0]      stage_line;
@@ -180,11 +180,10 @@ module pfe_data_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat0_open) begin
-      stage_index[stage_write_slot] <= fill_id_q[TRK_INDEX_W-1:0];
-    end
-  end
+  // The tracker keeps each staged line's entry, loaded at beat 0.
+  assign stage_load = beat0_open;
+  assign stage_load_slot = stage_write_slot;
+  assign stage_load_index = fill_id_q[TRK_INDEX_W-1:0];
 
   assign fill_head_valid = stage_full[stage_head_slot];
 
@@ -192,8 +191,6 @@ module pfe_data_path
   // tag port. Only then may it give way to a hit read.
   assign fill_head_fresh = stage_fresh[stage_head_slot];
 
-  assign fill_trk_index = stage_index[stage_head_slot];
-  assign fill_done_index = stage_index[stage_head_slot];
   assign stage_line = stage_head_slot ? {stage_beat1[1], stage_beat0[1]}
                                       : {stage_beat1[0], stage_beat0[0]};
 

@@ -2,7 +2,9 @@
 // read between its transfer and its fill's tag write. A demand write marks
 // every in-flight entry of its line stale in the cycle after it is accepted,
 // before it waits for the tag port, and each new candidate is matched against
-// all entries so that no line is prefetched twice at once.
+// all entries so that no line is prefetched twice at once. Each of the two
+// fill staging lines keeps a copy of its entry, so that the fill's tag write
+// reads no entry through the 32:1 multiplexer.
 module pfe_tracker
   import pfe_pkg::*;
 (
@@ -16,9 +18,11 @@ module pfe_tracker
   input  logic [LA_W-1:0]        accepted_la,
   input  logic [LA_W-1:0]        cand_la,
   output logic                   cand_tracked,
+  input  logic                   stage_load,
+  input  logic                   stage_load_slot,
+  input  logic [TRK_INDEX_W-1:0] stage_load_index,
+  input  logic                   stage_head_slot,
   input  logic                   fill_done_valid,
-  input  logic [TRK_INDEX_W-1:0] fill_done_index,
-  input  logic [TRK_INDEX_W-1:0] fill_trk_index,
   output logic [LA_W-1:0]        fill_trk_la,
   output logic                   fill_trk_live,
   output logic                   fill_trk_stale,
@@ -32,6 +36,7 @@ module pfe_tracker
   logic [TRK_ENTRIES-1:0] write_match;
   logic [TRK_ENTRIES-1:0] cand_match;
   logic [LA_W-1:0]        write_la;
+  logic [TRK_INDEX_W-1:0] fill_done_index;
 
   // content match
   always_comb begin
@@ -83,9 +88,59 @@ module pfe_tracker
     end
   end
 
-  // entry read for the lookup side
-  assign fill_trk_la = entry_la[fill_trk_index];
-  assign fill_trk_live = tracker_live[fill_trk_index];
-  assign fill_trk_stale = entry_stale[fill_trk_index];
+  // copies of the staged lines' entries
+  // A copy is loaded with its entry's next state when beat 0 is staged, and then takes every
+  // allocation, release and stale mark of that entry, so it always equals the entry.
+  logic [TRK_INDEX_W-1:0] stage_index [2];
+  logic [LA_W-1:0]        stage_la [2];
+  logic [1:0]             stage_live;
+  logic [1:0]             stage_stale;
+  logic                   load_allocated;
+  logic                   load_released;
+
+  assign load_allocated = issue_valid & (issue_index == stage_load_index);
+  assign load_released = fill_done_valid & (fill_done_index == stage_load_index);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_stage
+    logic loading;
+    logic allocated;
+    logic released;
+    logic written;
+
+    assign loading = stage_load & (stage_load_slot == slot);
+    assign allocated = issue_valid & (issue_index == stage_index[slot]);
+    assign released = fill_done_valid & (fill_done_index == stage_index[slot]);
+    assign written = accepted_write & stage_live[slot] & (stage_la[slot] == accepted_la);
+
+    always_ff @(posedge clk) begin
+      if (loading) begin
+        stage_index[slot] <= stage_load_index;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_la[slot] <= '0;
+        stage_live[slot] <= 1'b0;
+        stage_stale[slot] <= 1'b0;
+      end else if (loading) begin
+        stage_la[slot] <= load_allocated ? issue_la : entry_la[stage_load_index];
+        stage_live[slot] <= (tracker_live[stage_load_index] & !load_released) | load_allocated;
+        stage_stale[slot] <= (entry_stale[stage_load_index] | write_match[stage_load_index]) & !load_allocated;
+      end else begin
+        if (allocated) begin
+          stage_la[slot] <= issue_la;
+        end
+        stage_live[slot] <= (stage_live[slot] & !released) | allocated;
+        stage_stale[slot] <= (stage_stale[slot] | written) & !allocated;
+      end
+    end
+  end
+
+  // entry of the staging head for the lookup side
+  assign fill_done_index = stage_index[stage_head_slot];
+  assign fill_trk_la = stage_la[stage_head_slot];
+  assign fill_trk_live = stage_live[stage_head_slot];
+  assign fill_trk_stale = stage_stale[stage_head_slot];
 
 endmodule
