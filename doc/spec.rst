@@ -10,7 +10,8 @@ there is answered from the buffer on the hit link. A 320-bit segment of the on-d
 through the block on its own clock. The chip places the block 12 times, once for each channel.
 
 The block is hardened flat on ASAP7 with metal M1 to M7 only, at 900 MHz on ``clk``
-(1.111 ns) and 1.0 GHz on ``mesh_clk``. It holds four ``fakeram_256x128`` data macros, four
+(1.111 ns) and 1.0 GHz on ``mesh_clk``. A second grade, ``pfe_1000``, builds the same RTL into
+the same outline and pins with ``clk`` at 1.0 GHz (see Grades). It holds four ``fakeram_256x128`` data macros, four
 ``fakeram7_64x28`` tag macros and, at the first synthesis, 24,703 standard cells with 16 stream
 table entries. The planned size was about 47,000 cells, so the stream table is set to 20
 entries (see Size).
@@ -192,12 +193,15 @@ prefetch side (stream table, candidate queue, issue, tracker and configuration) 
    * - ``cfg_rd_valid``
      - to prefetch
      - a configuration read in its cycle 3, ``cfg_rd_data`` is taken in the same cycle
-   * - ``fill_trk_index[4:0]``
+   * - ``stage_load``, ``stage_load_slot``, ``stage_load_index[4:0]``
      - to prefetch
-     - tracker entry of the fill at the head of staging
-   * - ``fill_done_valid``, ``fill_done_index[4:0]``
+     - a fill's beat 0 is staged in this slot with this tracker index at this edge
+   * - ``stage_head_slot``
      - to prefetch
-     - the fill's tag-write cycle (written or dropped), the entry is freed at this edge
+     - the staging slot at the head
+   * - ``fill_done_valid``
+     - to prefetch
+     - the head fill's tag-write cycle (written or dropped), its entry is freed at this edge
    * - ``evt_fill_written``, ``evt_fill_dropped``
      - to prefetch
      - one-cycle pulses for the counters
@@ -206,7 +210,8 @@ prefetch side (stream table, candidate queue, issue, tracker and configuration) 
      - register value, combinational from registers
    * - ``fill_trk_la[32:0]``, ``fill_trk_live``, ``fill_trk_stale``
      - to lookup
-     - line, in-flight flag and stale flag of entry ``fill_trk_index``, a 32:1 read
+     - line, in-flight flag and stale flag of the head fill's entry, from the copy that the
+       tracker keeps for each staging slot
 
 Controller-domain registers use a synchronous active-high reset ``rst``, which is
 ``!rst_sync_n`` from the controller's synchronizer.
@@ -679,7 +684,17 @@ cannot take it, because the free index comes from registered bits, and an alloca
 over a release of the same index.
 
 The tracker makes two content matches against its 32 lines: every demand write in its cycle 1
-(stale marking, above), and the candidate in the stream table's register. A fill whose id does
+(stale marking, above), and the candidate in the stream table's register.
+
+For each of the two fill staging slots the tracker also keeps a copy of the slot's entry: its
+index, line, in-flight flag and stale flag. The copy is loaded when beat 0 is staged, with the
+state that the entry takes at that edge, and from then on it follows every allocation, release
+and stale mark of that index by the entry's own rules. So the copy equals the entry in every
+cycle, and the fill's grant, victim choice and tag write read the head slot's copy instead of
+the 32:1 read of the entry. The stale flag is still the one of the tag-write cycle, because the
+copy takes a stale mark at the same edge as the entry. The copies exist for the 1.0 ns grade
+(DR-17). Before them the fill loop ran from the staging head pointer through the index select
+and the 32:1 read into the pseudo-LRU bits and the tag macros' write enables. A fill whose id does
 not have the prefetch flag, has ``fill_id[10:5]`` other than 0, or names an entry that is not in
 flight is ignored.
 
@@ -850,8 +865,8 @@ Clocks and timing budget
      - period
      - use
    * - ``clk``
-     - 1.111 ns
-     - controller domain, 900 MHz, every unit but the mesh stage
+     - 1.111 ns (``pfe``), 1.0 ns (``pfe_1000``)
+     - controller domain, every unit but the mesh stage
    * - ``mesh_clk``
      - 1.0 ns
      - mesh stage, asynchronous to ``clk``, with no path to or from it
@@ -864,6 +879,22 @@ domains is ``scan_en``, which is constant in functional mode.
 
 Every target is set at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF. The setup
 uncertainty is 30 ps and the hold uncertainty 8 ps. At most 25% of the instances may be SLVT.
+
+Grades
+------
+
+The block ships in two grades that share the RTL, the outline, the pins, the grid and every
+other target. Only the period of ``clk`` differs. ``pfe`` runs it at 1.111 ns (900 MHz, the
+release 1.0 grade) and ``pfe_1000`` at 1.0 ns, for channels of the next DDR5 speed bin. The
+functional constraints take the period from ``CLK_PERIOD_PS`` (1111 unless set), which the
+build sets from ``GRADE`` and each grade's sign-off configuration sets for its functional mode.
+Each grade has its own design file (``design.json``, ``designs/pfe_1000.json``), its own build
+folder (``build``, ``build/pfe_1000``) and its own limits. The port budgets stay in ns, so each
+port path inside the block has 111 ps less at 1.0 ns (the table below gives the 900 MHz figures).
+
+A chip floorplan takes either grade in the same place, and the mesh sees no difference. The
+fixed latencies and the port rules count cycles, so both grades behave the same at the pins,
+cycle for cycle.
 
 Budget of a ``clk`` cycle
 -------------------------
@@ -955,9 +986,11 @@ placement runs through a tag macro.
 The macros' inputs need 50 ps of hold, and the hold buffers for them must sit on the register
 side of the address mux, not on ``addr_in``, or they eat into the address path.
 
-As built, the tightest loop is the fill's. It runs from the staging head pointer through the
-tracker's 32:1 read of the fill's line, the fill set, the hold compare, the victim choice and
-the grant into the tag address and the pseudo-LRU update, 30 cells in one cycle.
+The tightest loop is the fill's. It runs from the staging head pointer through the head
+slot's copy of its tracker entry (see In-flight prefetches), the fill set, the hold compare, the
+victim choice and the grant into the tag macros' write enables and the pseudo-LRU update. Until
+release 1.1 it also went through the tracker's 32:1 read of the fill's line, 30 cells in one
+cycle, which fails at 1.0 ns on a layout repaired for 1.111 ns (DR-17).
 
 Other long paths
 ----------------
