@@ -9,6 +9,9 @@ export ECO_HOLD_GUARD = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_SETUP = 40
 export ECO_HOLD_ROUNDS = 3
+# Passes of repair, routing and extraction; a second pass mends endpoints that routing the first
+# pass's cells took under the margin (0.3 ps at three endpoints of the 1.0 ns grade)
+export ECO_PASSES = 2
 export ECO_EDITS = flow/eco_hold.tcl
 # Parasitics of the final layout to repair against; empty for sign-off's extraction of its DEF
 export ECO_SPEF ?=
@@ -18,7 +21,7 @@ ECO_GDS := $(FLOW_DIR)/$(DESIGN_NAME)_eco.gds
 ECO_INPUTS := $(SETUP_INPUTS) $(SHIFT_SDC_FILE) $(ECO_INPUT_DB) $(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl flow/extract.tcl \
   $(ECO_EDITS) flow/report.tcl flow/gds.py
 ECO_SETTINGS := $(SETUP_SETTINGS) ECO_HOLD_MARGIN ECO_HOLD_GUARD ECO_HOLD_BUFFER ECO_HOLD_BUFFER_SETUP \
-  ECO_HOLD_ROUNDS ECO_EDITS ECO_SPEF HOLD_REPAIR_OPTIONS SETUP_MARGIN SLEW_MARGIN SCAN_ENABLE SHIFT_SDC_FILE \
+  ECO_HOLD_ROUNDS ECO_PASSES ECO_EDITS ECO_SPEF HOLD_REPAIR_OPTIONS SETUP_MARGIN SLEW_MARGIN SCAN_ENABLE SHIFT_SDC_FILE \
   RCX_RULES FILL_CELLS TAP_CELL_NAME GDS_LAYER_TECH GDS_CELLS GDS_ALLOW_EMPTY PYTHON_EXE
 
 .PHONY: eco

@@ -87,168 +87,183 @@ if {$eco_step eq "extract"} {
     exit
 }
 
+# A pass repairs the misses of its parasitics, routes the changes and extracts the result. Routing
+# the new cells can take an endpoint that was just over the hold margin under it, so a pass that
+# leaves misses is followed by another on its own extraction, up to ECO_PASSES.
 read_parasitics ${design}_eco_input.spef
-set misses [all_misses $hold_margin $setup_margin]
-puts "eco: endpoints and nets to repair $misses"
-set repair [expr {[miss_count $misses] > 0}]
-
-# Cells and pins of the frozen layout, to find what the edits change
-set masters {}
-set places {}
 set physical_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)]
-if {$repair} {
-    remove_fillers
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-        dict set places [$inst getName] [$inst getLocation]
-    }
-    set pins_of {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        dict set pins_of [$net getName] [lsort [lmap iterm [$net getITerms] {
-            format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
+set totals [dict create added 0 resized 0 removed 0]
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+    set misses [all_misses $hold_margin $setup_margin]
+    puts "eco: endpoints and nets to repair $misses"
+    set repair [expr {[miss_count $misses] > 0}]
 
-    # Unchanged cells are locked, so that legalizing moves only new and resized ones.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    # Cells and pins of the pass's input layout, to find what the edits change
+    set masters {}
+    set places {}
+    if {$repair} {
+        remove_fillers
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+            dict set places [$inst getName] [$inst getLocation]
         }
-    }
+        set pins_of {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            dict set pins_of [$net getName] [lsort [lmap iterm [$net getITerms] {
+                format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]]
+        }
 
-    set step [clock seconds]
-    global_route -start_incremental
-    source $::env(ECO_EDITS)
-    foreach inst $locked {
-        if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    stage_done eco_edits $step
-
-    # New, resized and removed cells; an unchanged cell that moved is an error.
-    set added 0
-    set resized 0
-    set moved 0
-    set changed_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            incr added
-            dict set changed_cells $name 1
-        } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
-            incr resized
-            dict set changed_cells $name 1
-        } elseif {[$inst getLocation] ne [dict get $places $name]} {
-            incr moved
-        }
-    }
-    set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
-    puts "eco: $added cells added, $resized resized, $removed removed, $moved unchanged cells moved"
-    if {$moved > 0} {
-        error "eco: $moved unchanged cells moved"
-    }
-
-    # Wires of nets whose pins changed, or whose cells are new or resized, are routed anew.
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] {
-            format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-        set changed [expr {![dict exists $pins_of $name] || [dict get $pins_of $name] ne $pins}]
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-                set changed 1
+        # Unchanged cells are locked, so that legalizing moves only new and resized ones.
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
         }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+
+        set step [clock seconds]
+        global_route -start_incremental
+        source $::env(ECO_EDITS)
+        foreach inst $locked {
+            if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+                $inst setPlacementStatus PLACED
+            }
         }
-    }
-    puts "eco: wires of $rerouted nets destroyed"
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        stage_done eco_edits $step
 
-    set step [clock seconds]
-    global_route -end_incremental
-    stage_done eco_global_route $step
+        # New, resized and removed cells; an unchanged cell that moved is an error.
+        set added 0
+        set resized 0
+        set moved 0
+        set changed_cells {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name]} {
+                incr added
+                dict set changed_cells $name 1
+            } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+                incr resized
+                dict set changed_cells $name 1
+            } elseif {[$inst getLocation] ne [dict get $places $name]} {
+                incr moved
+            }
+        }
+        set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+        puts "eco: $added cells added, $resized resized, $removed removed, $moved unchanged cells moved"
+        if {$moved > 0} {
+            error "eco: $moved unchanged cells moved"
+        }
 
-    # Rerouted long nets can break antenna rules again, so the check follows every route.
-    set step [clock seconds]
-    file delete ${design}_eco_drc.rpt
-    detailed_route -output_drc ${design}_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-    set antennas [check_antennas -report_file ${design}_eco_antenna.rpt]
-    puts "eco: $antennas antenna violations"
-    if {$antennas > 0} {
-        repair_antennas
+        # Wires of nets whose pins changed, or whose cells are new or resized, are routed anew.
+        set rerouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set name [$net getName]
+            set pins [lsort [lmap iterm [$net getITerms] {
+                format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]]
+            set changed [expr {![dict exists $pins_of $name] || [dict get $pins_of $name] ne $pins}]
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                    set changed 1
+                }
+            }
+            if {$changed && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        puts "eco: wires of $rerouted nets destroyed"
+
+        set step [clock seconds]
+        global_route -end_incremental
+        stage_done eco_global_route $step
+
+        # Rerouted long nets can break antenna rules again, so the check follows every route.
+        set step [clock seconds]
+        file delete ${design}_eco_drc.rpt
         detailed_route -output_drc ${design}_eco_drc.rpt \
             -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
         set antennas [check_antennas -report_file ${design}_eco_antenna.rpt]
-        puts "eco: $antennas antenna violations after repair"
-    }
-    stage_done eco_detailed_route $step
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-
-    # router markers left
-    set markers 0
-    set channel [open ${design}_eco_drc.rpt r]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
+        puts "eco: $antennas antenna violations"
+        if {$antennas > 0} {
+            repair_antennas
+            detailed_route -output_drc ${design}_eco_drc.rpt \
+                -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+            set antennas [check_antennas -report_file ${design}_eco_antenna.rpt]
+            puts "eco: $antennas antenna violations after repair"
         }
+        stage_done eco_detailed_route $step
+
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        check_placement -verbose
+
+        # router markers left
+        set markers 0
+        set channel [open ${design}_eco_drc.rpt r]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $channel
+        foreach {key count} [list added $added resized $resized removed $removed] {
+            dict incr totals $key $count
+        }
+        set changes [format "pass %d: %d cells added, %d resized, %d removed; %d router violations, %d antenna violations" \
+            $pass $added $resized $removed $markers $antennas]
+    } else {
+        set markers 0
+        set antennas 0
+        set changes "pass $pass: nothing to repair, so the outputs are copies of the pass's input database"
     }
-    close $channel
-    set changes [format "%d cells added, %d resized, %d removed; %d router violations, %d antenna violations" \
-        $added $resized $removed $markers $antennas]
-} else {
-    set markers 0
-    set antennas 0
-    set changes "nothing to repair, so the outputs are copies of the final database"
-}
-puts "eco: $changes"
+    puts "eco: $changes"
 
-# The DEF is written first, since the extraction reads it.
-write_db ${design}_eco.odb
-write_def ${design}_eco.def
-write_verilog -remove_cells $physical_cells ${design}_eco.v
-if {$markers > 0 || $antennas > 0} {
-    error "eco: $markers router violations and $antennas antenna violations left"
-}
+    # The DEF is written first, since the extraction reads it.
+    write_db ${design}_eco.odb
+    write_def ${design}_eco.def
+    write_verilog -remove_cells $physical_cells ${design}_eco.v
+    if {$markers > 0 || $antennas > 0} {
+        error "eco: $markers router violations and $antennas antenna violations left"
+    }
 
-# timing on extracted wires
-set step [clock seconds]
-extract_as_signoff ${design}_eco.def ${design}_eco.spef
-read_parasitics ${design}_eco.spef
-report_design_area
-summaries eco ${design}_eco
-set summary [open ${design}_eco_summary.rpt a]
-puts $summary "eco: $changes"
-close $summary
-report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 > ${design}_eco_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> ${design}_eco_timing.rpt
-set left [all_misses $hold_margin $setup_margin]
-puts "eco: endpoints and nets left $left"
-stage_done eco_extract $step
+    # timing on extracted wires
+    set step [clock seconds]
+    extract_as_signoff ${design}_eco.def ${design}_eco.spef
+    read_parasitics ${design}_eco.spef
+    report_design_area
+    summaries eco ${design}_eco
+    set summary [open ${design}_eco_summary.rpt a]
+    puts $summary "eco: $changes"
+    puts $summary [format "eco: %d cells added, %d resized, %d removed in %d passes" \
+        [dict get $totals added] [dict get $totals resized] [dict get $totals removed] $pass]
+    close $summary
+    report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 > ${design}_eco_timing.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> ${design}_eco_timing.rpt
+    set left [all_misses $hold_margin $setup_margin]
+    puts "eco: endpoints and nets left $left"
+    stage_done eco_extract $step
+
+    if {[miss_count $left] == 0} {
+        break
+    }
+}
 
 # Every miss counts, so the GDS that make waits for is written only from a clean round.
 if {[miss_count $left] > 0} {
-    error "eco: misses left after the round: $left"
+    error "eco: misses left after [expr {$pass - 1}] passes: $left"
 }
 
 set step [clock seconds]
