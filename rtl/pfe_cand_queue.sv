@@ -3,7 +3,9 @@
 // and its open-row flag is taken on entry and then follows every row event
 // that names its bank, a multi-bank precharge included, so no slot looks up
 // the open-row table. An age matrix gives the issue unit the entry order, and
-// a candidate that waits longer than the limit is dropped.
+// a candidate that waits longer than the limit is dropped. Free slots load
+// the candidate's line, flag and counter before its duplicate check is known,
+// so only the valid bits wait for the compares.
 module pfe_cand_queue
   import pfe_pkg::*;
 (
@@ -40,6 +42,8 @@ module pfe_cand_queue
   logic [SLOTS-1:0] slot_same;
   logic             queued;
   logic             insert;
+  logic [SLOTS-1:0] free_slot;
+  logic [SLOTS-1:0] load_slot;
   logic [SLOTS-1:0] insert_slot;
   logic [LA_W-1:0]  insert_la;
 
@@ -54,14 +58,19 @@ module pfe_cand_queue
   assign insert = cand_valid & cand_ready & ~queued & ~cand_tracked;
 
   always_comb begin
-    insert_slot = '0;
+    free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (!slot_valid[s]) begin
-        insert_slot = '0;
-        insert_slot[s] = insert;
+        free_slot = '0;
+        free_slot[s] = 1'b1;
       end
     end
   end
+
+  // A duplicate leaves the loaded slot free, and nothing reads the line of a
+  // free slot.
+  assign load_slot = {SLOTS{cand_valid}} & free_slot;
+  assign insert_slot = {SLOTS{insert}} & free_slot;
 
   // reset clears the lines through the write path
   assign insert_la = rst ? '0 : cand_la;
@@ -110,7 +119,7 @@ module pfe_cand_queue
 
     pfe_clock_gate la_gate (
       .clk        (clk),
-      .enable     (rst | insert_slot[s]),
+      .enable     (rst | load_slot[s]),
       .test_enable(scan_en),
       .gated_clk  (la_clk)
     );
@@ -132,15 +141,17 @@ module pfe_cand_queue
     end
   end
 
+  // A free slot keeps the flag of the candidate on offer and a cleared
+  // counter, ready for an insert at this edge.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
         slot_open[s] <= 1'b0;
         slot_wait[s] <= '0;
-      end else if (insert_slot[s]) begin
+      end else if (!slot_valid[s]) begin
         slot_open[s] <= cand_row_open;
         slot_wait[s] <= '0;
-      end else if (slot_valid[s]) begin
+      end else begin
         slot_open[s] <= open_now[s];
         if (slot_wait[s] != 8'hff) begin
           slot_wait[s] <= slot_wait[s] + 8'd1;
@@ -150,14 +161,16 @@ module pfe_cand_queue
   end
 
   // age matrix, older[i][j] for i < j
+  // A free slot is marked younger than every valid one, which is its place
+  // if it takes the candidate at this edge.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
         if (rst) begin
           older[i][j] <= 1'b0;
-        end else if (insert_slot[i]) begin
+        end else if (!slot_valid[i]) begin
           older[i][j] <= 1'b0;
-        end else if (insert_slot[j]) begin
+        end else if (!slot_valid[j]) begin
           older[i][j] <= 1'b1;
         end
       end
