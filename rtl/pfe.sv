@@ -342,6 +342,7 @@ module pfe
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
+    .issue_offer     (pf_valid),
     .issue_valid     (issue_valid),
     .issue_index     (issue_index),
     .issue_la        (issue_la),

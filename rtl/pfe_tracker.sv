@@ -9,6 +9,7 @@ module pfe_tracker
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
+  input  logic                   issue_offer,
   input  logic                   issue_valid,
   input  logic [TRK_INDEX_W-1:0] issue_index,
   input  logic [LA_W-1:0]        issue_la,
@@ -28,6 +29,7 @@ module pfe_tracker
   logic [TRK_ENTRIES-1:0] entry_stale;
   logic [LA_W-1:0]        entry_la [TRK_ENTRIES];
   logic [TRK_ENTRIES-1:0] allocate;
+  logic [TRK_ENTRIES-1:0] load_line;
   logic [TRK_ENTRIES-1:0] release_entry;
   logic [TRK_ENTRIES-1:0] write_match;
   logic [TRK_ENTRIES-1:0] cand_match;
@@ -46,19 +48,24 @@ module pfe_tracker
   // allocate and release
   always_comb begin
     allocate = '0;
+    load_line = '0;
     release_entry = '0;
     allocate[issue_index] = issue_valid;
+    load_line[issue_index] = issue_offer;
     release_entry[fill_done_index] = fill_done_valid;
   end
 
   assign write_la = rst ? '0 : issue_la;
 
+  // The entry on offer is free, so its line register is loaded in every cycle
+  // of the offer and pf_ready reaches only the flags. A line must never be
+  // used without its entry's live bit.
   for (genvar t = 0; t < TRK_ENTRIES; t++) begin : g_entry
     logic la_clk;
 
     pfe_clock_gate la_gate (
       .clk        (clk),
-      .enable     (rst | allocate[t]),
+      .enable     (rst | load_line[t]),
       .test_enable(scan_en),
       .gated_clk  (la_clk)
     );
