@@ -37,22 +37,24 @@ module pfe_issue
   localparam int SLOTS = 8;
 
   // row events, registered at the pins
+  // A precharge's bank mask is in its row field; an activate names one bank.
+  // The mask has its own register, which keeps row_event_open off the bank
+  // compares of the slots.
   always_ff @(posedge clk) begin
     if (rst) begin
       row_event_valid <= 1'b0;
       row_event_bank <= '0;
       row_event_open <= 1'b0;
       row_event_row <= '0;
+      row_event_mask <= '0;
     end else begin
       row_event_valid <= row_valid;
       row_event_bank <= row_bank;
       row_event_open <= row_open;
       row_event_row <= row_addr;
+      row_event_mask <= row_open ? '0 : row_addr[BANK_W-1:0];
     end
   end
-
-  // A precharge's bank mask is in its row field; an activate names one bank.
-  assign row_event_mask = row_event_open ? '0 : row_event_row[BANK_W-1:0];
 
   // open-row table
   logic [BANKS-1:0] bank_open;
@@ -111,7 +113,6 @@ module pfe_issue
   logic [SLOTS-1:0] other_ready;
   logic [SLOTS-1:0] keep_pick;
   logic [SLOTS-1:0] next_pick;
-  logic [SLOTS-1:0] pick;
 
   assign other_ready = slot_ready & ~held_slot;
 
@@ -131,8 +132,8 @@ module pfe_issue
   // free tracker entry, with and without the one held now
   logic [TRK_ENTRIES-1:0] free_keep;
   logic [TRK_ENTRIES-1:0] free_next;
-  logic [TRK_INDEX_W-1:0] index_keep;
-  logic [TRK_INDEX_W-1:0] index_next;
+  (* keep *) logic [TRK_INDEX_W-1:0] keep_index;
+  (* keep *) logic [TRK_INDEX_W-1:0] next_index;
   logic [TRK_INDEX_W-1:0] pf_index;
 
   always_comb begin
@@ -142,36 +143,48 @@ module pfe_issue
   end
 
   always_comb begin
-    index_keep = '0;
-    index_next = '0;
+    keep_index = '0;
+    next_index = '0;
     for (int t = TRK_ENTRIES - 1; t >= 0; t--) begin
       if (free_keep[t]) begin
-        index_keep = TRK_INDEX_W'(t);
+        keep_index = TRK_INDEX_W'(t);
       end
       if (free_next[t]) begin
-        index_next = TRK_INDEX_W'(t);
+        next_index = TRK_INDEX_W'(t);
       end
+    end
+  end
+
+  // Both choices, the tracker indexes above included, are formed in full and
+  // kept as nets, so pf_ready only selects between them in front of the
+  // output register. Without the keep, synthesis folds the transfer into the
+  // held-slot mask and puts pf_ready ahead of the pick and the line select.
+  (* keep *) logic             keep_valid;
+  (* keep *) logic             next_valid;
+  (* keep *) logic [SLOTS-1:0] keep_slot;
+  (* keep *) logic [SLOTS-1:0] next_slot;
+  (* keep *) logic [LA_W-1:0]  keep_la;
+  (* keep *) logic [LA_W-1:0]  next_la;
+
+  assign keep_valid = |slot_ready & |free_keep;
+  assign next_valid = |other_ready & |free_next;
+  assign keep_slot = {SLOTS{keep_valid}} & keep_pick;
+  assign next_slot = {SLOTS{next_valid}} & next_pick;
+
+  always_comb begin
+    keep_la = '0;
+    next_la = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      keep_la = keep_la | ({LA_W{keep_pick[s]}} & slot_la[s]);
+      next_la = next_la | ({LA_W{next_pick[s]}} & slot_la[s]);
     end
   end
 
   // prefetch output register
   logic [LA_W-1:0]  pf_la;
   logic [SLOTS-1:0] pf_slot;
-  logic             load_valid;
-  logic [LA_W-1:0]  load_la;
 
   assign issue_valid = pf_valid & pf_ready;
-  assign pick = issue_valid ? next_pick : keep_pick;
-  assign load_valid = issue_valid ? (|next_pick & |free_next) : (|keep_pick & |free_keep);
-
-  always_comb begin
-    load_la = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (pick[s]) begin
-        load_la = load_la | slot_la[s];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,11 +192,16 @@ module pfe_issue
       pf_slot <= '0;
       pf_la <= '0;
       pf_index <= '0;
+    end else if (issue_valid) begin
+      pf_valid <= next_valid;
+      pf_slot <= next_slot;
+      pf_la <= next_la;
+      pf_index <= next_index;
     end else begin
-      pf_valid <= load_valid;
-      pf_slot <= {SLOTS{load_valid}} & pick;
-      pf_la <= load_la;
-      pf_index <= issue_valid ? index_next : index_keep;
+      pf_valid <= keep_valid;
+      pf_slot <= keep_slot;
+      pf_la <= keep_la;
+      pf_index <= keep_index;
     end
   end
 
