@@ -630,6 +630,15 @@ holds its line is transferred or dropped in that cycle, or when the tracker entr
 that cycle. No two queued or in-flight prefetches therefore share a line. While the queue is
 full the candidate waits in the stream table's register, and no entry offers.
 
+The slot registers do not wait for the duplicate check. While a candidate is offered, the lowest
+free slot loads its line, every free slot takes its open-row flag and a cleared wait counter, and
+the age matrix marks every free slot younger than the valid ones. Only the valid bits depend on
+the compares against the queue and the tracker. A duplicate therefore leaves the loaded slot
+free and changes nothing else that is read, because a free slot's line, flag, counter and age
+bits are never used. The candidate register fans out to 40 line compares and the open-row
+table read, and this keeps the compares to the eight valid bits and the table read to the
+eight flags.
+
 The flag is set on entry from the open-row table (open, and the same row). When the registered
 ``row_*`` event of that cycle names the candidate's bank, the flag follows the event instead
 (DR-4). After entry every event that names the slot's bank sets the flag to "activate of the
@@ -652,8 +661,9 @@ Issue and the prefetch link
 
 ``pfe_issue`` registers the ``row_*`` pins and keeps an open bit and a 20-bit row for each of
 the 64 banks. A bank's row register is loaded only on an activate. A precharge clears the open
-bit of every bank that its mask names, at one edge; the mask is taken from the registered
-``row_addr[5:0]`` of a precharge and is 0 for an activate. The ``pf_*`` output register
+bit of every bank that its mask names, at one edge. The mask is formed at the pins from
+``row_addr[5:0]`` of a precharge (0 for an activate) and has its own register beside the event,
+so ``row_event_open`` does not reach the bank compares. The ``pf_*`` output register
 is reloaded every cycle with the oldest ready slot and the lowest free tracker index, read from
 the registered in-flight bits. In the cycle of a transfer the pick skips the slot and the index
 being transferred. ``pf_valid`` is 0 when no slot is ready or no tracker entry is free. So
@@ -666,6 +676,14 @@ still go to a row that the event closed, and the scheduler returns a fill for it
 ``pf_ready`` drives only the transfer itself: the last select of the output register, the
 removal of the slot, the tracker allocation and the ``PREFETCHES`` count.
 
+We build the next register contents twice. The keep choice is the oldest ready slot and the
+lowest free index. The next choice leaves out the slot and the index held now. Each choice is
+complete (valid bit, slot, line and index), and ``pf_ready`` selects between the two in one 2:1
+select in front of the register. So a late ``pf_ready`` passes one AND gate and that select,
+and a late ready flag passes the pick and the 8-way line select, but never both. The two
+choices are kept nets in the RTL, because synthesis would otherwise merge them into one pick
+with ``pf_ready`` in front of it.
+
 
 In-flight prefetches
 ====================
@@ -677,6 +695,11 @@ the stale flag, so the fill link needs no address. The entry is freed at the edg
 fill's tag-write cycle, whether the line was written or dropped. A transfer at that same edge
 cannot take it, because the free index comes from registered bits, and an allocation would win
 over a release of the same index.
+
+The line register of the entry named in ``pf_data`` is loaded at every edge at which
+``pf_valid`` is 1, transfer or not, because that entry is free. ``pf_ready`` therefore reaches
+only the in-flight and stale bits. A free entry can hold a line that was never transferred, so
+every reader of a line qualifies it with the entry's in-flight bit.
 
 The tracker makes two content matches against its 32 lines: every demand write in its cycle 1
 (stale marking, above), and the candidate in the stream table's register. A fill whose id does
@@ -936,7 +959,8 @@ before OCV:
      - about 6 ns
 
 Ports are registered at the pin with a few exceptions, each within its budget. ``pf_ready``
-decides the transfer (see Issue). ``req_valid`` passes one AND gate with ``req_ready`` before
+decides the transfer (see Issue). ``row_open`` clears the precharge mask in front of its
+register. ``req_valid`` passes one AND gate with ``req_ready`` before
 the port register, and ``req_ready`` is the ready register ANDed with ``rst``. ``fill_valid``,
 ``fill_last`` and ``fill_id[11]`` drive the beat-0 clock-gate enables. ``mesh_in`` passes the
 reset clear before the west stage. Port budgets count from the mean clock arrival at the
