@@ -12,15 +12,15 @@ set insertion {}
 foreach file $::env(VIEWS_INSERTION_FILES) {
     set handle [open $file]
     foreach line [split [string trim [read $handle]] \n] {
-        lassign $line clock corner mean minimum maximum registers
-        dict set insertion $clock $corner [list $mean $minimum $maximum $registers]
+        lassign $line clock table_corner mean minimum maximum registers
+        dict set insertion $clock $table_corner [list $mean $minimum $maximum $registers]
     }
     close $handle
 }
 foreach clock {clk mesh_clk} {
-    foreach corner {ss tt ff} {
-        if {![dict exists $insertion $clock $corner]} {
-            error "views: no insertion of $clock at $corner in $::env(VIEWS_INSERTION_FILES)"
+    foreach table_corner {ss tt ff} {
+        if {![dict exists $insertion $clock $table_corner]} {
+            error "views: no insertion of $clock at $table_corner in $::env(VIEWS_INSERTION_FILES)"
         }
     }
 }
