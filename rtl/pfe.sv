@@ -232,8 +232,8 @@ module pfe
   // configuration to prefetch side
   logic        prefetch_enable;
   logic        stride_enable;
-  logic [2:0]  threshold;
-  logic [3:0]  distance;
+  logic [2:0]  threshold_next;
+  logic [3:0]  distance_next;
   logic [15:0] age_period;
   logic [7:0]  wait_limit;
 
@@ -276,8 +276,8 @@ module pfe
     .lkp_la          (lkp_la),
     .prefetch_enable (prefetch_enable),
     .stride_enable   (stride_enable),
-    .threshold       (threshold),
-    .distance        (distance),
+    .threshold_next  (threshold_next),
+    .distance_next   (distance_next),
     .age_period      (age_period),
     .cand_valid      (cand_valid),
     .cand_la         (cand_la),
@@ -376,8 +376,8 @@ module pfe
     .cand_dropped     (cand_dropped),
     .prefetch_enable  (prefetch_enable),
     .stride_enable    (stride_enable),
-    .threshold        (threshold),
-    .distance         (distance),
+    .threshold_next   (threshold_next),
+    .distance_next    (distance_next),
     .age_period       (age_period),
     .wait_limit       (wait_limit)
   );

@@ -18,8 +18,8 @@ module pfe_config
   input  logic                   cand_dropped,
   output logic                   prefetch_enable,
   output logic                   stride_enable,
-  output logic [2:0]             threshold,
-  output logic [3:0]             distance,
+  output logic [2:0]             threshold_next,
+  output logic [3:0]             distance_next,
   output logic [15:0]            age_period,
   output logic [7:0]             wait_limit
 );
@@ -32,6 +32,15 @@ module pfe_config
   logic [3:0]  distance_reg;
   logic [15:0] age_period_reg;
   logic [7:0]  wait_limit_reg;
+  logic        threshold_write;
+  logic        distance_write;
+  logic [2:0]  threshold_load;
+  logic [3:0]  distance_load;
+
+  assign threshold_write = cfg_wr_valid & (cfg_addr == CFG_THRESHOLD);
+  assign distance_write = cfg_wr_valid & (cfg_addr == CFG_DISTANCE);
+  assign threshold_load = threshold_write ? cfg_wr_data[2:0] : threshold_reg;
+  assign distance_load = distance_write ? cfg_wr_data[3:0] : distance_reg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -40,23 +49,30 @@ module pfe_config
       distance_reg <= DISTANCE_RESET[3:0];
       age_period_reg <= AGE_PERIOD_RESET;
       wait_limit_reg <= WAIT_LIMIT_RESET[7:0];
-    end else if (cfg_wr_valid) begin
-      case (cfg_addr)
-        CFG_CTRL:       ctrl_reg <= cfg_wr_data[1:0];
-        CFG_THRESHOLD:  threshold_reg <= cfg_wr_data[2:0];
-        CFG_DISTANCE:   distance_reg <= cfg_wr_data[3:0];
-        CFG_AGE_PERIOD: age_period_reg <= cfg_wr_data;
-        CFG_WAIT_LIMIT: wait_limit_reg <= cfg_wr_data[7:0];
-        default:        ;
-      endcase
+    end else begin
+      threshold_reg <= threshold_load;
+      distance_reg <= distance_load;
+      if (cfg_wr_valid) begin
+        case (cfg_addr)
+          CFG_CTRL:       ctrl_reg <= cfg_wr_data[1:0];
+          CFG_AGE_PERIOD: age_period_reg <= cfg_wr_data;
+          CFG_WAIT_LIMIT: wait_limit_reg <= cfg_wr_data[7:0];
+          default:        ;
+        endcase
+      end
     end
   end
 
-  // zero acts as one
+  // Zero acts as one. The stream table takes THRESHOLD and DISTANCE as they
+  // are after this edge, outside reset, to load its per-entry flags. Both
+  // values are raised to one before the select, so the address decode comes
+  // last.
   assign prefetch_enable = ctrl_reg[0];
   assign stride_enable = ctrl_reg[1];
-  assign threshold = (threshold_reg == 3'd0) ? 3'd1 : threshold_reg;
-  assign distance = (distance_reg == 4'd0) ? 4'd1 : distance_reg;
+  assign threshold_next = threshold_write ? ((cfg_wr_data[2:0] == 3'd0) ? 3'd1 : cfg_wr_data[2:0])
+                                          : ((threshold_reg == 3'd0) ? 3'd1 : threshold_reg);
+  assign distance_next = distance_write ? ((cfg_wr_data[3:0] == 4'd0) ? 4'd1 : cfg_wr_data[3:0])
+                                        : ((distance_reg == 4'd0) ? 4'd1 : distance_reg);
   assign age_period = (age_period_reg == 16'd0) ? 16'd1 : age_period_reg;
   assign wait_limit = wait_limit_reg;
 

@@ -21,8 +21,8 @@ module pfe_stream_table
   input  logic [LA_W-1:0] lkp_la,
   input  logic            prefetch_enable,
   input  logic            stride_enable,
-  input  logic [2:0]      threshold,
-  input  logic [3:0]      distance,
+  input  logic [2:0]      threshold_next,
+  input  logic [3:0]      distance_next,
   input  logic [15:0]     age_period,
   output logic            cand_valid,
   output logic [LA_W-1:0] cand_la,
@@ -45,12 +45,7 @@ module pfe_stream_table
   logic [REGION_W-1:0]       entry_region [STREAM_ENTRIES];
   stream_t                   entry_stream [STREAM_ENTRIES];
   logic [STREAM_ENTRIES-1:0] entry_prefetching;
-
-  always_comb begin
-    for (int e = 0; e < STREAM_ENTRIES; e++) begin
-      entry_prefetching[e] = entry_stream[e].confidence >= threshold;
-    end
-  end
+  logic [STREAM_ENTRIES-1:0] entry_room;
 
   // cycle 1: broadcast register
   logic                broadcast_clk;
@@ -200,8 +195,7 @@ module pfe_stream_table
   always_comb begin
     for (int e = 0; e < STREAM_ENTRIES; e++) begin
       offerable[e] = prefetch_enable & entry_valid[e] & entry_prefetching[e]
-                   & (entry_stream[e].ahead < distance)
-                   & (entry_stream[e].next[7:6] == 2'b00);
+                   & entry_room[e] & (entry_stream[e].next[7:6] == 2'b00);
     end
   end
 
@@ -399,8 +393,35 @@ module pfe_stream_table
       end
     end
 
+    // The flags follow what the entry holds after this edge, compared with
+    // the settings of after this edge, so they equal the compares in every
+    // cycle, a configuration write included. In reset the settings' next
+    // values are not yet the reset values. A loaded entry has ahead 0 and
+    // confidence 0, so it has room and does not prefetch, whatever the
+    // settings, because zero acts as one in both.
+    logic room_q;
+    logic prefetching_q;
+
+    always_ff @(posedge clk) begin
+      if (write_new) begin
+        room_q <= 1'b1;
+        prefetching_q <= 1'b0;
+      end else if (demand_touch[e]) begin
+        room_q <= demand_new.ahead < distance_next;
+        prefetching_q <= demand_new.confidence >= threshold_next;
+      end else if (offer[e] || scan_en) begin
+        room_q <= offer_new.ahead < distance_next;
+        prefetching_q <= offer_new.confidence >= threshold_next;
+      end else begin
+        room_q <= stream_q.ahead < distance_next;
+        prefetching_q <= stream_q.confidence >= threshold_next;
+      end
+    end
+
     assign entry_region[e] = region_q;
     assign entry_stream[e] = stream_q;
+    assign entry_room[e] = room_q;
+    assign entry_prefetching[e] = prefetching_q;
   end
 
   // valid and age
