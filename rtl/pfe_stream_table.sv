@@ -69,8 +69,12 @@ module pfe_stream_table
   // cycle 2: region compares
   logic [STREAM_ENTRIES-1:0] region_match;
   logic                      follows_previous;
-  logic [STREAM_ENTRIES-1:0] match_q;
-  logic                      follows_q;
+  logic [STREAM_ENTRIES-1:0] region_entry;
+  logic [STREAM_ENTRIES-1:0] region_read;
+  logic [STREAM_ENTRIES-1:0] touched;
+  logic                      touches_entry;
+  logic [STREAM_ENTRIES-1:0] allocate_entry;
+  logic [STREAM_ENTRIES-1:0] valid_next;
 
   always_comb begin
     for (int e = 0; e < STREAM_ENTRIES; e++) begin
@@ -79,57 +83,40 @@ module pfe_stream_table
   end
 
   // The read one cycle ahead updates the table at the end of this cycle, and
-  // may allocate an entry for this same region. We note the equal region
-  // here and take that read's entry in cycle 3.
+  // may allocate an entry for this same region. We take the entry it touches
+  // for this read. An entry that it allocates for another region loses its
+  // match, because the old region is gone, and matches are masked with the
+  // valid bits that cycle 3 will see. The choice is registered so that
+  // cycle 3 starts from flops, and a second copy (region_read) selects the
+  // fields of the entry, which halves the load on each flop.
   assign follows_previous = lkp_valid & ~lkp_write
                           & (lkp_la[REGION_LSB +: REGION_W] == broadcast_region);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      match_q <= '0;
-      follows_q <= 1'b0;
+      region_entry <= '0;
+      region_read <= '0;
+    end else if (follows_previous && touches_entry) begin
+      region_entry <= touched;
+      region_read <= touched;
     end else begin
-      match_q <= region_match;
-      follows_q <= follows_previous;
+      region_entry <= region_match & valid_next & ~allocate_entry;
+      region_read <= region_match & valid_next & ~allocate_entry;
     end
   end
 
   // cycle 3: entry of this read
   logic                      demand_read;
   logic [OFFSET_W-1:0]       demand_offset;
-  logic [STREAM_ENTRIES-1:0] previous_entry;
-  logic                      previous_allocated;
-  logic [STREAM_ENTRIES-1:0] region_entry;
   logic [STREAM_ENTRIES-1:0] demand_touch;
+  logic                      region_any;
   logic                      allocate;
-  logic [STREAM_ENTRIES-1:0] allocate_entry;
-  logic [STREAM_ENTRIES-1:0] touched;
 
   assign demand_read = lkp_valid & ~lkp_write;
   assign demand_offset = lkp_la[OFFSET_LSB +: OFFSET_W];
-
-  always_comb begin
-    if (follows_q & (|previous_entry)) begin
-      region_entry = previous_entry;
-    end else if (previous_allocated) begin
-      region_entry = match_q & entry_valid & ~previous_entry;
-    end else begin
-      region_entry = match_q & entry_valid;
-    end
-  end
-
   assign demand_touch = {STREAM_ENTRIES{demand_read}} & region_entry;
-  assign allocate = demand_read & ~lkp_hit & ~(|region_entry);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      previous_entry <= '0;
-      previous_allocated <= 1'b0;
-    end else begin
-      previous_entry <= touched;
-      previous_allocated <= allocate;
-    end
-  end
+  assign region_any = |region_entry;
+  assign allocate = demand_read & ~lkp_hit & ~region_any;
 
   // victim: first invalid entry, else least recently used
   logic [STREAM_ENTRIES-1:0] first_free;
@@ -164,6 +151,9 @@ module pfe_stream_table
   assign victim = (&entry_valid) ? lru_entry : first_free;
   assign allocate_entry = {STREAM_ENTRIES{allocate}} & victim;
   assign touched = demand_touch | allocate_entry;
+
+  // the same as |touched, without waiting for the victim
+  assign touches_entry = demand_read & (region_any | (~lkp_hit & (|victim)));
 
   // recency matrix, older[i][j] for i < j
   always_ff @(posedge clk) begin
@@ -274,7 +264,7 @@ module pfe_stream_table
   always_comb begin
     demand_old = '0;
     for (int e = 0; e < STREAM_ENTRIES; e++) begin
-      if (region_entry[e]) begin
+      if (region_read[e]) begin
         demand_old = demand_old | entry_stream[e];
       end
     end
@@ -425,21 +415,34 @@ module pfe_stream_table
   end
 
   // valid and age
+  logic [1:0] age_next [STREAM_ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < STREAM_ENTRIES; e++) begin
+      valid_next[e] = entry_valid[e];
+      age_next[e] = entry_age[e];
+      if (touched[e]) begin
+        valid_next[e] = 1'b1;
+        age_next[e] = 2'd0;
+      end else if (age_tick && entry_valid[e]) begin
+        if (entry_age[e] == 2'd2) begin
+          valid_next[e] = 1'b0;
+          age_next[e] = 2'd0;
+        end else begin
+          age_next[e] = entry_age[e] + 2'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < STREAM_ENTRIES; e++) begin
       if (rst) begin
         entry_valid[e] <= 1'b0;
         entry_age[e] <= 2'd0;
-      end else if (touched[e]) begin
-        entry_valid[e] <= 1'b1;
-        entry_age[e] <= 2'd0;
-      end else if (age_tick && entry_valid[e]) begin
-        if (entry_age[e] == 2'd2) begin
-          entry_valid[e] <= 1'b0;
-          entry_age[e] <= 2'd0;
-        end else begin
-          entry_age[e] <= entry_age[e] + 2'd1;
-        end
+      end else begin
+        entry_valid[e] <= valid_next[e];
+        entry_age[e] <= age_next[e];
       end
     end
   end
