@@ -118,16 +118,43 @@ module pfe_stream_table
   assign region_any = |region_entry;
   assign allocate = demand_read & ~lkp_hit & ~region_any;
 
-  // victim: first invalid entry, else least recently used
+  // Victim: first invalid entry, else least recently used. It is found from
+  // the valid bits and recency of the next cycle and registered, which keeps
+  // it off the allocation in cycle 3.
   logic [STREAM_ENTRIES-1:0] first_free;
   logic [STREAM_ENTRIES-1:0] lru_entry;
   logic [STREAM_ENTRIES-1:0] victim;
-  logic                      older [STREAM_ENTRIES][STREAM_ENTRIES];
+  logic                      older      [STREAM_ENTRIES][STREAM_ENTRIES];
+  logic                      older_next [STREAM_ENTRIES][STREAM_ENTRIES];
+
+  assign allocate_entry = {STREAM_ENTRIES{allocate}} & victim;
+  assign touched = demand_touch | allocate_entry;
+
+  // the same as |touched, without waiting for the victim
+  assign touches_entry = demand_read & (region_any | (~lkp_hit & (|victim)));
+
+  // recency matrix, older[i][j] for i < j
+  always_comb begin
+    for (int i = 0; i < STREAM_ENTRIES; i++) begin
+      for (int j = 0; j < STREAM_ENTRIES; j++) begin
+        older_next[i][j] = 1'b0;
+        if (j > i) begin
+          if (touched[i]) begin
+            older_next[i][j] = 1'b0;
+          end else if (touched[j]) begin
+            older_next[i][j] = 1'b1;
+          end else begin
+            older_next[i][j] = older[i][j];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     first_free = '0;
     for (int e = STREAM_ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
+      if (!valid_next[e]) begin
         first_free = '0;
         first_free[e] = 1'b1;
       end
@@ -139,34 +166,35 @@ module pfe_stream_table
       lru_entry[i] = 1'b1;
       for (int j = 0; j < STREAM_ENTRIES; j++) begin
         if (j > i) begin
-          lru_entry[i] = lru_entry[i] & older[i][j];
+          lru_entry[i] = lru_entry[i] & older_next[i][j];
         end
         if (j < i) begin
-          lru_entry[i] = lru_entry[i] & ~older[j][i];
+          lru_entry[i] = lru_entry[i] & ~older_next[j][i];
         end
       end
     end
   end
 
-  assign victim = (&entry_valid) ? lru_entry : first_free;
-  assign allocate_entry = {STREAM_ENTRIES{allocate}} & victim;
-  assign touched = demand_touch | allocate_entry;
-
-  // the same as |touched, without waiting for the victim
-  assign touches_entry = demand_read & (region_any | (~lkp_hit & (|victim)));
-
-  // recency matrix, older[i][j] for i < j
   always_ff @(posedge clk) begin
     for (int i = 0; i < STREAM_ENTRIES; i++) begin
       for (int j = i + 1; j < STREAM_ENTRIES; j++) begin
         if (rst) begin
           older[i][j] <= 1'b1;
-        end else if (touched[i]) begin
-          older[i][j] <= 1'b0;
-        end else if (touched[j]) begin
-          older[i][j] <= 1'b1;
+        end else begin
+          older[i][j] <= older_next[i][j];
         end
       end
+    end
+  end
+
+  // Reset leaves every entry invalid, so entry 0 is the first victim.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim <= STREAM_ENTRIES'(1);
+    end else if (&valid_next) begin
+      victim <= lru_entry;
+    end else begin
+      victim <= first_free;
     end
   end
 
