@@ -202,9 +202,12 @@ module pfe_stream_table
   logic [STREAM_ENTRIES-1:0] offerable;
   logic [STREAM_ENTRIES-1:0] rotate_mask;
   logic [STREAM_ENTRIES-1:0] later_offerable;
+  logic [STREAM_ENTRIES-1:0] later_below;
+  logic [STREAM_ENTRIES-1:0] offerable_below;
   logic [STREAM_ENTRIES-1:0] offer_pick;
   logic [STREAM_ENTRIES-1:0] offer;
   logic [STREAM_ENTRIES-1:0] offer_above;
+  logic                      offer_here;
   logic                      cand_load;
   stream_t                   offer_old;
   stream_t                   offer_new;
@@ -219,32 +222,46 @@ module pfe_stream_table
 
   assign later_offerable = offerable & rotate_mask;
 
+  // The lowest entry of each set comes from the same ORs that give the next
+  // rotate mask, and the select between the sets comes last.
   always_comb begin
-    offer_pick = '0;
-    for (int e = STREAM_ENTRIES - 1; e >= 0; e--) begin
-      if (|later_offerable ? later_offerable[e] : offerable[e]) begin
-        offer_pick = '0;
-        offer_pick[e] = 1'b1;
+    for (int e = 0; e < STREAM_ENTRIES; e++) begin
+      later_below[e] = 1'b0;
+      offerable_below[e] = 1'b0;
+      for (int j = 0; j < e; j++) begin
+        later_below[e] = later_below[e] | later_offerable[j];
+        offerable_below[e] = offerable_below[e] | offerable[j];
       end
+    end
+  end
+
+  always_comb begin
+    if (|later_offerable) begin
+      offer_pick = later_offerable & ~later_below;
+      offer_above = later_below;
+    end else begin
+      offer_pick = offerable & ~offerable_below;
+      offer_above = offerable_below;
     end
   end
 
   assign cand_load = ~cand_valid | cand_ready;
   assign offer = {STREAM_ENTRIES{cand_load}} & offer_pick;
 
+  // Whether this read's entry offers, from the pick's own terms rather than
+  // from offer, whose nets also drive the offer mux.
   always_comb begin
-    for (int e = 0; e < STREAM_ENTRIES; e++) begin
-      offer_above[e] = 1'b0;
-      for (int j = 0; j < e; j++) begin
-        offer_above[e] = offer_above[e] | offer[j];
-      end
+    if (|later_offerable) begin
+      offer_here = cand_load & (|(region_entry & later_offerable & ~later_below));
+    end else begin
+      offer_here = cand_load & (|(region_entry & offerable & ~offerable_below));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rotate_mask <= '0;
-    end else if (|offer) begin
+    end else if (cand_load && (|offerable)) begin
       rotate_mask <= offer_above;
     end
   end
@@ -277,17 +294,32 @@ module pfe_stream_table
   end
 
   // cycle 3: update of a matching entry
+
+  // Tests a + b = c, modulo 128, bit by bit. Each bit takes the carry that an
+  // equal sum brings into it, so no carry chain is built.
+  function automatic logic sum_equals(input logic [6:0] a, input logic [6:0] b,
+                                      input logic [6:0] c);
+    logic carry;
+
+    sum_equals = 1'b1;
+    carry = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      sum_equals = sum_equals & ((a[i] ^ b[i] ^ c[i]) == carry);
+      carry = (a[i] & b[i]) | ((a[i] | b[i]) & ~c[i]);
+    end
+  endfunction
+
   stream_t    demand_old;
   stream_t    demand_new;
+  logic       demand_new_room;
+  logic       demand_new_prefetching;
   logic       demand_prefetching;
   logic [6:0] delta;
   logic [7:0] delta_next;
   logic [7:0] stride_next;
+  logic [2:0] confidence_up;
   logic       same_stride;
   logic       unit_step;
-  logic       step;
-  logic       advance;
-  logic       offer_here;
 
   always_comb begin
     demand_old = '0;
@@ -299,47 +331,88 @@ module pfe_stream_table
   end
 
   assign demand_prefetching = |(region_entry & entry_prefetching);
-  assign offer_here = |(region_entry & offer);
 
+  // The delta compares test last + step = offset, which keeps the subtract's
+  // carry chain off the window's selects.
   assign delta = {1'b0, demand_offset} - {1'b0, demand_old.last};
-  assign same_stride = delta == demand_old.stride;
-  assign unit_step = (delta == 7'h01) | (delta == 7'h7f);
-  assign step = unit_step | (stride_enable & (demand_old.stride != 7'h00) & same_stride);
-  assign advance = same_stride & (~lkp_hit | demand_prefetching);
-  assign delta_next = {2'b00, demand_offset} + {delta[6], delta};
+  assign same_stride = sum_equals({1'b0, demand_old.last}, demand_old.stride, {1'b0, demand_offset});
+  assign unit_step = sum_equals({1'b0, demand_old.last}, 7'h01, {1'b0, demand_offset})
+                   | sum_equals({1'b0, demand_old.last}, 7'h7f, {1'b0, demand_offset});
+  assign delta_next = {1'b0, demand_offset, 1'b0} - {2'b00, demand_old.last};
   assign stride_next = demand_old.next + {demand_old.stride[6], demand_old.stride};
+  assign confidence_up = (demand_old.confidence == 3'd7) ? 3'd7 : demand_old.confidence + 3'd1;
+
+  // The stride match and the offer of this entry come late, the offer last.
+  // Each of the four outcomes is built from the early terms, with its flags,
+  // and the pair selects one at the end.
+  stream_t    demand_case [4];
+  logic [3:0] room_case;
+  logic [3:0] prefetching_case;
 
   always_comb begin
-    demand_new = demand_old;
+    for (int c = 0; c < 4; c++) begin
+      logic same;
+      logic here;
+      logic step;
+      logic advance;
 
-    // a miss trains
-    if (!lkp_hit) begin
-      demand_new.last = demand_offset;
-      demand_new.stride = delta;
-      if (!step) begin
-        demand_new.confidence = 3'd0;
-      end else if (demand_old.confidence != 3'd7) begin
-        demand_new.confidence = demand_old.confidence + 3'd1;
+      same = c[1];
+      here = c[0];
+      step = unit_step | (stride_enable & (demand_old.stride != 7'h00) & same);
+      advance = same & (~lkp_hit | demand_prefetching);
+      demand_case[c] = demand_old;
+
+      // a miss trains
+      if (!lkp_hit) begin
+        demand_case[c].last = demand_offset;
+        demand_case[c].stride = delta;
+        demand_case[c].confidence = step ? confidence_up : 3'd0;
       end
-    end
 
-    // window of offered candidates
-    if (!lkp_hit && !same_stride) begin
-      demand_new.ahead = 4'd0;
-      demand_new.next = delta_next;
-    end else if (advance) begin
-      demand_new.last = demand_offset;
-      if (offer_here) begin
-        demand_new.next = stride_next;
-      end else if (demand_old.ahead != 4'd0) begin
-        demand_new.ahead = demand_old.ahead - 4'd1;
+      // window of offered candidates
+      if (!lkp_hit && !same) begin
+        demand_case[c].ahead = 4'd0;
+        demand_case[c].next = delta_next;
+      end else if (advance) begin
+        demand_case[c].last = demand_offset;
+        if (here) begin
+          demand_case[c].next = stride_next;
+        end else if (demand_old.ahead != 4'd0) begin
+          demand_case[c].ahead = demand_old.ahead - 4'd1;
+        end else begin
+          demand_case[c].next = stride_next;
+        end
+      end else if (here) begin
+        demand_case[c].ahead = demand_old.ahead + 4'd1;
+        demand_case[c].next = stride_next;
+      end
+
+      // flags after the update
+      room_case[c] = demand_case[c].ahead < distance_next;
+      if (lkp_hit) begin
+        prefetching_case[c] = demand_old.confidence >= threshold_next;
+      end else if (step) begin
+        prefetching_case[c] = confidence_up >= threshold_next;
       end else begin
-        demand_new.next = stride_next;
+        prefetching_case[c] = threshold_next == 3'd0;
       end
-    end else if (offer_here) begin
-      demand_new.ahead = demand_old.ahead + 4'd1;
-      demand_new.next = stride_next;
     end
+  end
+
+  always_comb begin
+    logic [1:0] alone;
+    logic [1:0] offered;
+
+    alone = same_stride ? 2'd2 : 2'd0;
+    offered = same_stride ? 2'd3 : 2'd1;
+    if (offer_here) begin
+      demand_new = demand_case[offered];
+      demand_new_room = room_case[offered];
+    end else begin
+      demand_new = demand_case[alone];
+      demand_new_room = room_case[alone];
+    end
+    demand_new_prefetching = prefetching_case[alone];
   end
 
   // Reset loads zeros through the allocation path, which saves a reset gate
@@ -374,11 +447,20 @@ module pfe_stream_table
 
   // entry registers
   for (genvar e = 0; e < STREAM_ENTRIES; e++) begin : g_entry
-    logic write_new;
-    logic region_clk;
-    logic stream_clk;
+    logic                write_new;
+    logic                load_demand;
+    logic                load_move;
+    logic                region_clk;
+    logic                stream_clk;
+    logic [REGION_W-1:0] region_q;
+    stream_t             stream_q;
+    stream_t             offer_move;
+    logic                room_q;
+    logic                prefetching_q;
 
     assign write_new = rst | allocate_entry[e];
+    assign load_demand = ~write_new & demand_touch[e];
+    assign load_move = ~write_new & ~demand_touch[e];
 
     pfe_clock_gate region_gate (
       .clk        (clk),
@@ -394,21 +476,28 @@ module pfe_stream_table
       .gated_clk  (stream_clk)
     );
 
-    logic [REGION_W-1:0] region_q;
-    stream_t             stream_q;
-
     always_ff @(posedge region_clk) begin
       region_q <= allocate_region;
     end
 
-    always_ff @(posedge stream_clk) begin
-      if (write_new) begin
-        stream_q <= allocate_new;
-      end else if (demand_touch[e]) begin
-        stream_q <= demand_new;
+    // An offer moves the entry by its own adders, which keeps the pick's mux
+    // out of its data. scan_en opens every stream gate, and the entries then
+    // load the picked entry's move, as they always did.
+    always_comb begin
+      if (scan_en) begin
+        offer_move = offer_new;
       end else begin
-        stream_q <= offer_new;
+        offer_move = stream_q;
+        offer_move.next = stream_q.next + {stream_q.stride[6], stream_q.stride};
+        offer_move.ahead = stream_q.ahead + 4'd1;
       end
+    end
+
+    // one-hot selects, so the late demand update passes a single level
+    always_ff @(posedge stream_clk) begin
+      stream_q <= ({$bits(stream_t){write_new}} & allocate_new)
+                | ({$bits(stream_t){load_demand}} & demand_new)
+                | ({$bits(stream_t){load_move}} & offer_move);
     end
 
     // The flags follow what the entry holds after this edge, compared with
@@ -417,23 +506,18 @@ module pfe_stream_table
     // values are not yet the reset values. A loaded entry has ahead 0 and
     // confidence 0, so it has room and does not prefetch, whatever the
     // settings, because zero acts as one in both.
-    logic room_q;
-    logic prefetching_q;
+    logic move;
+
+    assign move = offer[e] | scan_en;
 
     always_ff @(posedge clk) begin
-      if (write_new) begin
-        room_q <= 1'b1;
-        prefetching_q <= 1'b0;
-      end else if (demand_touch[e]) begin
-        room_q <= demand_new.ahead < distance_next;
-        prefetching_q <= demand_new.confidence >= threshold_next;
-      end else if (offer[e] || scan_en) begin
-        room_q <= offer_new.ahead < distance_next;
-        prefetching_q <= offer_new.confidence >= threshold_next;
-      end else begin
-        room_q <= stream_q.ahead < distance_next;
-        prefetching_q <= stream_q.confidence >= threshold_next;
-      end
+      room_q <= write_new
+              | (load_demand & demand_new_room)
+              | (load_move & move & (offer_move.ahead < distance_next))
+              | (load_move & ~move & (stream_q.ahead < distance_next));
+      prefetching_q <= (load_demand & demand_new_prefetching)
+                     | (load_move & move & (offer_move.confidence >= threshold_next))
+                     | (load_move & ~move & (stream_q.confidence >= threshold_next));
     end
 
     assign entry_region[e] = region_q;
