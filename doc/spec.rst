@@ -618,6 +618,14 @@ offered line is the one that the read asks for, so that prefetch is wasted.
 Each demand address fans out to the region compares of every entry. The address is first
 copied into the broadcast register in cycle 1, and the compares run from that copy in cycle 2.
 
+Cycle 3 starts from flops too. The entry of each read, with the forwarding from the read ahead,
+and the victim of the next allocation are chosen at the end of cycle 2 and registered. Each entry
+also keeps two flags, confidence at least ``THRESHOLD`` and ahead below ``DISTANCE``, in place of
+the two compares at the head of the offer. We load them from what the entry holds after the edge
+and from the settings after the edge, which ``pfe_config`` passes on, so the flags equal the
+compares in every cycle, also right after a write of either setting. An offer moves its entry by
+the entry's own adders, which keeps the pick's multiplexer off the entries' data.
+
 
 Candidates and the candidate queue
 ==================================
