@@ -1193,6 +1193,45 @@ outline after each:
        gave way overran fill staging. Two flops and a few gates; the ``fill_asked`` register
        is gone.
 
+Changes after release 1.0
+-------------------------
+
+Release 1.1 adds the 1.0 ns grade. Its first measurement (``runs/grade_1000_first.rst``) and the
+review of the grade's plan (``design_review.rst``, DR-17 to DR-19) named the paths that keep too
+little margin at 1.0 ns, and each change below shortens one of them in its logic. None of them
+changes what is seen at the ports in any cycle: the locked testbench, the mutants, coverage and
+the listed faults run unchanged, and each change was checked against the old logic by a bounded
+equivalence run outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - finding
+     - commit
+     - change
+   * - DR-17
+     - e98553c
+     - The tracker keeps a copy of the entry of each fill staging slot (see In-flight
+       prefetches), so the fill's grant, victim choice and tag write read no tracker entry.
+       ``stage_index`` moved from ``pfe_data_path`` to ``pfe_tracker``.
+   * - DR-18
+     - d9b27a9, 62fb304
+     - The issue unit builds the keep and next choices in full and ``pf_ready`` selects
+       between them in front of the ``pf_*`` register. The precharge mask has its own
+       register at the pins. A tracker line is loaded while its entry is on offer, so
+       ``pf_ready`` reaches only the in-flight and stale flags.
+   * - DR-19
+     - 7ee35ac
+     - A free queue slot loads the offered candidate before the duplicate check, which then
+       decides only the valid bits.
+   * - DR-19
+     - 6c7e6d1, 9569827, 5a8ea4c, dc2a948
+     - The stream table keeps registered room and prefetching flags per entry in place of the
+       ``DISTANCE`` and ``THRESHOLD`` compares, registers the entry and the allocation victim of
+       each cycle-3 read, moves an offered entry by its own adders and selects the update late.
+       ``pfe_config`` passes on the settings that hold after each edge. About 1,750 cells.
+
 
 Floorplan
 =========
