@@ -1200,8 +1200,11 @@ Release 1.1 adds the 1.0 ns grade. Its first measurement (``runs/grade_1000_firs
 review of the grade's plan (``design_review.rst``, DR-17 to DR-19) named the paths that keep too
 little margin at 1.0 ns, and each change below shortens one of them in its logic. None of them
 changes what is seen at the ports in any cycle: the locked testbench, the mutants, coverage and
-the listed faults run unchanged, and each change was checked against the old logic by a bounded
-equivalence run outside the repository.
+the listed faults run unchanged. The changes of DR-18 and DR-19 were also compared with the old
+logic of their units by bounded equivalence runs outside the repository (8 cycles after reset
+for the queue, issue unit and tracker, 6 for the stream table and configuration unit, with
+the stream table's new registers proved equal to the old forms by induction). The entry copies
+of DR-17 rest on the testbench, the mutants and the faults only.
 
 .. list-table::
    :header-rows: 1
