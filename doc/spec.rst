@@ -719,8 +719,9 @@ The tracker makes two content matches against its 32 lines: every demand write i
 
 For each of the two fill staging slots the tracker also keeps a copy of the slot's entry: its
 index, line, in-flight flag and stale flag. The copy is loaded when beat 0 is staged, with the
-state that the entry takes at that edge, and from then on it follows every allocation, release
-and stale mark of that index by the entry's own rules. So the copy equals the entry in every
+state that the entry takes at that edge, and from then on it follows every line load, allocation,
+release and stale mark of that index by the entry's own rules. Like the entry, the copy takes the
+line while its index is on offer, so ``pf_ready`` reaches only the copies' flags. So the copy equals the entry in every
 cycle, and the fill's grant, victim choice and tag write read the head slot's copy instead of
 the 32:1 read of the entry. The stale flag is still the one of the tag-write cycle, because the
 copy takes a stale mark at the same edge as the entry. The copies exist for the 1.0 ns grade

@@ -97,24 +97,30 @@ module pfe_tracker
 
   // copies of the staged lines' entries
   // A copy is loaded with its entry's next state when beat 0 is staged, and then takes every
-  // allocation, release and stale mark of that entry, so it always equals the entry.
+  // line load, allocation, release and stale mark of that entry, so it always equals the entry.
+  // Like the entry, it takes the line while the entry is on offer, so pf_ready reaches only the
+  // flags of the copies.
   logic [TRK_INDEX_W-1:0] stage_index [2];
   logic [LA_W-1:0]        stage_la [2];
   logic [1:0]             stage_live;
   logic [1:0]             stage_stale;
+  logic                   load_offered;
   logic                   load_allocated;
   logic                   load_released;
 
+  assign load_offered = issue_offer & (issue_index == stage_load_index);
   assign load_allocated = issue_valid & (issue_index == stage_load_index);
   assign load_released = fill_done_valid & (fill_done_index == stage_load_index);
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_stage
     logic loading;
+    logic offered;
     logic allocated;
     logic released;
     logic written;
 
     assign loading = stage_load & (stage_load_slot == slot);
+    assign offered = issue_offer & (issue_index == stage_index[slot]);
     assign allocated = issue_valid & (issue_index == stage_index[slot]);
     assign released = fill_done_valid & (fill_done_index == stage_index[slot]);
     assign written = accepted_write & stage_live[slot] & (stage_la[slot] == accepted_la);
@@ -131,11 +137,11 @@ module pfe_tracker
         stage_live[slot] <= 1'b0;
         stage_stale[slot] <= 1'b0;
       end else if (loading) begin
-        stage_la[slot] <= load_allocated ? issue_la : entry_la[stage_load_index];
+        stage_la[slot] <= load_offered ? issue_la : entry_la[stage_load_index];
         stage_live[slot] <= (tracker_live[stage_load_index] & !load_released) | load_allocated;
         stage_stale[slot] <= (entry_stale[stage_load_index] | write_match[stage_load_index]) & !load_allocated;
       end else begin
-        if (allocated) begin
+        if (offered) begin
           stage_la[slot] <= issue_la;
         end
         stage_live[slot] <= (stage_live[slot] & !released) | allocated;
