@@ -1204,8 +1204,10 @@ changes what is seen at the ports in any cycle: the locked testbench, the mutant
 the listed faults run unchanged. The changes of DR-18 and DR-19 were also compared with the old
 logic of their units by bounded equivalence runs outside the repository (8 cycles after reset
 for the queue, issue unit and tracker, 6 for the stream table and configuration unit, with
-the stream table's new registers proved equal to the old forms by induction). The entry copies
-of DR-17 rest on the testbench, the mutants and the faults only.
+the stream table's new registers proved equal to the old forms by induction). For the entry
+copies of DR-17, the invariant that each loaded copy equals its entry (line, in-flight and stale
+flag) was proved by induction on the tracker alone, with its clock gates taken as load enables,
+and the same proof fails when a copy misses a stale mark.
 
 .. list-table::
    :header-rows: 1
