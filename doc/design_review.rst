@@ -332,3 +332,77 @@ With the fix, no fill can be two cycles late: the line ahead would have to be gr
 e+5. A bounded formal search of the fill and hit paths, outside the repository, found the DR-16
 overrun 24 cycles after reset on the RTL before the fix and none within 45 cycles on the fixed
 RTL; it is not a proof.
+
+Review of the 1,000 MHz grade plan
+==================================
+
+The plan for ``pfe_1000``, the same block with ``clk`` at 1.0 ns, was reviewed against the
+budgets and at limits and mode changes, with the specification's timing sections, the
+constraints, the run records and the 900 MHz release layout's SS timing. Three serious faults
+were shown, all in the plan's timing section. The grade's limits held. So did these cases: the
+mesh, which keeps its own 1.0 ns clock; hold and scan shift, which do not depend on the period
+of ``clk``; the other port groups at 1.0 ns; the static drop, near 3% if it grows with the clock;
+crossings between two asynchronous clocks of equal period; gate simulation; the testbench's mesh
+offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' minimum period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 20 22 21
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-17
+     - The tag loop fails at 1.0 ns in its grant, not its compare. On the release layout the
+       staging head pointer reaches the tag macros' write enable with +106.0 ps at 1.111 ns,
+       so -5.0 ps at 1.0 ns, and the fill loop into the pseudo-LRU bits comes to -35.2 ps. The
+       path runs through the tracker's 32:1 read of the fill's entry.
+     - serious
+     - The tracker keeps a copy of the entry of each fill staging slot, loaded at beat 0 with
+       the entry's next state and updated by the entry's own rules, so the grant reads the
+       head slot's copy (``spec.rst``, In-flight prefetches; commits e98553c and 5223c7a).
+       The stale flag is still the one of the tag-write cycle.
+     - The grade's slack groups before and after (``runs/grade_1000_first.rst``,
+       ``runs/grade_1000.rst``); sign-off of both grades (``runs/release_1_1.rst``); the
+       invariant that a copy equals its entry, proved by induction on the tracker; the
+       testbench, mutants and faults, ``late_fill_yields`` refreshed.
+     - The grant to the write enables keeps +124.0 and +125.3 ps at 1.0 ns on two builds
+       (+73.1 with the released RTL built at 1.0 ns). The fill loop keeps +81.2 ps or more
+       after the change on every build.
+   * - DR-18
+     - The issue unit's ``pf_*`` reload was not on the plan's list. ``row_event_row[3]`` to
+       ``pf_la[9]`` has -1.6 ps at 1.0 ns on the release layout, and the ``pf_ready`` input
+       (+10.7 ps) and ``wait_limit_reg`` (+11.9 ps) reach the same register. The open-row rule
+       forbids a cycle more.
+     - serious
+     - The keep and next choices are built in full and ``pf_ready`` selects between them in
+       front of the register. The precharge mask has a register at the pins. The tracker's
+       line registers, and the staged copies, load the line on offer, so ``pf_ready`` reaches
+       only in-flight and stale bits (d9b27a9, 62fb304, 5223c7a).
+     - The same tables; the port budgets in sign-off's ``sdc`` check; the locked testbench's
+       open-row cases; a bounded equivalence run of the issue unit, queue and tracker against
+       the old ones.
+     - ``pf_ready`` keeps +57.4, +74.2 and +117.1 ps on builds 3, 2 and 4 (+46.2 with the
+       released RTL), ``row_event_row`` +67.9 to +122.8 ps and ``wait_limit_reg`` +96.4 ps or
+       more.
+   * - DR-19
+     - Fixing five groups by about 50 ps each does not cover the spread between builds. At
+       1.0 ns the release layout has 107 failing endpoints and 477 under +42 ps, among them the
+       configuration registers into the stream entries, ``previous_entry``, the candidate's
+       duplicate check, ``pf_ready`` into clock-gate enables and ``sync_stage2`` to
+       ``req_ready``.
+     - serious
+     - The groups were taken from the endpoint slacks. The stream table keeps registered room
+       and prefetching flags and registers its cycle-3 entry and victim; a free queue slot
+       loads before the duplicate check (6c7e6d1, 9569827, 5a8ea4c, dc2a948, 7ee35ac).
+       ``req_ready`` and the event counters were left as they are, each above +42 ps on the
+       grade's builds.
+     - ``runs/grade_1000.rst``: every group on five builds of the grade and on the 900 MHz
+       layout of the new RTL; the final sign-off of both grades.
+     - Every group keeps +42 ps or more on every build after DR-18 (the least +49.6 ps, an
+       event counter); the release build has one endpoint under +100 ps (+86.4 ps). The
+       900 MHz layout of the new RTL, repaired for 1.111 ns, fails no endpoint at 1.0 ns
+       (+17.6 ps), where the release layout failed 116.

@@ -1222,11 +1222,11 @@ and the same proof fails when a copy misses a stale mark.
        prefetches), so the fill's grant, victim choice and tag write read no tracker entry.
        ``stage_index`` moved from ``pfe_data_path`` to ``pfe_tracker``.
    * - DR-18
-     - d9b27a9, 62fb304
+     - d9b27a9, 62fb304, 5223c7a
      - The issue unit builds the keep and next choices in full and ``pf_ready`` selects
        between them in front of the ``pf_*`` register. The precharge mask has its own
-       register at the pins. A tracker line is loaded while its entry is on offer, so
-       ``pf_ready`` reaches only the in-flight and stale flags.
+       register at the pins. A tracker line, and a staged copy's line, is loaded while its
+       entry is on offer, so ``pf_ready`` reaches only the in-flight and stale flags.
    * - DR-19
      - 7ee35ac
      - A free queue slot loads the offered candidate before the duplicate check, which then
