@@ -27,6 +27,10 @@ export MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x2
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*
 
 # floorplan
+# The outline frozen with the RTL (217.008 x 108.54 um), sized at the first synthesis for the
+# planned 50% utilization, which the floorplan check holds within 3 points
+export DIE_WIDTH = 217.008
+export DIE_HEIGHT = 108.54
 export CORE_UTILIZATION = 50
 export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t

@@ -43,34 +43,28 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is 2:1, east-west. Its height is solved from the core area that gives the target
-# utilization with cells, taps and macros; taps are estimated from the rows of the last pass.
-# The width is rounded down to whole steps of 0.144 um, the common pitch of the M3 and M5
-# tracks, so that copies abutting east and west keep their edge pins on the chip's tracks. The
-# core then takes whole sites, so the east margin may be a little wider than the west one.
+# The die is the outline frozen with the RTL: 2:1, east-west, sized at the first synthesis for
+# 50% utilization, with its width rounded down to whole steps of 0.144 um, the common pitch of
+# the M3 and M5 tracks, so that copies abutting east and west keep their edge pins on the
+# chip's tracks. Both grades and every later RTL keep it. The core takes whole rows and sites,
+# so the east margin is a little wider than the west one.
 set site_height 0.27
 set site_width 0.054
-set pin_grid 0.144
 set margin $::env(CORE_MARGIN)
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set rows [expr {round(($die_height - 2 * $margin) / $site_height)}]
+set core_height [expr {$rows * $site_height}]
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-    set die_height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
-    set rows [expr {round(($die_height - 2 * $margin) / $site_height)}]
-    set core_height [expr {$rows * $site_height}]
-    set die_height [expr {$core_height + 2 * $margin}]
-    set die_width [expr {floor(2 * $die_height / $pin_grid + 1e-6) * $pin_grid}]
-    set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
-    set tap_total [expr {$rows * (2 + ceil($core_width / $::env(TAP_DISTANCE))) * $tap_area}]
-}
+set tap_total [expr {$rows * (2 + ceil($core_width / $::env(TAP_DISTANCE))) * $tap_area}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
-puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2, die %.3f x %.2f um, core %.3f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $::env(PLACE_SITE)
