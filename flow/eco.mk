@@ -9,9 +9,10 @@ export ECO_HOLD_GUARD = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_SETUP = 40
 export ECO_HOLD_ROUNDS = 3
-# Passes of repair, routing and extraction; a second pass mends endpoints that routing the first
-# pass's cells took under the margin (0.3 ps at three endpoints of the 1.0 ns grade)
-export ECO_PASSES = 2
+# Passes of repair, routing and extraction. A later pass mends the endpoints that routing the
+# pass before took under the margin: 0.3 ps at three endpoints of the 1.0 ns grade, and in
+# another build 0.2 ps at an untouched endpoint after the second pass, beside rerouted nets.
+export ECO_PASSES = 4
 export ECO_EDITS = flow/eco_hold.tcl
 # Parasitics of the final layout to repair against; empty for sign-off's extraction of its DEF
 export ECO_SPEF ?=
