@@ -369,8 +369,8 @@ offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' min
        ``runs/grade_1000.rst``); sign-off of both grades (``runs/release_1_1.rst``); the
        invariant that a copy equals its entry, proved by induction on the tracker; the
        testbench, mutants and faults, ``late_fill_yields`` refreshed.
-     - The grant to the write enables keeps +124.0 and +125.3 ps at 1.0 ns on two builds
-       (+73.1 with the released RTL built at 1.0 ns). The fill loop keeps +81.2 ps or more
+     - The grant to the write enables keeps +93.0 to +125.3 ps at 1.0 ns on three builds
+       (+73.1 with the released RTL built at 1.0 ns). The fill loop keeps +71.8 ps or more
        after the change on every build.
    * - DR-18
      - The issue unit's ``pf_*`` reload was not on the plan's list. ``row_event_row[3]`` to
@@ -385,9 +385,8 @@ offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' min
      - The same tables; the port budgets in sign-off's ``sdc`` check; the locked testbench's
        open-row cases; a bounded equivalence run of the issue unit, queue and tracker against
        the old ones.
-     - ``pf_ready`` keeps +57.4, +74.2 and +117.1 ps on builds 3, 2 and 4 (+46.2 with the
-       released RTL), ``row_event_row`` +67.9 to +122.8 ps and ``wait_limit_reg`` +96.4 ps or
-       more.
+     - ``pf_ready`` keeps +57.4 to +117.1 ps on builds 2 to 5 (+46.2 with the released
+       RTL), ``row_event_row`` +67.9 to +122.8 ps and ``wait_limit_reg`` +96.4 ps or more.
    * - DR-19
      - Fixing five groups by about 50 ps each does not cover the spread between builds. At
        1.0 ns the release layout has 107 failing endpoints and 477 under +42 ps, among them the
@@ -403,6 +402,6 @@ offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' min
      - ``runs/grade_1000.rst``: every group on five builds of the grade and on the 900 MHz
        layout of the new RTL; the final sign-off of both grades.
      - Every group keeps +42 ps or more on every build after DR-18 (the least +49.6 ps, an
-       event counter); the release build has one endpoint under +100 ps (+86.4 ps). The
+       event counter); the release build keeps +70.6 ps at its worst (``region_read``). The
        900 MHz layout of the new RTL, repaired for 1.111 ns, fails no endpoint at 1.0 ns
        (+17.6 ps), where the release layout failed 116.
