@@ -12,6 +12,20 @@ the next. The outline is the one frozen with the RTL, with its width rounded dow
 grid (``spec.rst``, RTL freeze and Floorplan).
 
 
+Grades
+======
+
+The block comes in two grades from one RTL: ``pfe``, with ``clk`` at 1.111 ns (900 MHz), and
+``pfe_1000``, with ``clk`` at 1.0 ns for channels of the next DDR5 speed bin. The cell is
+``pfe`` in both, and the outline, the pins, the supply pins, the grid, the mesh clock, the port
+budgets in ns and every behaviour at the pins, cycle for cycle, are the same, so one chip
+floorplan takes either grade and the neighbours need no change. Each grade has its own layout,
+views and timing models: ``make views`` writes the 900 MHz views into ``build/flow/views`` and
+``make GRADE=pfe_1000 views`` the 1.0 ns views into ``build/pfe_1000/flow/views``. The chip must
+use the views of the grade that it places, because the 1.0 ns layout is repaired for its own
+period and its clock insertion differs.
+
+
 Pins
 ====
 
@@ -355,8 +369,8 @@ Points for the chip's flow:
 Clocks
 ======
 
-``clk`` (1.111 ns) and ``mesh_clk`` (1.0 ns) are asynchronous, and there is no path between
-them in the block, so the chip need not relate them. Every port is timed to one of these two
+``clk`` (1.111 ns in ``pfe``, 1.0 ns in ``pfe_1000``) and ``mesh_clk`` (1.0 ns) are
+asynchronous, and there is no path between them in the block, so the chip need not relate them. Every port is timed to one of these two
 clocks at its own pin, and no port uses a divided clock. The port budgets assume that the
 front end, scheduler and data path use the outside delays given in ``spec.rst`` (Clocks and
 timing budget). Between copies, a mesh path from one copy's ``mesh_out`` to the next copy's
@@ -405,4 +419,3 @@ Still open
 * The SRAMs' timing, power and IR figures rest on typical views and stated powers, and their
   GDS cells are empty.
 * The LEF has no antenna figures.
-* The chip SDCs carry the SS insertion as the clocks' latency; at TT and FF it is set by hand.
