@@ -18,6 +18,10 @@ e3ccb1e    routed      +64.4          0           +8.3      none        0       
 c959668+   ECO         +97.8          0           +15.0     none        0         39961  6,180    hold_eco.rst (ECO change)
 22734bb    ECO         +75.8          0           +15.0     none        0         39753  6,163    release_signoff.rst (SIGNOFF PASS)
 828ef4c    ECO         +75.8          0           +15.0     none        0         39753  6,163    release_1_0_1.rst (SIGNOFF PASS)
+fae7bea    ECO         +46.2 (1 ns)   0           +15.0     none        0         --     --       grade_1000_first.rst (pfe_1000)
+9cd438f    ECO         +86.4 (1 ns)   0           +15.0     none        0         --     --       grade_1000.rst (build 4, die grew)
+1ff29e8    ECO         +161.2         0           +15.0     none        0         42071  6,409    release_1_1.rst (pfe, SIGNOFF PASS)
+1ff29e8    ECO         +70.7 (1 ns)   0           +15.0     none        0         41958  6,422    release_1_1.rst (pfe_1000, SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the
@@ -25,3 +29,7 @@ units changed after it only in one port rename.
 
 \+ The ECO change on the signed RTL and flow (84a076e, 554389d); sign-off ran its layout and
 timing checks only.
+
+Rows marked (1 ns) are of the grade ``pfe_1000``, with ``clk`` at 1.0 ns. Its first two rows are
+the flow's timing on sign-off's extraction (``make slack-groups``), not sign-off's, and the cell
+counts of those builds were not kept.
