@@ -294,58 +294,47 @@ Clock insertion
 functional model's session of each corner, on the signed layout with its parasitics and without
 a driving cell at the port. Each pin counts midway between its early and late arrival under the
 block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are left out. The
-figures below are those of the release layout (``runs/release_signoff.rst``).
+figures below are those of the release 1.1 layouts (``runs/release_1_1.rst``), mean, least and
+greatest in ps, over 7,916 register pins of ``clk`` and 642 of ``mesh_clk``. Each grade's tree
+is its own, so the chip takes the figures of the grade that it places.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 16 16 16 24
+   :widths: 16 12 36 36
 
    * - clock
      - corner
-     - mean (ps)
-     - min (ps)
-     - max (ps)
-     - register pins
+     - ``pfe``
+     - ``pfe_1000``
    * - ``clk``
      - SS
-     - 221.0
-     - 201.2
-     - 248.5
-     - 7782
+     - 212.0 (195.9 to 228.7)
+     - 221.7 (206.7 to 261.2)
    * - ``clk``
      - TT
-     - 162.0
-     - 146.5
-     - 181.4
-     - 7782
+     - 155.6 (141.2 to 167.6)
+     - 162.5 (152.3 to 189.1)
    * - ``clk``
      - FF
-     - 128.5
-     - 114.0
-     - 145.4
-     - 7782
+     - 123.5 (110.6 to 132.5)
+     - 128.6 (119.7 to 148.9)
    * - ``mesh_clk``
      - SS
-     - 170.0
-     - 166.0
-     - 173.2
-     - 642
+     - 172.8 (168.2 to 176.6)
+     - 209.2 (207.3 to 213.1)
    * - ``mesh_clk``
      - TT
-     - 131.7
-     - 126.7
-     - 136.2
-     - 642
+     - 132.9 (127.9 to 135.1)
+     - 159.8 (157.5 to 166.1)
    * - ``mesh_clk``
      - FF
-     - 109.1
-     - 103.4
-     - 114.3
-     - 642
+     - 109.3 (103.9 to 112.7)
+     - 131.1 (128.3 to 138.2)
 
 The same table stands in the header of every chip SDC. Their port delays count from the
 registers' mean clock edge, as in the block's own constraints, so each ideal clock carries the
-mean of its file's corner as latency (at SS 221.0 ps on ``clk`` and 170.0 ps on ``mesh_clk``).
+mean of its file's corner as latency (at SS in ``pfe`` 212.0 ps on ``clk`` and 172.8 ps on
+``mesh_clk``).
 
 Points for the chip's flow:
 
@@ -399,18 +388,18 @@ Power and IR drop
 =================
 
 Each copy has four data macros at 5 mW and four tag macros at 1 mW, 24 mW in all, as the
-requirements state. Sign-off's power check on the signed block gave 55.3 mW on the workload at
-SS (``runs/second_signoff.rst``), about 88 mA on each rail; with the SRAMs' stated powers it is
-an estimate. The chip grid joins the block only at the ends of its M7 straps on the north and
-south edges, where the LEF places the ``VDD`` and ``VSS`` pins, so the chip's M7 straps must
-meet those pins at their positions on both edges.
+requirements state. Sign-off's power check of release 1.1 gave 55.3 mW on the workload at SS for
+``pfe`` and 57.8 mW for ``pfe_1000`` (``runs/release_1_1.rst``), about 88 and 92 mA on each rail;
+with the SRAMs' stated powers they are estimates. The chip grid joins the block only at the ends
+of its M7 straps on the north and south edges, where the LEF places the ``VDD`` and ``VSS``
+pins, so the chip's M7 straps must meet those pins at their positions on both edges.
 
 The block's own budget is 3% of the supply per rail (18.9 mV at SS), measured from its M7 pins.
-Sign-off's static drop at that power was 2.67% on ``VDD`` (16.8 mV) and 2.38% on ``VSS``, both
-at a tag macro. The drop of the chip grid up to those pins comes on top, because drops in series
-add, so the chip must keep its own share within what its total budget leaves after the block's
-3%. The block's derivation assumes that both edges are fed at the same potential, so both edges
-must be joined.
+Sign-off's static drop at those powers was 2.66% on ``VDD`` (16.8 mV) and 2.35% on ``VSS`` for
+``pfe``, and 2.86% (18.0 mV) and 2.52% for ``pfe_1000``. The drop of the chip grid up to those
+pins comes on top, because drops in series add, so the chip must keep its own share within what
+its total budget leaves after the block's 3%. The block's derivation assumes that both edges
+are fed at the same potential, so both edges must be joined.
 
 
 Still open

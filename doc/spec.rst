@@ -1571,8 +1571,34 @@ the default activity and the macros on their stated powers):
      - 12.8 mV
      - 12.3 mV
 
-The sign-off IR check runs at SS with the locked macro powers (DR-8) on the routed design. It
-has no result yet.
+The sign-off IR check runs at SS with the locked macro powers (DR-8) on the routed design,
+with the workload's activity at each grade's period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - sign-off
+     - power
+     - ``VDD``
+     - ``VSS``
+   * - release 1.0, ``pfe``
+     - 54.8 mW
+     - 2.66%
+     - below ``VDD``
+   * - release 1.1, ``pfe``
+     - 55.3 mW
+     - 2.66% (16.8 mV)
+     - 2.35% (14.8 mV)
+   * - release 1.1, ``pfe_1000``
+     - 57.8 mW
+     - 2.86% (18.0 mV)
+     - 2.52% (15.9 mV)
+
+The SRAMs take 44.5 and 46.6 mW of these, at their stated powers, so the drop is mostly theirs
+and grew little with the clock. The 1.0 ns grade stays within the 3% limit on the same straps,
+so the grid did not change. Its margin is 0.9 mV, and a later change that adds power must be
+checked against it first.
 
 
 Seven-layer stack
