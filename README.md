@@ -5,94 +5,158 @@ every demand on the request link, looks each one up in a 16 KB four-way prefetch
 trains a 20-entry stream table on the read misses and sends prefetch reads to the scheduler
 while their DRAM row is open. Returned lines fill the buffer, and later read hits are answered
 on the hit link. A 320-bit mesh segment passes through the block on its own clock. The block
-is hardened flat on ASAP7 with metal M1 to M7 only, at 900 MHz, and the chip places it 12 times.
+is hardened flat on ASAP7 with metal M1 to M7 only, and the chip places it 12 times. It comes in
+two grades from one RTL and one footprint: `pfe` with the controller clock at 900 MHz and
+`pfe_1000` at 1.0 GHz.
 
-![Routed layout of pfe](runs/pfe_routed.png)
+![Routed layout of pfe_1000](runs/pfe_routed.png)
 
-The picture is the release block (RTL of commit 08c974a, flow of 22734bb, after the hold ECO;
-record `runs/release_signoff.rst`): four data SRAMs on the south edge in two mirrored pairs
-around their channels, the four tag SRAMs above them, the fenced mesh stage columns at the west
-and east edges, and the supply pins at the M7 strap ends on the north and south edges.
+The picture is the `pfe_1000` release block (commit 1ff29e8, after the hold ECO; record
+`runs/release_1_1.rst`): four data SRAMs on the south edge in two mirrored pairs around their
+channels, the four tag SRAMs above them, the fenced mesh stage columns at the west and east
+edges, and the supply pins at the M7 strap ends on the north and south edges. The 900 MHz grade
+has the same floorplan.
 
-## Targets and results
+## Release 1.1
 
-Figures come from the release 1.0.1 sign-off (`runs/release_1_0_1.rst`): `make signoff` on a
-clean clone of the release commit 828ef4c, which runs `signoff run signoff/pfe.toml --release` and
-ended **SIGNOFF PASS**, unless another run is named. The release 1.0 run (79743ec,
-`runs/release_signoff.rst`) and the recorded run (22734bb, `--record`) built the same layout and
-gave the same figures. `signoff/pending` is empty.
+Release 1.1 is commit 1ff29e8, tagged `v1.1` in this repository. It adds the grade `pfe_1000`
+and signs off both grades on the same RTL. Figures come from `make signoff` and `make signoff
+GRADE=pfe_1000` on a clean clone of the release commit, each of which rebuilt its layout and
+ended **SIGNOFF PASS** with `--release` and passed the project's own checks
+(`runs/release_1_1.rst`), unless another run is named. `signoff/pending` is empty.
 
-| target | required | measured | run |
+Both grades share these results:
+
+| target | required | measured, both grades | run |
 |---|---|---|---|
-| controller clock `clk` | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +75.8 ps (func, SS) | release sign-off |
 | mesh clock `mesh_clk` | 1.0 ns, no paths to `clk` | met; `crossings` and `constrained` pass | release sign-off |
-| hold | at SS and FF, 8 ps uncertainty | +15.0 ps (FF), +26.3 ps (SS), both modes | release sign-off |
-| scan shift | 100 MHz | setup +953 ps, hold as above | release sign-off |
-| I/O budgets | per link, from the mean clock arrival | `sdc` 23 of 23, port skew 24.7 ps of 55.6 | release sign-off |
-| size | 52,000 cells at most (twice the measured 26,100 at 20 entries); `STREAM_ENTRIES` 12 to 20 | 26,178 synthesized at 20 entries | release sign-off |
+| hold | at SS and FF, 8 ps uncertainty, 15 ps margin | +15.0 ps (FF), both modes | release sign-off |
+| size | 52,000 cells at most; `STREAM_ENTRIES` 12 to 20 | 28,113 and 28,248 synthesized at 20 entries | release sign-off |
 | `lookup_rate_pct` | 100 | 100 | release sign-off |
 | `hit_line_rate_pct` | at least 50 | 50 in all five fill phases | release sign-off |
 | `fill_line_rate_pct` | at least 50 | 50 | release sign-off |
 | `hit_latency_cycles` | at most 5 | 5 | release sign-off |
-| SLVT share | at most 25% of instances | 2.21% (877 of 39,761, `make slvt-share` on the signed netlist) | release build |
-| outline | 2:1 east-west, 50% starting utilization, at most 23,562 um2 | 217.008 x 108.54 um (23,554 um2); 55% routed | release sign-off |
+| outline | 2:1 east-west, 50% starting utilization, at most 23,562 um2 | 217.008 x 108.54 um (23,554 um2), 51.0% at the floorplan, 56% routed | release sign-off |
 | layers | M1 to M7 | no shape on M8, M9, V7, V8, V9 in the GDS and DEF (`make check-layers`) | release build |
-| static IR drop | 3% per rail at SS | 2.66% on the worst rail (SRAM powers as stated: estimate) | release sign-off |
 | DRC and LVS | no class of error beyond a stock block's | `drc` and `lvs` pass | release sign-off |
-| power | | 54.8 mW on the workload at SS (the SRAMs at their stated power) | release sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 99.7% and 99.3% | release sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, `make check-views` passes | release build |
-| flat timing across copies | mesh budgets of 350 ps out and in at SS | met on the models and flat, which agree within 1 ps (`make trial-top`) | `runs/trial_top.rst` |
+
+Each grade's own figures:
+
+| target | required | `pfe` (900 MHz) | `pfe_1000` (1.0 GHz) |
+|---|---|---|---|
+| controller clock `clk` | 1.111 ns or 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +161.2 ps | setup +70.7 ps |
+| hold at SS | | +25.1 ps | +34.3 ps |
+| scan shift | 100 MHz | setup +970.5 ps | setup +913.6 ps |
+| I/O budgets | per link, from the mean clock arrival | `sdc` 23 of 23, port skew 16.1 ps | `sdc` 23 of 23, port skew 36.1 ps |
+| SLVT share | at most 25% of instances | 5.55% (2,335 of 42,079) | 0.77% (325 of 41,966) |
+| static IR drop | 3% per rail at SS (SRAM powers as stated: estimate) | 2.66% | 2.86% |
+| power | | 55.3 mW on the workload at SS | 57.8 mW on the workload at SS |
+| flat timing across copies | mesh budgets of 350 ps out and in at SS | met: setup +565.5 ps, hold +64.2 ps, in 275.2 ps | setup +458.4 ps, hold +69.6 ps, out met; **in 369.2 ps, missed by 19.2 ps** (open) |
 
 The SRAMs have a typical view only, so every figure that rests on their timing or power is an
 estimate.
 
+What changed since 1.0, and why:
+
+- The grade. `GRADE=pfe_1000` builds the same RTL with `clk` at 1.0 ns in `build/pfe_1000`,
+  from one setting (`CLK_PERIOD_PS`, which the functional SDC reads), with its own design file
+  (`designs/pfe_1000.json`), sign-off configuration (`signoff/pfe_1000.toml` and the locked
+  `signoff/pfe_1000.limits.toml`) and rows in `runs/signoff.csv`.
+- The RTL, for the review's findings DR-17 to DR-19 (`doc/design_review.rst`). Built at 1.0 ns,
+  the released RTL met the period with +46.2 ps, and the release layout timed at 1.0 ns failed
+  116 endpoints (`runs/grade_1000_first.rst`). The tracker keeps a copy of each staged fill's
+  entry, so the fill's grant reads no entry through the 32:1 read (DR-17). The issue unit
+  builds both choices of the prefetch register in full and lets `pf_ready` select between them,
+  and the tracker's lines load while on offer (DR-18). The stream table keeps registered room
+  and prefetching flags and registers its cycle-3 entry and victim, and a free queue slot loads
+  before the duplicate check (DR-19). No latency or port rule changed, the locked testbench
+  passes unchanged, and every path group keeps +42 ps at 1.0 ns on every build after DR-18
+  (`runs/grade_1000.rst`). The synthesized netlist grew from 26,178 to 28,248 cells at 900 MHz.
+- The floorplan takes the frozen outline from settings instead of sizing the die from the
+  synthesized area, which the larger RTL would have grown to 24,025 um2.
+- The ECO round runs up to four passes, because routing its cells twice took an endpoint a few
+  tenths of a ps under the hold margin.
+- The chip SDCs come one a mode and corner, each with its own corner's insertion as latency
+  (`pfe_chip_{ss,tt,ff}.sdc`, `pfe_chip_shift_{ss,tt,ff}.sdc`).
+- `make slack-groups` lists the endpoints under a slack limit by start point on sign-off's
+  extraction, with the named paths of the plan.
+
+The hand-off views of each grade are built from a clean checkout by `make views` into
+`build/flow/views`, or by `make GRADE=pfe_1000 views` into `build/pfe_1000/flow/views`, and
+checked by `make check-views`. `make trial-top` then builds two abutted copies from them alone
+and times the mesh between them, and `doc/integration.rst` holds the placement grid, the clock
+insertion and the chip's duties.
+
+| view | file | built by |
+|---|---|---|
+| GDS | `pfe.gds` | `flow/finish.tcl` and the ECO round, copied |
+| abstract, M7 `VDD`/`VSS` pins, opened around each signal pin | `pfe.lef` | `flow/views.tcl`, `flow/abstract_open.py` |
+| netlist, with and without supplies | `pfe.v`, `pfe_pg.v` | `flow/views.tcl` |
+| parasitics, all corners | `pfe.spef` | the ECO round's extraction (`flow/extract.tcl`) |
+| timing models, functional and shift, SS/TT/FF | `pfe_{ss,tt,ff}.lib`, `pfe_shift_{ss,tt,ff}.lib` | `flow/views_corner.tcl` |
+| constraints for the chip, ports only, one a mode and corner with its clock insertion | `pfe_chip_{ss,tt,ff}.sdc`, `pfe_chip_shift_{ss,tt,ff}.sdc` | `flow/views_chip_sdc.tcl` |
+| resolved block constraints | `pfe_func.sdc`, `pfe_shift.sdc` | `flow/views_sdc.tcl` |
+| seven-layer stack set-up | `stack/` | `make` builds it into `build/stack` |
+
 ## Status
 
-The block is signed off. `make signoff` on a clean clone of the release commit 828ef4c rebuilt
-the layout, gave SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the four listed faults
-caught, the record within 2%) and passed the project's own checks (`xcheck`, `check-floorplan`,
-`check-layers`, `check-views`, `scan-shift`, `slvt-share`), in 38 minutes
-(`runs/release_1_0_1.rst`). The RTL was frozen at commit 060c396 and changed three times
-since, each time for a review finding (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`,
-DR-3, DR-15 and DR-16).
+Both grades are signed off on the release 1.1 RTL. `make signoff` and `make signoff
+GRADE=pfe_1000` on a clean clone of the release commit 1ff29e8 rebuilt each layout, gave SIGNOFF
+PASS with `--release` (31 checks, goals 5 of 5, the four listed faults caught, the record within
+2%) and passed the project's own checks (`xcheck`, `check-floorplan`, `check-layers`,
+`check-views`, `scan-shift`, `slvt-share`) (`runs/release_1_1.rst`). The RTL was frozen at
+commit 060c396 and changed three times before release 1.0, each for a review finding, and for
+release 1.1 for DR-17 to DR-19 (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`).
 
 Closed:
-- Specification, interface, the three review tables (DR-1 to DR-16) and integration notes in
-  `doc/`. DR-16, a late fill overrunning fill staging, is fixed in the RTL (08c974a) and covered
-  by `+test=fill_late`, the pipeline model's staging run and the fault `late_fill_yields`.
+- Specification, interface, the four review tables (DR-1 to DR-19) and integration notes in
+  `doc/`, the grades included.
 - Both Murphi models (`make model`), with each fix shown to be needed.
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
-  which chain several tests (`design.json`). The reference model predicts the victim of every
-  read whose timing is certain, and `+test=victim`, `+test=wait_drop` and `+test=cfg_pending`
-  pin the victim choice in all 64 sets, every candidate drop edge and the pending-way rule.
-- Mutants (30 of 30, control 20 of 20), coverage (100% of lines and branches), gate-level
-  simulation and the four listed faults pass in sign-off. Draws with `--seed 7`, `8` and `9`
-  leave no survivor but four of seed 9, which no run short enough for the bench can show
-  (`runs/release_1_0_1.rst`). Sign-off proved mutant 21 of the stream table equivalent in the
-  release 1.0.1 run.
-- Constraints for `func` and `shift`, the seven-layer stack set-up, synthesis, floorplan, grid,
-  scan, clock trees, routing, the hold ECO round on sign-off's parasitics (217 cells,
-  `runs/hold_eco.rst`) and GDS; equivalence of the placed netlist with the RTL in CI, and of the
-  signed netlist in sign-off.
-- The hand-off views (`make views`) and their check, and a two-copy trial top built from them
-  (`make trial-top`).
+  which chain several tests (`design.json`), locked since release 1.0.1.
+- Mutants (30 of 30, control 20 of 20), coverage (99.7% of lines, 99.3% of branches), gate-level
+  simulation and the four listed faults pass in sign-off for both grades.
+- The 1.0 ns grade: the first measurement, the RTL fixes of DR-17 to DR-19 and their result
+  over five builds (`runs/grade_1000_first.rst`, `runs/grade_1000.rst`).
+- Constraints for `func` and `shift` with the period of `clk` set by the grade, the seven-layer
+  stack set-up, synthesis, floorplan in the frozen outline, grid, scan, clock trees, routing,
+  the hold ECO round on sign-off's parasitics and GDS; equivalence of the placed netlist with the
+  RTL in CI for both grades, and of the signed netlist in sign-off.
+- The hand-off views of each grade (`make views`, `make GRADE=pfe_1000 views`) and their check,
+  and a two-copy trial top of each built from them (`make trial-top`).
 - Own checks: scan shift through all eight chains, the four-state reset simulation, SLVT share,
   floorplan and placed-design checks, the M8/M9 count, the views and the mesh pins of abutted
   copies, each seen to fail on a bad input.
 
 Open:
-- Four mutants of the draw with `--seed 9` survive, with sign-off's proofs unfinished: way 3's
-  tag macro enabled in idle cycles, bit 18 of a configuration read's value (a counter needs
-  262,144 events to reach it), and two reset values of the stream table's recency matrix. The
-  arguments are in `runs/release_1_0_1.rst`.
+- The `pfe_1000` trial top misses the neighbour's mesh input budget: bit 276 reaches the east
+  copy's `mesh_in` 369.2 ps after the reference clock, over 350 ps, though the path keeps
+  +458.4 ps. The block holds `mesh_out` only to its own 350 ps output budget, so the router left
+  x1 inverters on it. The fix is an output delay of 650 ps on `mesh_out` (a neighbour's input
+  budget), which changes both layouts and so was left for the next release
+  (`runs/release_1_1.rst`).
+- The testbench is locked for this release, so new logic that it does not reach stays
+  uncovered: the stream table's offer move under `scan_en` and a staged fill whose tracker
+  entry is on offer in the same cycle (coverage 99.7% and 99.3%). Both are listed for the next
+  bench release.
+- Four mutants of the release 1.0.1 draw with `--seed 9` survived there (way 3's tag macro
+  enabled in idle cycles, bit 18 of a configuration read's value, two reset values of the
+  stream table's recency matrix), with the arguments in `runs/release_1_0_1.rst`. The draws with
+  other seeds were not repeated on the release 1.1 RTL.
 - The SRAM figures are estimates, and their GDS cells are empty (the decks take them as black
-  boxes).
+  boxes). The 1.0 ns grade's static drop is 2.86% of the 3% limit with the stated macro powers.
 - The flow's stage reports before the ECO round use the router's own extraction and read setup
-  12 to 22 ps worse than sign-off; the ECO round and the views use sign-off's.
-- The views: the LEF has no antenna figures, the timing models' clock-tree latency groups are
-  underated, and the chip SDCs carry the SS insertion as latency (`doc/integration.rst`).
+  12 to 22 ps worse than sign-off; the ECO round, `make slack-groups` and the views use
+  sign-off's.
+- The views: the LEF has no antenna figures, and the timing models' clock-tree latency groups
+  are underated (`doc/integration.rst`).
 - The trial top's DRC, LVS and IR drop were not run; only the mesh path between the copies was
   timed.
+- `req_ready` is the ready register ANDed with the synchronized reset at the end of its buffer
+  tree, and the event counters' 32-bit increments were once mapped as a chain of OR gates; both
+  kept more than +42 ps at 1.0 ns on the grade's builds but had no change of their own.
 
 ## Building and testing
 
@@ -102,21 +166,26 @@ lock,design,bench,mutants,coverage`, the flow through placement (which stops on 
 that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
 placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
 the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the equivalence proof of the
-placed netlist against the RTL, and `signoff run --early` on the placed DEF. On a clean clone of commit 828ef4c with an
-empty home folder it passed 20 steps of 20 in 8 min 27 s on 15 cores.
+placed netlist against the RTL, and `signoff run --early` on the placed DEF. It then repeats the
+placement with its placed-design check, the floorplan check, the equivalence proof and the early
+sign-off for `pfe_1000`. On a clean clone of commit 2df6c2c (the release RTL and flow) with an
+empty home folder it passed 24 steps of 24 in 15 min 12 s on 15 cores, beside two sign-off runs.
 
-The whole sign-off: `make signoff` builds the routed block, the ECO round, its GDS and the views
-from a clean checkout (about ten minutes at four threads), runs `signoff run signoff/pfe.toml
---release` (about 30 minutes at eight jobs; `--release` adds the release bars, so nothing may
-stand in `signoff/pending`) and then the project's own checks on the signed layout, the views'
-check included. `runs/signoff.csv` is written by a separate `signoff run --record`, because a
-release run compares its figures with the record.
+Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRADE=pfe_1000`
+(1.0 GHz, built in `build/pfe_1000`). The whole sign-off of a grade: `make signoff
+[GRADE=pfe_1000]` builds the routed block, the ECO round, its GDS and the views from a clean
+checkout (about ten minutes at four threads), runs `signoff run signoff/GRADE.toml --release`
+(about 30 minutes at eight jobs; `--release` adds the release bars, so nothing may stand in
+`signoff/pending`) and then the project's own checks on the signed layout, the views' check
+included. `runs/signoff.csv` holds each grade's rows, written by a separate `signoff run
+--record`, because a release run compares its figures with the record.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make clock`, `make route`,
 `make finish`, `make eco`, `make views`, `make trial-top` (outside CI, about four minutes),
 `make picture`, `make routed-picture`, `make bench`, `make coverage`, `make early`,
 `make equiv`, `make scan-shift`, `make xcheck`, `make slvt-share`, `make check-layers`,
-`make check-views`, `make model` (outside CI; needs Debian's rumur).
+`make check-views`, `make slack-groups` (endpoints by start point on sign-off's extraction),
+`make model` (outside CI; needs Debian's rumur).
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys, Verilator and
 KLayout as installed on the machine, and the synthesis, place-and-route, simulation and
@@ -130,23 +199,10 @@ Release 1.0 is commit 79743ec, tagged `v1.0` in this repository. What is signed 
 from the checkout, and the SIGNOFF PASS of `signoff run --release` on it with the project's own
 checks (`runs/release_signoff.rst`).
 
-The hand-off views are built from a clean checkout by `make views` into `build/flow/views` and
-checked by `make check-views`:
-
-| view | file | built by |
-|---|---|---|
-| GDS | `pfe.gds` | `flow/finish.tcl` and the ECO round, copied |
-| abstract, M7 `VDD`/`VSS` pins, opened around each signal pin | `pfe.lef` | `flow/views.tcl`, `flow/abstract_open.py` |
-| netlist, with and without supplies | `pfe.v`, `pfe_pg.v` | `flow/views.tcl` |
-| parasitics, all corners | `pfe.spef` | the ECO round's extraction (`flow/extract.tcl`) |
-| timing models, functional and shift, SS/TT/FF | `pfe_{ss,tt,ff}.lib`, `pfe_shift_{ss,tt,ff}.lib` | `flow/views_corner.tcl` |
-| constraints for the chip, ports only, with the clock insertion | `pfe_chip.sdc`, `pfe_chip_shift.sdc` | `flow/views_chip_sdc.tcl` |
-| resolved block constraints | `pfe_func.sdc`, `pfe_shift.sdc` | `flow/views_sdc.tcl` |
-| seven-layer stack set-up | `stack/` | `make` builds it into `build/stack` |
-
-`make trial-top` then builds two abutted copies from these views alone and times the mesh
-between them (`runs/trial_top.rst`); `doc/integration.rst` holds the placement grid, the clock
-insertion and the chip's duties. What stayed open at release 1.0 was mutant 21 (since proved
+Its figures were setup +75.8 ps at SS, hold +15.0 ps at FF and +26.3 ps at SS, port skew
+24.7 ps, static drop 2.66%, 54.8 mW on the workload, 26,178 synthesized cells and 2.21% SLVT
+cells. `make trial-top` built two abutted copies from its views alone and timed the mesh
+between them (`runs/trial_top.rst`). What stayed open at release 1.0 was mutant 21 (since proved
 equivalent), the SRAM estimates and empty SRAM cells, the router's own extraction in the stage
 reports, the views' missing antenna figures and underated clock-tree latency groups, and the
 trial top's unrun DRC, LVS and IR drop.
