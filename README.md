@@ -31,7 +31,7 @@ Both grades share these results:
 |---|---|---|---|
 | mesh clock `mesh_clk` | 1.0 ns, no paths to `clk` | met; `crossings` and `constrained` pass | release sign-off |
 | hold | at SS and FF, 8 ps uncertainty, 15 ps margin | +15.0 ps (FF), both modes | release sign-off |
-| size | 52,000 cells at most; `STREAM_ENTRIES` 12 to 20 | 28,113 and 28,248 synthesized at 20 entries | release sign-off |
+| size | 52,000 cells at most; `STREAM_ENTRIES` 12 to 20 | 28,248 (`pfe`) and 28,113 (`pfe_1000`) synthesized at 20 entries | release sign-off |
 | `lookup_rate_pct` | 100 | 100 | release sign-off |
 | `hit_line_rate_pct` | at least 50 | 50 in all five fill phases | release sign-off |
 | `fill_line_rate_pct` | at least 50 | 50 | release sign-off |
