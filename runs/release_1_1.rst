@@ -108,6 +108,12 @@ register to the pin within 350 ps of the clock, which is an output delay of 650 
 ``mesh_out``. That constraint is not in release 1.1, because it changes both layouts after their
 sign-off. It stands first among the open items.
 
+A trial outside the release took the functional SDC's ``mesh_out`` line to ``set_output_delay
+{*}$at_mesh -max [expr {$mesh_period - 350}]`` and rebuilt ``pfe_1000`` with its views and trial
+top on commit 1ff29e8 (not signed off). The east copy's ``mesh_in`` then saw 250.7 ps on the
+models and 246.7 ps flat, within 350, with setup +572.6 ps and hold +66.0 ps between the copies,
+and the ECO round left no miss.
+
 Release 1.0 from its tag
 ------------------------
 

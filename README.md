@@ -135,8 +135,8 @@ Open:
   copy's `mesh_in` 369.2 ps after the reference clock, over 350 ps, though the path keeps
   +458.4 ps. The block holds `mesh_out` only to its own 350 ps output budget, so the router left
   x1 inverters on it. The fix is an output delay of 650 ps on `mesh_out` (a neighbour's input
-  budget), which changes both layouts and so was left for the next release
-  (`runs/release_1_1.rst`).
+  budget). A trial build with it, not signed off, brought the input to 250.7 ps; it changes both
+  layouts and so was left for the next release (`runs/release_1_1.rst`).
 - The testbench is locked for this release, so new logic that it does not reach stays
   uncovered: the stream table's offer move under `scan_en` and a staged fill whose tracker
   entry is on offer in the same cycle (coverage 99.7% and 99.3%). Both are listed for the next
