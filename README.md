@@ -168,8 +168,8 @@ placed-design and floorplan checks, the scan shift, four-state and SLVT checks, 
 the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the equivalence proof of the
 placed netlist against the RTL, and `signoff run --early` on the placed DEF. It then repeats the
 placement with its placed-design check, the floorplan check, the equivalence proof and the early
-sign-off for `pfe_1000`. On a clean clone of commit 2df6c2c (the release RTL and flow) with an
-empty home folder it passed 24 steps of 24 in 15 min 12 s on 15 cores, beside two sign-off runs.
+sign-off for `pfe_1000`. On a clean clone of commit fd4c762 (the release and its records) with
+an empty home folder it passed 24 steps of 24 in 14 min 5 s on 15 cores, beside another build.
 
 Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRADE=pfe_1000`
 (1.0 GHz, built in `build/pfe_1000`). The whole sign-off of a grade: `make signoff
