@@ -87,7 +87,10 @@ set at_mesh [at_mean_arrival mesh_clk]
 # mesh_clk: feedthrough
 set_input_delay {*}$at_mesh -max 350 [get_ports {mesh_in[*]}]
 set_input_delay {*}$at_mesh -min 0 [get_ports {mesh_in[*]}]
-set_output_delay {*}$at_mesh -max 350 [get_ports {mesh_out[*]}]
+# mesh_out must reach the east neighbour within that copy's 350 ps input budget, so the outside
+# delay is the rest of the mesh period. The specification's 350 ps output budget is a floor that a
+# tighter output delay meets.
+set_output_delay {*}$at_mesh -max [expr {$mesh_period - 350}] [get_ports {mesh_out[*]}]
 set_output_delay {*}$at_mesh -min 0 [get_ports {mesh_out[*]}]
 
 # mesh_clk: scan chains 6 and 7, and the scan enable
