@@ -96,10 +96,11 @@ module pfe_tracker
   end
 
   // copies of the staged lines' entries
-  // A copy is loaded with its entry's next state when beat 0 is staged, and then takes every
-  // line load, allocation, release and stale mark of that entry, so it always equals the entry.
-  // Like the entry, it takes the line while the entry is on offer, so pf_ready reaches only the
-  // flags of the copies.
+  // A copy is loaded when beat 0 is staged and then follows its entry's line loads, releases and
+  // stale marks, so its line and stale flag always equal the entry's. Its in-flight flag takes no
+  // allocation, neither at the beat 0 edge nor later, because a prefetch transferred at or after
+  // that edge cannot own the staged line. A fill for a freed index is then ignored even when a
+  // new prefetch takes the index before the fill's tag write.
   logic [TRK_INDEX_W-1:0] stage_index [2];
   logic [LA_W-1:0]        stage_la [2];
   logic [1:0]             stage_live;
@@ -138,13 +139,13 @@ module pfe_tracker
         stage_stale[slot] <= 1'b0;
       end else if (loading) begin
         stage_la[slot] <= load_offered ? issue_la : entry_la[stage_load_index];
-        stage_live[slot] <= (tracker_live[stage_load_index] & !load_released) | load_allocated;
+        stage_live[slot] <= tracker_live[stage_load_index] & !load_released;
         stage_stale[slot] <= (entry_stale[stage_load_index] | write_match[stage_load_index]) & !load_allocated;
       end else begin
         if (offered) begin
           stage_la[slot] <= issue_la;
         end
-        stage_live[slot] <= (stage_live[slot] & !released) | allocated;
+        stage_live[slot] <= stage_live[slot] & !released;
         stage_stale[slot] <= (stage_stale[slot] | written) & !allocated;
       end
     end
