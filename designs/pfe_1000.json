@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=write_read+victim",
-      "+test=fill_hit+fill_hold+fill_yield+fill_late",
+      "+test=fill_hit+fill_hold+fill_yield+fill_late+fill_freed+fill_twice",
       "+test=row_rule+row_lag+precharge",
       "+test=config+wait_limit+wait_drop+cfg_pending",
       "+test=stream+rotation",
