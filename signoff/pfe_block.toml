@@ -16,6 +16,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after the first global placement"
 
+# scan shift only
+[[coverage.exclude]]
+module = "pfe_stream_table"
+text = ["if (scan_en) begin"]
+reason = "the offer move under scan_en is reached only in scan shift. Scan flops are inserted at layout, so no functional run can check it on the netlists, and every bench run fails if scan_en is ever 1"
+
 # fixed fields of the prefetch link
 [[allow]]
 what = "constant_output"
