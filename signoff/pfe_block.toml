@@ -55,3 +55,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/late_fill_yields.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fill_for_freed_index.patch"
+fails = "bench"
