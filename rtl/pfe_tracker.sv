@@ -96,11 +96,12 @@ module pfe_tracker
   end
 
   // copies of the staged lines' entries
-  // A copy is loaded when beat 0 is staged and then follows its entry's line loads, releases and
-  // stale marks, so its line and stale flag always equal the entry's. Its in-flight flag takes no
-  // allocation, neither at the beat 0 edge nor later, because a prefetch transferred at or after
-  // that edge cannot own the staged line. A fill for a freed index is then ignored even when a
-  // new prefetch takes the index before the fill's tag write.
+  // A copy is loaded one edge after its beat 0 was sampled and then follows its entry's line
+  // loads, releases and stale marks, so its line and stale flag always equal the entry's. Its
+  // in-flight flag takes no allocation made at the beat-0 edge or later, because a prefetch
+  // transferred then cannot own the staged line. The allocation of the beat-0 edge is already in
+  // tracker_live when the copy loads, so the last transfer is kept to take it out. A fill for a
+  // freed index is then ignored even when a new prefetch takes the index before its tag write.
   logic [TRK_INDEX_W-1:0] stage_index [2];
   logic [LA_W-1:0]        stage_la [2];
   logic [1:0]             stage_live;
@@ -109,6 +110,23 @@ module pfe_tracker
   logic                   load_allocated;
   logic                   load_released;
 
+  logic                   transferred;
+  logic [TRK_INDEX_W-1:0] transferred_index;
+  logic                   load_transferred;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transferred <= 1'b0;
+    end else begin
+      transferred <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transferred_index <= issue_index;
+  end
+
+  assign load_transferred = transferred & (transferred_index == stage_load_index);
   assign load_offered = issue_offer & (issue_index == stage_load_index);
   assign load_allocated = issue_valid & (issue_index == stage_load_index);
   assign load_released = fill_done_valid & (fill_done_index == stage_load_index);
@@ -139,7 +157,7 @@ module pfe_tracker
         stage_stale[slot] <= 1'b0;
       end else if (loading) begin
         stage_la[slot] <= load_offered ? issue_la : entry_la[stage_load_index];
-        stage_live[slot] <= tracker_live[stage_load_index] & !load_released;
+        stage_live[slot] <= tracker_live[stage_load_index] & !load_transferred & !load_released;
         stage_stale[slot] <= (entry_stale[stage_load_index] | write_match[stage_load_index]) & !load_allocated;
       end else begin
         if (offered) begin
