@@ -296,3 +296,18 @@ slack-groups:
 	SLACK_DB=$(SLACK_BASE).odb SLACK_SPEF=$(SLACK_BASE)_extracted.spef SLACK_LIMIT=$(SLACK_LIMIT) \
 	    SLACK_REPORT=$(SLACK_BASE)_slack_groups.rpt $(PNR_RUN) flow/slack_groups.tcl > $(LOGS)/slack_groups.log 2>&1
 	head -40 $(SLACK_BASE)_slack_groups.rpt
+
+# mesh stages and the worst east_stage to mesh_out path, on sign-off's extraction of MESH_STAGE
+MESH_STAGE ?= eco
+MESH_BASE = $(FLOW_DIR)/$(DESIGN_NAME)_$(MESH_STAGE)
+
+.PHONY: mesh-paths
+
+mesh-paths:
+	@test -f $(MESH_BASE).def -a -f $(MESH_BASE).odb || { echo "mesh-paths: no $(MESH_BASE).def or .odb"; exit 1; }
+	@mkdir -p $(LOGS)
+	EXTRACT_DEF=$(MESH_BASE).def EXTRACT_SPEF=$(MESH_BASE)_extracted.spef \
+	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(LOGS)/mesh_extract.log 2>&1
+	MESH_DB=$(MESH_BASE).odb MESH_SPEF=$(MESH_BASE)_extracted.spef MESH_REPORT=$(MESH_BASE)_mesh_paths.rpt \
+	    $(PNR_RUN) flow/mesh_paths.tcl > $(LOGS)/mesh_paths.log 2>&1 || { tail -5 $(LOGS)/mesh_paths.log; exit 1; }
+	cat $(MESH_BASE)_mesh_paths.rpt
