@@ -55,7 +55,7 @@ $(TRIAL_TOP).v: $(TRIAL_DIR)/inputs.sum
 	@mkdir -p $(TRIAL_LOGS)
 	$(CHECK_TRIAL_PINS) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef 2>&1 | tee $(TRIAL_LOGS)/pins.log
 	python3 flow/trial_top_netlist.py --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
-	    --design $(DESIGN_NAME) --top $(DESIGN_NAME)_trial_top --out $(TRIAL_DIR)
+	    --design $(DESIGN_NAME) --top $(DESIGN_NAME)_trial_top --own-clocks mesh_clk --out $(TRIAL_DIR)
 
 # copies, rails, ports, routing and extraction, then the GDS with the block's own layout
 $(TRIAL_LAYOUT) &: $(TRIAL_TOP).v
