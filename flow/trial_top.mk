@@ -9,12 +9,26 @@ export TRIAL_MARGIN = 8.64
 # rail is twice as far)
 export TRIAL_RAIL_WIDTH = 0.544
 export TRIAL_RAIL_DISTANCE = 2.0
+
+# Offsets of the east copy's mesh_clk from the west copy's, in ps. The east copy takes mesh_in up
+# to 350 ps after its clock, which leaves the west copy's mesh_out an outside delay of 1000 - 350
+# = 650 ps, so its data arrives by 1000 - 650 - 30 = 320 ps after the west clock. The east clock
+# may therefore run 350 - 320 = 30 ps early, less the wire, which abutted pins don't have. On the
+# early side mesh_out holds until 0 + 8 ps after the west clock (the -min 0 output delay and the
+# hold uncertainty) and mesh_in needs nothing before 0 ps after the east clock, so the east clock
+# may run 8 ps late. The comparison derives both windows again from the limits and the wire, and
+# fails when a setting is more than 0.5 ps off its window.
+TRIAL_EARLY = 30
+TRIAL_LATE = 8
+TRIAL_OFFSETS := 0 -$(TRIAL_EARLY) $(TRIAL_LATE)
+
+TRIAL_LIMITS := signoff/$(GRADE).limits.toml
 TRIAL_SETTINGS := TRIAL_MARGIN TRIAL_RAIL_WIDTH TRIAL_RAIL_DISTANCE GRID_M67_CUT_PITCH GRID_PIN_LENGTH PIN_PITCH \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_THREADS VIEWS_DIR
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_THREADS VIEWS_DIR TRIAL_OFFSETS
 
 # The views are read as they stand and never remade from here, so run make views first. A change
 # of their content, or of the scripts, runs the top again.
-TRIAL_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .spef .gds _ss.lib _ff.lib _func.sdc)
+TRIAL_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .spef .gds _ss.lib _ff.lib _func.sdc _chip_ss.sdc _chip_ff.sdc)
 TRIAL_INPUTS = $(TRIAL_VIEWS) $(TECH_LEF) $(RCX_RULES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) \
   $(wildcard flow/trial_top*.tcl) flow/trial_top_netlist.py flow/trial_top_spef.py checks/trial_pins.py flow/gds.py
 TRIAL_LOGS := $(TRIAL_DIR)/logs
@@ -23,9 +37,11 @@ TRIAL_TIMING := $(foreach method,model flat,$(foreach corner,ss ff,$(TRIAL_DIR)/
 
 .PHONY: trial-top trial-pins trial-pins-bad trial-timing-bad
 
+# The report stays when the comparison fails, so its last line decides every later run as well.
 trial-top: $(TRIAL_DIR)/timing.rpt
 	$(CHECK_LAYERS) --gds $(TRIAL_TOP).gds --def $(TRIAL_TOP).def
 	cat $<
+	tail -n 1 $< | grep -qx 'trial compare: 0 failures'
 
 $(TRIAL_DIR)/inputs.sum: FORCE
 	@for view in $(TRIAL_VIEWS); do test -f $$view || { echo "trial top: $$view is missing, run make views"; exit 1; }; done
@@ -73,31 +89,57 @@ $(TRIAL_TOP)_flat.spef: $(TRIAL_TOP).spef
 	    --design $(DESIGN_NAME)_trial_top --out $@.new 2>&1 | tee $(TRIAL_LOGS)/flat_spef.log
 	mv $@.new $@
 
-# mesh paths between the copies, on the timing models and flat, at SS and FF
+# mesh paths between the copies, on the timing models and flat, setup at SS and hold at SS and
+# FF, at each offset of the east copy's clock
 TRIAL_SPEF_model := $(TRIAL_TOP).spef
 TRIAL_SPEF_flat := $(TRIAL_TOP)_flat.spef
 define trial_timing
 $(TRIAL_DIR)/timing_$(1)_$(2).rpt: $(TRIAL_SPEF_$(1))
 	@rm -f $$@
-	TRIAL_DIR=$(TRIAL_DIR) VIEWS_DIR=$(VIEWS_DIR) TRIAL_METHOD=$(1) TRIAL_CORNER=$(2) \
+	TRIAL_DIR=$(TRIAL_DIR) VIEWS_DIR=$(VIEWS_DIR) TRIAL_METHOD=$(1) TRIAL_CORNER=$(2) TRIAL_OFFSETS="$(TRIAL_OFFSETS)" \
 	    sta -no_splash -exit -threads $(FLOW_THREADS) flow/trial_top_timing.tcl 2>&1 | tee $(TRIAL_LOGS)/timing_$(1)_$(2).log
 	test -s $$@
 endef
 $(foreach method,model flat,$(foreach corner,ss ff,$(eval $(call trial_timing,$(method),$(corner)))))
 
-# The comparison fails on a negative slack or a missed budget.
-$(TRIAL_DIR)/timing.rpt: $(TRIAL_TIMING)
-	tclsh flow/trial_top_compare.tcl $(TRIAL_DIR) $(VIEWS_DIR) $(DESIGN_NAME) > $@.new || { cat $@.new; exit 1; }
-	mv $@.new $@
+# The comparison fails on a negative slack, a missed budget or an offset off its window.
+TRIAL_COMPARE := python3 flow/trial_top_compare.py --early $(TRIAL_EARLY) --late $(TRIAL_LATE)
 
-# It must fail on reports where bit 1 reaches the east copy 520 ps after its reference clock and
-# flat hold at FF is 5 ps short on bit 0.
+$(TRIAL_DIR)/timing.rpt: $(TRIAL_TIMING) $(TRIAL_LIMITS) flow/trial_top_compare.py
+	$(TRIAL_COMPARE) --dir $(TRIAL_DIR) --limits $(TRIAL_LIMITS) > $@.new; status=$$?; \
+	mv $@.new $@; test $$status -eq 0 || { cat $@; exit 1; }
+
+# The comparison must fail on reports with every kind of miss, with the grade's limits: the
+# east clock set 40 ps early, bit 0 leaving the west copy 330 ps after its clock, bit 1 reaching
+# the east copy 520 ps after its own, each port's early side missed, hold short at SS and FF and
+# setup short at an offset. It must stop on a missing report or section, an unparsed line and a
+# period other than the limits', and on limits without the budget of mesh_out.
 TRIAL_TIMING_BAD := tests/cases/trial_timing_bad
+TRIAL_COMPARE_BAD := python3 flow/trial_top_compare.py --early 40 --late 8
 
 trial-timing-bad:
-	@out=$$(tclsh flow/trial_top_compare.tcl $(TRIAL_TIMING_BAD) $(TRIAL_TIMING_BAD) $(DESIGN_NAME) 2>&1); status=$$?; \
+	@out=$$($(TRIAL_COMPARE_BAD) --dir $(TRIAL_TIMING_BAD) --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
 	echo "$$out"; \
 	test $$status -eq 1 \
-	&& echo "$$out" | grep -q "input delay at the east copy's mesh_in 520.0 ps (bit 1), budget 350, MISSED" \
-	&& echo "$$out" | grep -q 'NEGATIVE flat slack -5.0 ps, Hold at FF' \
-	&& echo "trial-timing-bad: the comparison failed on the bad reports, as it must"
+	&& echo "$$out" | grep -q 'FAIL early offset 40.0 ps differs from its window of 30.0 ps' \
+	&& echo "$$out" | grep -q 'FAIL west mesh_out 330.0 ps after its clock (bit 0), late limit 320, MISSED, model ss offset +0.0' \
+	&& echo "$$out" | grep -q 'FAIL east mesh_in 520.0 ps after its clock (bit 1), late limit 350, MISSED, flat ss offset +0.0' \
+	&& echo "$$out" | grep -q 'FAIL west mesh_out 5.0 ps after its clock (bit 0), early limit 8, MISSED, model ff offset +0.0' \
+	&& echo "$$out" | grep -q 'FAIL east mesh_in -1.0 ps after its clock (bit 1), early limit 0, MISSED, model ss offset +8.0' \
+	&& echo "$$out" | grep -q 'FAIL NEGATIVE hold slack -3.0 ps (bit 0), flat ss offset +8.0' \
+	&& echo "$$out" | grep -q 'FAIL NEGATIVE hold slack -5.0 ps (bit 0), flat ff offset +0.0' \
+	&& echo "$$out" | grep -q 'FAIL NEGATIVE setup slack -12.0 ps (bit 1), model ss offset -40.0' \
+	&& echo "$$out" | grep -q 'trial compare: 8 failures'
+	@out=$$($(TRIAL_COMPARE_BAD) --dir $(TRIAL_TIMING_BAD)/unreadable --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'unreadable/timing_model_ff.rpt is missing' \
+	&& echo "$$out" | grep -q 'unreadable/timing_flat_ss.rpt has no hold paths at offset 8.0' \
+	&& echo "$$out" | grep -q 'unreadable/timing_flat_ff.rpt line 6 not understood: hold offset 0.0 bit 1 .* slack INF' \
+	&& echo "$$out" | grep -q 'unreadable/timing_model_ss.rpt: mesh_clk period 1111 ps, limits 1000 ps'
+	@out=$$($(TRIAL_COMPARE_BAD) --dir $(TRIAL_TIMING_BAD) --limits $(TRIAL_TIMING_BAD)/limits_no_mesh_out.toml 2>&1); \
+	status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'limits_no_mesh_out.toml has no single output_ns of mesh_out'
+	@echo "trial-timing-bad: the comparison failed on the bad reports and limits, as it must"

@@ -1,16 +1,18 @@
-# Mesh paths between the copies of the trial top, on the timing models or flat (TRIAL_METHOD), at
-# SS for setup or FF for hold (TRIAL_CORNER)
+# Mesh paths between the copies of the trial top at one corner (TRIAL_CORNER), on the timing
+# models or flat (TRIAL_METHOD), with the east copy's mesh_clk moved by each of TRIAL_OFFSETS
 
 package require json
 
 set start [clock seconds]
 set method $::env(TRIAL_METHOD)
 set corner $::env(TRIAL_CORNER)
+set offsets $::env(TRIAL_OFFSETS)
 set design $::env(DESIGN_NAME)
 set top ${design}_trial_top
 set out $::env(TRIAL_DIR)/$top
 set views $::env(VIEWS_DIR)/$design
-set report [open $::env(TRIAL_DIR)/timing_${method}_$corner.rpt.new w]
+set report_file $::env(TRIAL_DIR)/timing_${method}_$corner.rpt
+set report [open $report_file.new w]
 
 # copies: timing models, or netlists with the libraries of the cells and SRAMs
 if {$method eq "model"} {
@@ -64,13 +66,62 @@ if {$kind eq "" || [llength $missing] > 0} {
 read_sdc ${out}.sdc
 read_sdc ${out}_${method}_derate.sdc
 
+set period [get_property [get_clocks mesh_clk] period]
+set header "trial timing: method $method corner $corner period [format %.1f $period]"
+
+# register clock of each copy
+# The port budgets count from the mean clock edge at the copy's mesh_clk registers, each register
+# midway between its early and late arrival. A timing model hides its registers, so there the
+# copy's clock pin gets the block's mean insertion at this corner, as its chip SDC gives it.
+proc midway {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+if {$method eq "model"} {
+    set chip_sdc ${views}_chip_$corner.sdc
+    set channel [open $chip_sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nset_clock_latency (\S+) \[get_clocks \{mesh_clk\}\]\n} $text -> insertion]} {
+        error "trial timing: no latency of mesh_clk in $chip_sdc"
+    }
+    append header [format " insertion %.1f" $insertion]
+} else {
+    set registers {}
+    foreach pin [all_registers -rise_clock [get_clocks mesh_clk] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+            continue
+        }
+        dict lappend registers [lindex [split [get_full_name $pin] /] 0] $pin
+    }
+    foreach copy {west east} {
+        if {![dict exists $registers $copy]} {
+            error "trial timing: no mesh_clk register in the $copy copy"
+        }
+    }
+    append header " registers [llength [dict get $registers west]] [llength [dict get $registers east]]"
+}
+puts $report $header
+
+proc register_clock {copy} {
+    global method insertion registers
+    if {$method eq "model"} {
+        return [expr {[midway [get_pins $copy/mesh_clk]] + $insertion}]
+    }
+    set pins [dict get $registers $copy]
+    expr {[tcl::mathop::+ {*}[lmap pin $pins {midway $pin}]] / [llength $pins]}
+}
+
 # points of a path report in JSON, as {pin arrival_ps} in order
 proc points {check section} {
     set found {}
-    if {[dict exists $check $section]} {
-        foreach point [dict get $check $section] {
-            lappend found [list [dict get $point pin] [expr {1e12 * [dict get $point arrival]}]]
-        }
+    foreach point [dict get $check $section] {
+        lappend found [list [dict get $point pin] [expr {1e12 * [dict get $point arrival]}]]
     }
     return $found
 }
@@ -78,7 +129,7 @@ proc points {check section} {
 proc first_in {points copy} {
     foreach point $points {
         if {[string match $copy/* [lindex $point 0]]} {
-            return [lindex $point 1]
+            return $point
         }
     }
     error "trial timing: no point in $copy"
@@ -95,64 +146,58 @@ proc json_checks {args} {
     dict get [json::json2dict $text] checks
 }
 
-set check_type [dict get {ss setup ff hold} $corner]
-set path_delay [dict get {setup max hold min} $check_type]
-set period [get_property [get_clocks mesh_clk] period]
-puts $report "trial timing: method $method corner $corner check $check_type period [format %.1f $period]"
-
-# Clock latency inside each copy, from its mesh_clk pin to the register that the block's port
-# budgets count from. Only the flat netlist shows it.
-if {$method eq "flat"} {
-    regexp {mesh_clk\}\] -max -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{mesh_in} \
-        [read [open ${views}_func.sdc]] -> reference
-    foreach copy {west east} {
-        set check [lindex [json_checks -path_delay max -to [get_pins $copy/[file dirname $reference]/D]] 0]
-        set clock_path [points $check target_clock_path]
-        set latency [expr {[last_in $clock_path $copy] - [first_in $clock_path $copy]}]
-        puts $report [format "reference %s %s latency %.1f" $copy $reference $latency]
-    }
+proc latest {name} {
+    set pin [sta::find_pin $name]
+    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
-# every mesh bit, from the west copy's mesh_out to the east copy's mesh_in
-# The west copy's mesh_out pins drive only the east copy. A second -through on the east copy's
-# pins finds no path in the flat netlist, where both hierarchical pins lie on one net.
-set checks [json_checks -path_delay $path_delay -through [get_pins {west/mesh_out[*]}] \
-    -group_path_count 1000 -endpoint_path_count 1]
-set rows {}
-foreach check $checks {
-    set source [points $check source_path]
-    set bit ""
-    foreach point [dict get $check source_path] {
-        foreach field {pin net} {
-            if {[dict exists $point $field]} {
-                regexp {(?:mesh_out|mesh_link|mesh_in)\[(\d+)\]} [dict get $point $field] -> bit
+proc earliest {name} {
+    set pin [sta::find_pin $name]
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+
+# Every mesh bit, from the west copy's mesh_out to the east copy's mesh_in. Flat, the copies' pins
+# are no timing points, so the late side takes the arrival at the east copy's first pin and the
+# early side the one at the west copy's last pin, which bound the arrival at the pins.
+set bits [llength [get_pins {west/mesh_out[*]}]]
+set checks [dict get {ss {setup hold} ff {hold}} $corner]
+foreach offset $offsets {
+    set_clock_latency -source $offset [get_ports east_mesh_clk]
+    set clock_west [register_clock west]
+    set clock_east [register_clock east]
+    puts $report [format "clock offset %.1f west %.1f east %.1f" $offset $clock_west $clock_east]
+    foreach check_type $checks {
+        set path_delay [dict get {setup max hold min} $check_type]
+        set rows {}
+        foreach check [json_checks -path_delay $path_delay -through [get_pins {west/mesh_out[*]}] \
+            -group_path_count [expr {2 * $bits}] -endpoint_path_count 1] {
+            set source [points $check source_path]
+            set bit ""
+            foreach point [dict get $check source_path] {
+                foreach field {pin net} {
+                    if {[dict exists $point $field]} {
+                        regexp {(?:mesh_out|mesh_link|mesh_in)\[(\d+)\]} [dict get $point $field] -> bit
+                    }
+                }
             }
+            if {$bit eq ""} {
+                error "trial timing: a path without a mesh bit"
+            }
+            lassign [last_in $source west] west_pin
+            lassign [first_in $source east] east_pin
+            set arrival [expr {$check_type eq "setup" ? [latest $east_pin] : [earliest $west_pin]}]
+            set wire [expr {[lindex [first_in $source east] 1] - [lindex [last_in $source west] 1]}]
+            set slack [expr {1e12 * [dict get $check slack]}]
+            lappend rows [list $slack [format "%s offset %.1f bit %d out %.1f in %.1f wire %.1f slack %.1f" \
+                $check_type $offset $bit [expr {$arrival - $clock_west}] [expr {$arrival - $clock_east}] \
+                $wire $slack]]
         }
+        foreach row [lsort -real -index 0 $rows] {
+            puts $report [lindex $row 1]
+        }
+        puts $report [format "paths %s offset %.1f %d of %d" $check_type $offset [llength $rows] $bits]
     }
-    if {$bit eq ""} {
-        error "trial timing: a path without a mesh bit"
-    }
-    set clock_west [first_in [points $check source_clock_path] west]
-    set clock_east [first_in [points $check target_clock_path] east]
-    set out_arrival [last_in $source west]
-    set in_arrival [first_in $source east]
-    set slack [expr {1e12 * [dict get $check slack]}]
-
-    # The east copy's share is what its pin requires against its own clock pin.
-    if {$check_type eq "setup"} {
-        set in_share [expr {$period + $clock_east - ($in_arrival + $slack)}]
-    } else {
-        set in_share [expr {$in_arrival - $slack - $clock_east}]
-    }
-    lappend rows [list $slack $bit [format "bit %d clock_west %.1f out %.1f wire %.1f in %.1f clock_east %.1f slack %.1f" \
-        $bit $clock_west [expr {$out_arrival - $clock_west}] [expr {$in_arrival - $out_arrival}] \
-        $in_share $clock_east $slack]]
 }
-foreach row [lsort -real -index 0 $rows] {
-    puts $report [lindex $row 2]
-}
-puts $report "paths [llength $rows]"
 close $report
-file rename -force $::env(TRIAL_DIR)/timing_${method}_$corner.rpt.new $::env(TRIAL_DIR)/timing_${method}_$corner.rpt
-puts [format "trial timing: %s %s, %d mesh paths, took %d s" $method $corner [llength $rows] \
-    [expr {[clock seconds] - $start}]]
+file rename -force $report_file.new $report_file
+puts [format "trial timing: %s %s, offsets %s, took %d s" $method $corner $offsets [expr {[clock seconds] - $start}]]
