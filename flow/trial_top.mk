@@ -13,11 +13,11 @@ export TRIAL_RAIL_DISTANCE = 2.0
 # Offsets of the east copy's mesh_clk from the west copy's, in ps. The east copy takes mesh_in up
 # to 350 ps after its clock, which leaves the west copy's mesh_out an outside delay of 1000 - 350
 # = 650 ps, so its data arrives by 1000 - 650 - 30 = 320 ps after the west clock. The east clock
-# may therefore run 350 - 320 = 30 ps early, less the wire, which abutted pins don't have. On the
-# early side mesh_out holds until 0 + 8 ps after the west clock (the -min 0 output delay and the
-# hold uncertainty) and mesh_in needs nothing before 0 ps after the east clock, so the east clock
-# may run 8 ps late. The comparison derives both windows again from the limits and the wire, and
-# fails when a setting is more than 0.5 ps off its window.
+# may therefore run 350 - 320 = 30 ps early, less the wire between abutted pins (0.1 ps at most).
+# On the early side mesh_out holds until 0 + 8 ps after the west clock (the -min 0 output delay
+# and the hold uncertainty) and mesh_in needs nothing before 0 ps after the east clock, so the
+# east clock may run 8 ps late. The comparison derives both windows again from the limits and the
+# wire, and fails when a setting is more than 0.5 ps off its window.
 TRIAL_EARLY = 30
 TRIAL_LATE = 8
 TRIAL_OFFSETS := 0 -$(TRIAL_EARLY) $(TRIAL_LATE)

@@ -66,6 +66,10 @@ if {$kind eq "" || [llength $missing] > 0} {
 read_sdc ${out}.sdc
 read_sdc ${out}_${method}_derate.sdc
 
+# An arrival asked for before the first timing update crashed sta (a segmentation fault on a
+# model's pin), so the timing is updated first.
+sta::find_timing_cmd 1
+
 set period [get_property [get_clocks mesh_clk] period]
 set header "trial timing: method $method corner $corner period [format %.1f $period]"
 
