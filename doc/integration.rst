@@ -274,18 +274,84 @@ Two copies side by side
 
 ``make trial-top`` builds a small top from the views alone, after ``make views``. Two copies in
 ``R0`` abut at x = 0 and 217.008 um, ``mesh_out[k]`` of the west copy meets ``mesh_in[k]`` of the
-east copy pin to pin on M4, every other signal pin has a port of the top, and M6 rails along the
-north and south edges join the copies' M7 supply pins. ``checks/trial_pins.py`` first checks
-that each mesh bit's pins face each other on one layer at one height and that nothing else
-stands on the west or east edge. The router leaves 0 violations and nothing above M7. The mesh
-path between the copies is then timed at SS and FF twice, on the timing models and flat with
-both netlists and SPEF, which is the project's flat timing across a hierarchy. On the release
-views both methods agree within 1 ps, with at least 547 ps of setup slack at SS, 68.7 ps of hold
-slack at FF, and the 350 ps budgets out of and into the block met (``runs/trial_top.rst``).
+east copy pin to pin on M4, every other signal pin has a port of the top, each copy's
+``mesh_clk`` has a port of its own, and M6 rails along the north and south edges join the
+copies' M7 supply pins. ``checks/trial_pins.py`` first checks that each mesh bit's pins face
+each other on one layer at one height and that nothing else stands on the west or east edge.
+The router leaves 0 violations and nothing above M7. The mesh path between the copies is then
+timed on the timing models and flat with both netlists and SPEF, which is the project's flat
+timing across a hierarchy: setup at SS, and hold at SS and FF, each corner with its own clock
+insertion. The east port's clock is moved to each end of the window of Mesh rows, 30 ps early
+and 8 ps late, as well as left in step. ``flow/trial_top_compare.py`` takes the budgets from the
+grade's limits file, never from the SDC, and checks both ports on both sides against each
+copy's mean register clock.
+
+On the release 1.1.1 views every check is met at every offset, and models and flat agree within
+1.5 ps (``runs/release_1_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - worst over the three offsets, flat
+     - ``pfe``
+     - ``pfe_1000``
+   * - setup slack at SS
+     - +596.3 ps
+     - +568.4 ps
+   * - hold slack at SS and FF
+     - +55.5 ps (FF)
+     - +64.5 ps (FF)
+   * - west ``mesh_out`` after its clock, at most 320 ps
+     - 170.9 ps
+     - 230.4 ps
+   * - east ``mesh_in`` after its clock, at most 350 ps
+     - 200.8 ps
+     - 260.4 ps
+   * - west ``mesh_out`` after its clock, at least 8 ps
+     - 37.7 ps (FF)
+     - 45.6 ps (FF)
+   * - east ``mesh_in`` after its clock, at least 0 ps
+     - 29.7 ps (FF)
+     - 37.6 ps (FF)
 
 Flat timing needs one SPEF in which each net that crosses a copy's edge is whole. Read with
 ``read_spef -path`` for each copy beside the top's SPEF, such nets were timed without their
 wires, so ``flow/trial_top_spef.py`` joins the pieces at the copies' pins.
+
+Mesh rows
+---------
+
+The block holds ``mesh_out`` to an output delay of 650 ps, the mesh period less the east
+neighbour's 350 ps input budget (``spec.rst``, Mesh budgets between copies). With 30 ps of setup
+uncertainty its data reaches the pin by 320 ps after the block's mean ``mesh_clk`` register
+clock, and the neighbour takes it up to 350 ps after its own. On the hold side ``mesh_out``
+holds its old value until 8 ps after the west copy's clock, and ``mesh_in`` accepts new data
+from the east copy's clock on. Two abutted copies therefore meet each other's budgets when the
+east copy's register clock arrives, against the west copy's, within this window at every corner:
+
+* at most 30 ps earlier, less the wire between the pins (the setup side, binding at SS);
+* at most 8 ps later, plus the shortest wire (the hold side, binding at FF and checked at SS).
+
+The pins of two abutted copies meet pin to pin, so the wire is under 1 ps and the window is
+-30 to +8 ps. Register clocks count from the chip's ``mesh_clk`` at each copy's port plus the
+copy's own insertion (table below). Copies of one grade have the same insertion, so they may
+abut whenever the chip's tree delivers ``mesh_clk`` to their ports within the window. The two
+grades do not: in release 1.1.1 ``pfe`` has 36.8 ps more ``mesh_clk`` insertion than
+``pfe_1000`` at SS and 23.6 ps more at FF. With both ports clocked at once, a ``pfe`` copy west
+of a ``pfe_1000`` copy sees the east clock 36.8 ps early at SS and misses setup by about 7 ps,
+and a ``pfe_1000`` copy west of a ``pfe`` copy sees it 23.6 ps late at FF and misses hold by
+about 16 ps. A mesh row should therefore hold one grade. Where grades must be mixed, the chip's
+tree has to delay the ``pfe_1000`` copy's ``mesh_clk`` port so that the register clocks fall
+within the window at SS and at FF alike. For a row in which ``pfe_1000`` copies have ``pfe``
+neighbours on both sides, that delay must lie between 28.8 and 44.8 ps at SS and between 15.6
+and 31.6 ps at FF. Each grade's tree is rebuilt with its layout, so these differences
+belong to this release's layouts and must be taken again from the table below for another.
+
+``make trial-top`` checks the rule. It takes both 350 ps budgets and their ``-min`` values from
+the specification's limits, not from the SDC, and times the mesh paths between the copies on the
+models and flat, setup at SS and hold at SS and FF, with the east copy's clock moved to each end
+of the window. Both grades meet it in release 1.1.1 (see Two copies side by side).
 
 Clock insertion
 ---------------
@@ -294,9 +360,9 @@ Clock insertion
 functional model's session of each corner, on the signed layout with its parasitics and without
 a driving cell at the port. Each pin counts midway between its early and late arrival under the
 block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are left out. The
-figures below are those of the release 1.1 layouts (``runs/release_1_1.rst``), mean, least and
-greatest in ps, over 7,916 register pins of ``clk`` and 642 of ``mesh_clk``. Each grade's tree
-is its own, so the chip takes the figures of the grade that it places.
+figures below are those of the release 1.1.1 layouts (``runs/release_1_1_1.rst``), mean, least
+and greatest in ps, over 7,922 register pins of ``clk`` and 642 of ``mesh_clk``. Each grade's
+tree is its own, so the chip takes the figures of the grade that it places.
 
 .. list-table::
    :header-rows: 1
@@ -308,32 +374,32 @@ is its own, so the chip takes the figures of the grade that it places.
      - ``pfe_1000``
    * - ``clk``
      - SS
-     - 212.0 (195.9 to 228.7)
-     - 221.7 (206.7 to 261.2)
+     - 236.9 (219.6 to 256.0)
+     - 223.0 (206.9 to 241.9)
    * - ``clk``
      - TT
-     - 155.6 (141.2 to 167.6)
-     - 162.5 (152.3 to 189.1)
+     - 174.5 (163.0 to 187.6)
+     - 164.1 (153.0 to 180.4)
    * - ``clk``
      - FF
-     - 123.5 (110.6 to 132.5)
-     - 128.6 (119.7 to 148.9)
+     - 138.7 (127.8 to 153.0)
+     - 130.6 (120.4 to 146.6)
    * - ``mesh_clk``
      - SS
-     - 172.8 (168.2 to 176.6)
-     - 209.2 (207.3 to 213.1)
+     - 204.0 (199.1 to 207.6)
+     - 167.2 (164.1 to 169.1)
    * - ``mesh_clk``
      - TT
-     - 132.9 (127.9 to 135.1)
-     - 159.8 (157.5 to 166.1)
+     - 156.1 (153.3 to 158.5)
+     - 127.9 (123.3 to 131.9)
    * - ``mesh_clk``
      - FF
-     - 109.3 (103.9 to 112.7)
-     - 131.1 (128.3 to 138.2)
+     - 128.7 (126.5 to 130.5)
+     - 105.1 (99.5 to 110.2)
 
 The same table stands in the header of every chip SDC. Their port delays count from the
 registers' mean clock edge, as in the block's own constraints, so each ideal clock carries the
-mean of its file's corner as latency (at SS in ``pfe`` 212.0 ps on ``clk`` and 172.8 ps on
+mean of its file's corner as latency (at SS in ``pfe`` 236.9 ps on ``clk`` and 204.0 ps on
 ``mesh_clk``).
 
 Points for the chip's flow:
@@ -363,8 +429,9 @@ asynchronous, and there is no path between them in the block, so the chip need n
 clocks at its own pin, and no port uses a divided clock. The port budgets assume that the
 front end, scheduler and data path use the outside delays given in ``spec.rst`` (Clocks and
 timing budget). Between copies, a mesh path from one copy's ``mesh_out`` to the next copy's
-``mesh_in`` uses the two outside budgets of 350 ps, and the chip times it with the copies'
-Liberty views.
+``mesh_in`` is held by both copies' constraints: the west copy delivers the data within the
+east copy's 350 ps input budget, and the chip times the path with the copies' Liberty views
+(see Mesh rows below).
 
 In scan shift mode both clock ports run at 10 ns with ``scan_en`` at 1. Chains 0 to 5 are
 clocked by ``clk`` and chains 6 and 7 by ``mesh_clk``, so the chip's test controller pulses

@@ -382,7 +382,11 @@ loses a fill for lack of staging, and it takes the line's address from the track
 
 A line is taken only when its beat 0 has ``fill_id[11]`` = 1 and ``fill_id[10:5]`` = 0. The
 engine takes beat 1 at the edge after beat 0 without looking at ``fill_valid``, ``fill_last`` or
-``fill_id`` there. A line taken for a tracker entry not in flight is then ignored. Nothing is
+``fill_id`` there. A line taken for a tracker entry that is not in flight is ignored. The entry
+is judged at the edge that samples beat 0, and a prefetch transferred at that same edge does not
+count, because its id cannot have reached the scheduler yet. The line stays ignored when a new
+prefetch takes the index while it is staged, and a line whose entry is freed after its beat 0
+and before its tag write (by an earlier fill with the same id) is ignored too. Nothing is
 written or counted for an ignored line, and the tracker is unchanged. Fills are ignored while
 the controller domain is in reset.
 
@@ -542,8 +546,10 @@ their order is free.
    * - two fills staged at once
      - They are written in arrival order, whatever their ids.
    * - fill with ``fill_id[11]`` = 0 or ``fill_id[10:5]`` other than 0, or naming an entry not
-       in flight
-     - Ignored. Nothing is written or counted, and the tracker is unchanged.
+       in flight at its beat 0
+     - Ignored. Nothing is written or counted, and the tracker is unchanged, also when a new
+       prefetch takes that index at the beat-0 edge or while the line is staged. The new
+       prefetch's own fill is written as usual.
    * - candidate for a line already queued or in flight
      - Discarded and not counted, also when that queue slot leaves or that tracker entry is
        freed at the same edge.

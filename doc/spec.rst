@@ -339,7 +339,9 @@ the line two behind it had written its beat 0 into the same staging slot (DR-16)
 ``stage_fresh`` marks a slot in the cycle after its beat 1, and only a fresh head may give way.
 
 A staged fill whose tracker entry is not in flight is removed from staging in one cycle, with
-no grant, no write and no count.
+no grant, no write and no count. The head slot's copy of the entry decides it. Its in-flight
+flag is the entry's at the beat-0 edge, without a transfer at that edge, and only a release
+clears it afterwards (see In-flight prefetches).
 
 The compare must finish in cycle 2, because the grant of cycle 3 depends on it through the
 invalidate. A write hit clears every way that matches. The buffer may hold one line in two ways
@@ -719,11 +721,16 @@ The tracker makes two content matches against its 32 lines: every demand write i
 
 For each of the two fill staging slots the tracker also keeps a copy of the slot's entry: its
 index, line, in-flight flag and stale flag. The copy is loaded when beat 0 is staged, with the
-state that the entry takes at that edge, and from then on it follows every line load, allocation,
-release and stale mark of that index by the entry's own rules. Like the entry, the copy takes the
-line while its index is on offer, so ``pf_ready`` reaches only the copies' flags. So the copy equals the entry in every
-cycle, and the fill's grant, victim choice and tag write read the head slot's copy instead of
-the 32:1 read of the entry. The stale flag is still the one of the tag-write cycle, because the
+line and stale flag that the entry takes at that edge, and from then on it follows every line
+load, allocation, release and stale mark of that index by the entry's own rules, with one
+exception. Its in-flight flag takes no allocation, neither at the beat-0 edge nor later, because
+a prefetch transferred at or after that edge cannot own the staged line. A fill for a freed
+index is therefore ignored even when a new prefetch takes that index before the fill's tag
+write. Like the entry, the copy takes the line while its index is on offer, so ``pf_ready``
+reaches only the copies' flags. So while its in-flight flag is set the copy equals the entry,
+and the fill's grant, victim choice and tag write read the head slot's copy instead of the 32:1
+read of the entry. Until release 1.1.1 the copy's in-flight flag also took allocations, and a
+stray fill was written under the new prefetch's line (DR-25). The stale flag is still the one of the tag-write cycle, because the
 copy takes a stale mark at the same edge as the entry. The copies exist for the 1.0 ns grade
 (DR-17). Before them the fill loop ran from the staging head pointer through the index select
 and the 32:1 read into the pseudo-LRU bits and the tag macros' write enables. A fill whose id does
@@ -990,8 +997,8 @@ before OCV:
    * - ``mesh_out``
      - out
      - ``mesh_clk``
-     - 350 ps
-     - 620 ps
+     - 650 ps (see below)
+     - 320 ps
    * - ``scan_*``
      - both
      - shift clock
@@ -1005,6 +1012,31 @@ the port register, and ``req_ready`` is the ready register ANDed with ``rst``. `
 ``fill_last`` and ``fill_id[11]`` drive the beat-0 clock-gate enables. ``mesh_in`` passes the
 reset clear before the west stage. Port budgets count from the mean clock arrival at the
 registers, so the port registers are kept close to the mean of the clock tree.
+
+Mesh budgets between copies
+---------------------------
+
+The mesh runs from one copy's ``mesh_out`` straight into the next copy's ``mesh_in``, with no
+logic between them, so the two 350 ps budgets of the requirements describe one path seen from
+both ends. The east copy takes the data up to 350 ps after its own clock. If the west copy were
+held only to its own 350 ps output budget, its data could leave as late as 1000 - 350 - 30 =
+620 ps after its clock, and two abutted copies would meet each other only by chance. The
+release 1.1 layout of ``pfe_1000`` did not: its worst bit reached the east copy 369.2 ps after
+the reference clock (``runs/release_1_1.rst``).
+
+We therefore hold ``mesh_out`` to the neighbour's input budget. Its output delay is the mesh
+period less the 350 ps that the east copy allows, 1000 - 350 = 650 ps, so with the 30 ps of setup
+uncertainty the data must reach the pin by 320 ps after the west copy's mean register clock.
+That leaves 30 ps at SS for the wire between the pins and for the offset between the two copies'
+register clocks (Integration notes, Two copies side by side). The 350 ps of the specification
+stays a floor: the limits give ``mesh_out`` an output budget of 350 ps at most, and sign-off's
+``sdc`` check accepts an SDC that asks more of the block than that.
+
+The hold side is unchanged. ``mesh_out`` has a ``-min`` output delay of 0, so the block's hold
+check keeps the old data on the pin until 8 ps (the hold uncertainty) after the west copy's
+clock. ``mesh_in`` has a ``-min`` input delay of 0, so the east copy's own hold checks already
+allow new data to arrive at its clock. At abutment the east copy's clock may therefore arrive
+up to 8 ps, plus the shortest wire, after the west copy's before hold between them is at risk.
 
 The tag loop
 ------------
@@ -1237,6 +1269,11 @@ and the same proof fails when a copy misses a stale mark.
        ``DISTANCE`` and ``THRESHOLD`` compares, registers the entry and the allocation victim of
        each cycle-3 read, moves an offered entry by its own adders and selects the update late.
        ``pfe_config`` passes on the settings that hold after each edge. About 1,750 cells.
+   * - DR-25
+     - f6a9115
+     - Release 1.1.1. A staged copy's in-flight flag takes no allocation of its index, so a fill
+       for a freed index is ignored also when a new prefetch takes the index at its beat-0 edge
+       or while it is staged. The directed fill cases of the testbench fail without it.
 
 
 Floorplan
