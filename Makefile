@@ -5,6 +5,7 @@ include tools/tools.mk
 include stack/stack.mk
 include flow/config.mk
 include checks/checks.mk
+include formal/formal.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
