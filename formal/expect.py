@@ -56,7 +56,10 @@ def main():
                   f'trace {traces[0]}')
         return
 
-    unreached = re.findall(r'^\s+unreached cover statement (\S+)', summary, re.M)
+    unreached = []
+    block = re.search(r'^unreached cover statements:\n((?:\s+\S+ at .*\n?)+)', summary, re.M)
+    if block:
+        unreached = re.findall(r'^\s+(\S+) at ', block.group(1), re.M)
     named = [prop for prop in unreached if prop.endswith(args.name)]
     if not named:
         print(summary, end='')
