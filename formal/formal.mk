@@ -39,7 +39,10 @@ define formal_release
 	    $(FORMAL_DIR)/release/$(1)/rtl/*.sv
 endef
 
-# Both sides of each comparison, from the two tops.
+# Both sides of each comparison, from the two tops. The tag pipe reads the head's line, in-flight
+# and stale flags only for a staged fill, the stale flag and line only while it is in flight, and
+# the hit queue's set and way only for a valid slot, whose payload is not reset. They are
+# compared under the same conditions.
 define formal_pairs
 	mkdir -p $(FORMAL_DIR)/pair
 	$(PYTHON) formal/pair.py --name prefetch_pair \
