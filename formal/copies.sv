@@ -68,11 +68,24 @@ module copies_check
   // allocation, offer, release, stage load and demand write, a fill for an entry that is not in
   // flight and an allocation of an entry in flight included.
 
+  // the transfer at the last edge, which for a load is its line's beat-0 edge, and whether it
+  // took a free entry
+  logic                   last_valid;
+  logic                   last_fresh;
+  logic [TRK_INDEX_W-1:0] last_index;
+
+  always_ff @(posedge clk) begin
+    last_valid <= issue_valid;
+    last_fresh <= issue_valid & !u_tracker.tracker_live[issue_index];
+    last_index <= issue_index;
+  end
+
   // what each slot was loaded with, and what happened to its index since
   logic [TRK_INDEX_W-1:0] loaded_index [2];
   logic [1:0]             loaded;
   logic [1:0]             dead;
   logic [1:0]             taken;
+  logic [1:0]             fresh;
   logic [1:0]             was_live;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -92,12 +105,17 @@ module copies_check
       dead[slot] <= started & !live & !loading;
       if (rst) begin
         taken[slot] <= 1'b0;
+        fresh[slot] <= 1'b0;
         was_live[slot] <= 1'b0;
       end else if (loading) begin
-        taken[slot] <= issue_valid & (issue_index == stage_load_index);
+        taken[slot] <= (issue_valid & (issue_index == stage_load_index))
+                       | (started & last_valid & (last_index == stage_load_index));
+        fresh[slot] <= (issue_valid & (issue_index == stage_load_index) & !u_tracker.tracker_live[stage_load_index])
+                       | (started & last_fresh & (last_index == stage_load_index));
         was_live[slot] <= 1'b0;
       end else begin
         taken[slot] <= taken[slot] | (issue_valid & (issue_index == index));
+        fresh[slot] <= fresh[slot] | (issue_valid & (issue_index == index) & !u_tracker.tracker_live[index]);
         was_live[slot] <= was_live[slot] | live;
       end
     end
@@ -113,8 +131,13 @@ module copies_check
           stale_equal: assert (u_tracker.stage_stale[slot] == u_tracker.entry_stale[index]);
         end
 
-        // a live entry behind a dead copy was allocated at or after the copy's load
+        // A live entry behind a dead copy was allocated at or after the line's beat-0 edge, the
+        // edge before the copy's load.
         if (!live && u_tracker.tracker_live[index]) dead_means_taken: assert (taken[slot]);
+
+        // A free entry taken by a transfer at or after the line's beat-0 edge does not own the
+        // line, so its copy is never live.
+        if (live) not_fresh: assert (!fresh[slot]);
 
         // once its in-flight flag is clear, a copy takes it again only by a new load
         if (dead[slot]) stays_dead: assert (!live);

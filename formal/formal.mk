@@ -77,14 +77,16 @@ proof-copies:
 	$(call formal_run,copies,prove,pass)
 	$(call formal_run,copies,cover,pass)
 
-# A copy that misses a stale mark, and a copy that takes an allocation again, must each give
-# a counterexample from reset.
+# A copy that misses a stale mark, a copy that takes an allocation again, and a copy that keeps
+# the transfer of its line's beat-0 edge must each give a counterexample from reset.
 proof-copies-bad:
 	$(formal_current)
 	$(call formal_patched,stale_missed,pfe_tracker.sv)
 	$(call formal_patched,alloc_taken,pfe_tracker.sv)
+	$(call formal_patched,beat0_taken,pfe_tracker.sv)
 	$(call formal_run,copies,bad_stale,fail,stale_equal)
 	$(call formal_run,copies,bad_alloc,fail,stays_dead)
+	$(call formal_run,copies,bad_beat0,fail,not_fresh)
 
 # DR-17 to DR-19: bounded equivalence with release 1.0.1, and the stream table's registered
 # forms by k-induction
