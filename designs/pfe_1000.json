@@ -58,12 +58,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=write_read+victim",
+      "+test=write_read+victim+stage_copy",
       "+test=fill_hit+fill_hold+fill_yield+fill_late",
       "+test=row_rule+row_lag+precharge",
-      "+test=config+wait_limit+wait_drop+cfg_pending",
+      "+test=config+wait_limit+wait_drop+cfg_pending+wait_held",
       "+test=stream+rotation",
-      "+test=address",
+      "+test=address+fast_aging",
       "+test=reset_clk",
       "+test=reset_mesh",
       "+test=random +seed=1",
