@@ -367,8 +367,9 @@ offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' min
        The stale flag is still the one of the tag-write cycle.
      - The grade's slack groups before and after (``runs/grade_1000_first.rst``,
        ``runs/grade_1000.rst``); sign-off of both grades (``runs/release_1_1.rst``); the
-       invariant that a copy equals its entry, proved by induction on the tracker; the
-       testbench, mutants and faults, ``late_fill_yields`` refreshed.
+       invariant between each copy and its entry, proved by induction on the tracker (``make
+       proof-copies``, in CI since release 1.1.1); the testbench, mutants and faults,
+       ``late_fill_yields`` refreshed.
      - The grant to the write enables keeps +93.0 to +125.3 ps at 1.0 ns on three builds
        (+73.1 with the released RTL built at 1.0 ns). The fill loop keeps +71.8 ps or more
        after the change on every build.
@@ -383,8 +384,8 @@ offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' min
        line registers, and the staged copies, load the line on offer, so ``pf_ready`` reaches
        only in-flight and stale bits (d9b27a9, 62fb304, 5223c7a).
      - The same tables; the port budgets in sign-off's ``sdc`` check; the locked testbench's
-       open-row cases; a bounded equivalence run of the issue unit, queue and tracker against
-       the old ones.
+       open-row cases; a bounded equivalence of the issue unit, queue and tracker with the old
+       ones (``make equiv-release`` since release 1.1.1).
      - ``pf_ready`` keeps +57.4 to +117.1 ps on builds 2 to 5 (+46.2 with the released
        RTL), ``row_event_row`` +67.9 to +122.8 ps and ``wait_limit_reg`` +96.4 ps or more.
    * - DR-19
@@ -400,8 +401,136 @@ offset at a 1.0 ns ``clk``; power at the constraints' period; and the SRAMs' min
        ``req_ready`` and the event counters were left as they are, each above +42 ps on the
        grade's builds.
      - ``runs/grade_1000.rst``: every group on five builds of the grade and on the 900 MHz
-       layout of the new RTL; the final sign-off of both grades.
+       layout of the new RTL; the final sign-off of both grades; the bounded equivalence of the
+       stream table and configuration unit with the old ones and the induction on the new
+       registers (``make equiv-release`` since release 1.1.1).
      - Every group keeps +42 ps or more on every build after DR-18 (the least +49.6 ps, an
        event counter); the release build keeps +70.6 ps at its worst (``region_read``). The
        900 MHz layout of the new RTL, repaired for 1.111 ns, fails no endpoint at 1.0 ns
        (+17.6 ps), where the release layout failed 116.
+
+
+Review of release 1.1.1
+=======================
+
+The plan for release 1.1.1 (mesh budgets that compose between copies, the change proofs in the
+repository and a testbench for the release 1.1 logic) was reviewed against the requirements,
+the constraints, the trial top's scripts as the plan described them and the release 1.1 run
+records. The testbench, the trial top's placement script, the ECO scripts and the project's own
+checks were not read in that review, and no finding rests on the timing models. Five serious
+faults were shown. The directed cases that answer DR-23 then found a fault of release 1.1 in the
+RTL, listed as DR-25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 20 22 21
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-20
+     - The trial top cannot fail on the new budget. It read the output budget from the views'
+       functional SDC, the file under change, so with 650 ps there the west copy passed by
+       definition. It timed setup at SS and hold at FF only, checked no ``-min`` budget, and
+       drove both copies from one clock port. With ``mesh_out`` held to 320 ps, 30 ps at SS are
+       left for the wire and the offset between the copies' clocks, and ``pfe`` and
+       ``pfe_1000`` differed by 36 ps of ``mesh_clk`` insertion at SS and 22 ps at FF, so mixed
+       neighbours miss setup by about 6 ps or hold by about 14 ps unseen.
+     - serious
+     - The trial top takes both 350 ps budgets and their ``-min`` values from the limits,
+       checks both ports on the late and the early side, times setup at SS and hold at SS and
+       FF with each corner's insertion, and gives each copy its own ``mesh_clk`` port, so the
+       east copy's clock is moved 30 ps early and 8 ps late. The integration notes state which
+       grades may abut (Mesh rows).
+     - ``make trial-top`` for both grades at the three offsets; ``make
+       trial-timing-bad`` in CI (eight kinds of miss, four unreadable reports, limits without
+       the ``mesh_out`` budget).
+     - Met at every offset on the release 1.1.1 views: ``pfe`` setup +596.3 ps, hold
+       +55.5 ps, ``mesh_in`` 200.8 ps; ``pfe_1000`` +568.4 ps, +64.5 ps, 260.4 ps. On the
+       release 1.1 views the new check fails ``pfe_1000`` (bit 276 at 354.2 ps). The grades now
+       differ by 36.8 ps of insertion at SS and 23.6 ps at FF, so a row holds one grade.
+   * - DR-21
+     - With only the limits locked, nothing keeps the release 1.1 testbench whole. A new case
+       that fails on the released RTL could be met by editing a rule of the reference model,
+       and a record of the bench's diff as a line count would not show it.
+     - serious
+     - No test, check, run or model rule is removed or loosened. The release record lists
+       every removed or changed line of ``tb/``, ``tests/cases/bench/``, ``design.json`` and
+       ``designs/`` since release 1.1, with its reason. The testbench of this release is
+       locked after it.
+     - ``runs/release_1_1_1.rst``, Testbench changes.
+     - No line was removed. Two plusargs lines of each design file were lengthened, and
+       the reference model gained one rule: a line for an entry transferred at or after its
+       beat-0 edge is ignored.
+   * - DR-22
+     - Two planned additions fail on the netlists. The stream table's ``scan_en`` branch is
+       behaviour of shift mode, and scan flops are inserted at layout, so a test that raises
+       ``scan_en`` in traffic passes on the RTL and fails in gate simulation. Mutant 24 of the
+       seed-9 draw needs 262,144 counted events, about seven times the longest run, repeated by
+       gate simulation and every mutant. A deposit on the counter works only on the RTL.
+     - serious
+     - The ``scan_en`` branch is listed as unreached in functional runs
+       (``signoff/pfe_block.toml``, coverage exclusion with its reason), and every run of the
+       testbench asserts that ``scan_en`` stays 0. Mutant 24 is tested by traffic alone, timed
+       at RTL and on the netlist first.
+     - Coverage of both grades; the testbench assertion and its failure on a bad input; the
+       seed-9 draw.
+     - Coverage leaves out the two points of that line with the reason and reaches every other
+       line and branch; no run raises ``scan_en``, and the assertion fails on a bad input.
+       Mutant 24: the traffic test ``long_count`` (262,184 demand
+       writes, then reads of ``LOOKUPS``) catches it, in 5.3 s on the RTL but 18.8 s on the
+       synthesized and 67.6 s on the final netlist for one start, over the 40 s that sign-off
+       allows all runs together. It stays out of the twelve runs, and the mutant stays listed
+       with that argument.
+   * - DR-23
+     - Assuming that every fill names an entry in flight would prove the on-offer fill
+       unreachable, though the interface states that a line for an entry not in flight is
+       ignored. The unchecked case is a fill for a freed index that arrives while that index
+       is on offer and taken by a new prefetch at the same edge. The staging copy loads the
+       state the entry takes at that edge, so the old line could be written under the new
+       prefetch's address.
+     - serious
+     - Directed cases with the index on offer and taken, on offer and not taken, and freed
+       without an offer, each checked against the rule and the new prefetch's own fill, with
+       a planted fault. The induction of DR-17 assumes only the obligations that the interface
+       states.
+     - ``fill_freed`` (seven variants) and ``fill_twice`` in the fill run; the fault
+       ``fill_for_freed_index``; ``make proof-copies``, which assumes nothing of the issue unit
+       or the tag pipe.
+     - The cases fail on release 1.1 (DR-25).
+   * - DR-24
+     - The equivalence against release 1.0.1 can compare the new units with themselves, since
+       old and new share module names, a package and the clock-gate wrapper. A bad input on the
+       new side still fails, so the check does not show it. Bounds of 6 and 8 cycles may never
+       reach the changed logic, and matching only shared outputs can leave new ones unchecked.
+     - serious
+     - The old side is taken by ``git archive`` of 828ef4c with its modules and package
+       renamed. The target fails when an old file equals the new one or an output goes
+       unmatched. One bad input is planted on the old side. Cover properties must be reached
+       within the bound.
+     - ``make equiv-release`` and ``make equiv-release-bad`` (``formal/``), outside CI
+       for their run time.
+     - Both pass: the prefetch side (data path, issue unit, queue and tracker) for 8
+       cycles with 9 covers reached, the stream side for 6 cycles with 7, and the stream table's
+       registered forms by induction. Each bad input fails, one on the old side, and a bound one
+       cycle shorter leaves the on-offer fill unreached.
+   * - DR-25
+     - Found by the cases of DR-23 on release 1.1. A fill for freed index X whose beat 0 is
+       sampled at the edge where a new prefetch P takes X was written under P's line with the
+       stray data, and it freed P's entry, so P's own fill was ignored and a later read of P's
+       line returned the stray data. The staging copy's in-flight flag took the allocation at
+       the beat-0 edge and after it. Release 1.0.1 read the entry at the grant and had the same
+       fault for an allocation between beat 0 and the grant.
+     - serious
+     - The copy's in-flight flag takes no allocation, and leaves out the transfer of the
+       beat-0 edge, which a register of the last transfer holds (f6a9115, 4494a88). A line
+       whose entry is not in flight at its beat-0 edge stays ignored, also when a new prefetch
+       takes the index while the line is staged (``interface.rst``, Fill link).
+     - ``fill_freed`` in the fill run; the fault ``fill_for_freed_index``; ``make
+       proof-copies`` (``stays_dead``, ``not_fresh``) with its bad inputs.
+     - The cases pass on the release 1.1.1 RTL. They fail on release 1.1, and on the first
+       fix (f6a9115), which left out only later allocations because the copy loads one edge
+       after beat 0 is sampled.

@@ -1232,14 +1232,21 @@ Changes after release 1.0
 Release 1.1 adds the 1.0 ns grade. Its first measurement (``runs/grade_1000_first.rst``) and the
 review of the grade's plan (``design_review.rst``, DR-17 to DR-19) named the paths that keep too
 little margin at 1.0 ns, and each change below shortens one of them in its logic. None of them
-changes what is seen at the ports in any cycle: the locked testbench, the mutants, coverage and
-the listed faults run unchanged. The changes of DR-18 and DR-19 were also compared with the old
-logic of their units by bounded equivalence runs outside the repository (8 cycles after reset
-for the queue, issue unit and tracker, 6 for the stream table and configuration unit, with
-the stream table's new registers proved equal to the old forms by induction). For the entry
-copies of DR-17, the invariant that each loaded copy equals its entry (line, in-flight and stale
-flag) was proved by induction on the tracker alone, with its clock gates taken as load enables,
-and the same proof fails when a copy misses a stale mark.
+changes what is seen at the ports in any cycle for a scheduler that keeps the interface: the
+locked testbench, the mutants, coverage and the listed faults ran unchanged. ``make
+equiv-release`` compares the changed units with release 1.0.1's (commit 828ef4c, taken by ``git
+archive`` with its modules and package renamed) by bounded equivalence: the data path, issue
+unit, candidate queue and tracker for 8 cycles after reset, the stream table and configuration
+unit for 6, with the stream table's new registers proved equal to the old forms by induction
+and cover properties that must reach the changed logic within the bound. Its one assumption
+beyond reset and functional mode that separates the two releases is that every fill names a
+prefetch transferred before its beat 0, because a stray fill is handled differently since
+DR-25. ``make proof-copies`` proves by induction on the tracker alone, with its clock gates
+taken as load enables and nothing assumed of the issue unit or the tag pipe, that each copy
+names its entry and holds its line, that a copy in flight has its entry in flight with the same
+stale flag, and that a copy never takes an entry allocated at or after its line's beat-0 edge.
+``make proof-copies-bad`` and ``make equiv-release-bad`` show each failing on its bad inputs (a
+copy that misses a stale mark among them), and ``tools/README.rst`` names the tools.
 
 .. list-table::
    :header-rows: 1
