@@ -462,7 +462,7 @@ RTL, listed as DR-25.
        ``designs/`` since release 1.1, with its reason. The testbench of this release is
        locked after it.
      - ``runs/release_1_1_1.rst``, Testbench changes.
-     - No line was removed. Two plusargs lines of each design file were lengthened, and
+     - No line was removed. Four plusargs lines of each design file were lengthened, and
        the reference model gained one rule: a line for an entry transferred at or after its
        beat-0 edge is ignored.
    * - DR-22

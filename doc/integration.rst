@@ -348,6 +348,10 @@ neighbours on both sides, that delay must lie between 28.8 and 44.8 ps at SS and
 and 31.6 ps at FF. Each grade's tree is rebuilt with its layout, so these differences
 belong to this release's layouts and must be taken again from the table below for another.
 
+The functional chip SDCs of every corner (``pfe_chip_{ss,tt,ff}.sdc``) carry the same output
+delay of 650 ps on ``mesh_out``, so a chip that times one copy alone holds it to the
+neighbour's budget too. The shift SDCs keep 40% of the 10 ns shift period.
+
 ``make trial-top`` checks the rule. It takes both 350 ps budgets and their ``-min`` values from
 the specification's limits, not from the SDC, and times the mesh paths between the copies on the
 models and flat, setup at SS and hold at SS and FF, with the east copy's clock moved to each end
@@ -414,6 +418,11 @@ Points for the chip's flow:
   with the openings or without them.
 * The LEF has no antenna figures, so a net that crosses the block's edge can break the antenna
   rule at the top while ``check_antennas`` passes.
+* With the timing models and the chip SDCs' ideal clocks, one copy timed alone showed
+  ``mesh_out`` 13 to 19 ps later at SS, and its early side 16 to 26 ps later, than with
+  propagated clocks of the same insertion. The cause was not found. Until it is, time the
+  mesh between copies with propagated clocks, as ``make trial-top`` does, because the ideal
+  clocks could hide part of a hold miss.
 * In the shift models every other port also has arcs, from the functional and the scan paths
   together at the 10 ns shift period, because ``scan_en`` is not held there.
 * Flat timing of a top against the block's netlist and SPEF can give hold a few ps worse than

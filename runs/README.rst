@@ -22,6 +22,10 @@ fae7bea    ECO         +46.2 (1 ns)   0           +15.0     none        0       
 9cd438f    ECO         +86.4 (1 ns)   0           +15.0     none        0         --     --       grade_1000.rst (build 4, die grew)
 1ff29e8    ECO         +161.2         0           +15.0     none        0         42071  6,409    release_1_1.rst (pfe, SIGNOFF PASS)
 1ff29e8    ECO         +70.7 (1 ns)   0           +15.0     none        0         41958  6,422    release_1_1.rst (pfe_1000, SIGNOFF PASS)
+9796ab3    ECO         +119.4         0           +15.0     none        0         --     --       release_1_1_1.rst (pfe, SDC only)
+9796ab3    ECO         +60.6 (1 ns)   0           +15.0     none        0         --     --       release_1_1_1.rst (pfe_1000, SDC only)
+595d9df    ECO         +136.7         0           +14.9     none        0         42004  6,437    release_1_1_1.rst (pfe, SIGNOFF PASS)
+595d9df    ECO         +48.2 (1 ns)   0           +15.0     none        0         41994  6,406    release_1_1_1.rst (pfe_1000, SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the
@@ -33,3 +37,6 @@ timing checks only.
 Rows marked (1 ns) are of the grade ``pfe_1000``, with ``clk`` at 1.0 ns. Its first two rows are
 the flow's timing on sign-off's extraction (``make slack-groups``), not sign-off's, and the cell
 counts of those builds were not kept.
+
+The two rows of 9796ab3 are the flow's timing after the ECO round, the worst of both clocks
+(``mesh_clk`` in ``pfe``), on the released RTL with only the new output delay of ``mesh_out``.

@@ -152,6 +152,10 @@ The 900 MHz grade gained 85 ps of setup from the same changes. The power of ``pf
 workload is 2.5 mW above ``pfe``'s, and its static drop 0.2 points, because the SRAMs, at their
 stated powers, take most of both and do not follow the clock.
 
+Correction, from release 1.1.1: only the SRAMs' stated 24 mW stay fixed. Their Liberty power on
+the workload follows the clock and grew from 20.5 to 22.6 mW, which is 2.2 of the 2.5 mW
+(``release_1_1_1.rst``, Static drop and power).
+
 Not covered, and not run
 ------------------------
 

@@ -1,6 +1,10 @@
 Two-copy trial top
 ==================
 
+This record describes the trial top of release 1.0. Since release 1.1.1 each copy has its own
+``mesh_clk`` port, and the budget check reads the limits and runs in
+``flow/trial_top_compare.py`` (``release_1_1_1.rst``, Two copies side by side).
+
 ``make trial-top`` builds a small top from the hand-off views alone: two copies of ``pfe``
 side by side, the west copy's ``mesh_out[k]`` driving the east copy's ``mesh_in[k]``, every
 other signal pin on a port of its own, and the shared ports ``clk`` and ``mesh_clk`` driving

@@ -11,52 +11,124 @@ two grades from one RTL and one footprint: `pfe` with the controller clock at 90
 
 ![Routed layout of pfe_1000](runs/pfe_routed.png)
 
-The picture is the `pfe_1000` release block (commit 1ff29e8, after the hold ECO; record
-`runs/release_1_1.rst`): four data SRAMs on the south edge in two mirrored pairs around their
+The picture is the `pfe_1000` release block (commit 595d9df, after the hold ECO; record
+`runs/release_1_1_1.rst`): four data SRAMs on the south edge in two mirrored pairs around their
 channels, the four tag SRAMs above them, the fenced mesh stage columns at the west and east
 edges, and the supply pins at the M7 strap ends on the north and south edges. The 900 MHz grade
 has the same floorplan.
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is commit 1ff29e8, tagged `v1.1` in this repository. It adds the grade `pfe_1000`
-and signs off both grades on the same RTL. Figures come from `make signoff` and `make signoff
+Release 1.1.1 is commit 595d9df, tagged `v1.1.1` in this repository. It holds `mesh_out` to
+the neighbour's input budget, so that abutted copies meet each other's mesh budgets by
+construction, fixes a fault of release 1.1 that a new testbench case found, and commits the
+proofs of the release 1.1 RTL changes. Figures come from `make signoff` and `make signoff
 GRADE=pfe_1000` on a clean clone of the release commit, each of which rebuilt its layout and
-ended **SIGNOFF PASS** with `--release` and passed the project's own checks
-(`runs/release_1_1.rst`), unless another run is named. `signoff/pending` is empty.
+ended **SIGNOFF PASS** with `--release` and passed the project's own checks, and from `make
+trial-top` on the same clone (`runs/release_1_1_1.rst`), unless another run is named.
+`signoff/pending` is empty.
 
 Both grades share these results:
 
 | target | required | measured, both grades | run |
 |---|---|---|---|
 | mesh clock `mesh_clk` | 1.0 ns, no paths to `clk` | met; `crossings` and `constrained` pass | release sign-off |
-| hold | at SS and FF, 8 ps uncertainty, 15 ps margin | +15.0 ps (FF), both modes | release sign-off |
-| size | 52,000 cells at most; `STREAM_ENTRIES` 12 to 20 | 28,248 (`pfe`) and 28,113 (`pfe_1000`) synthesized at 20 entries | release sign-off |
+| hold | at SS and FF, 8 ps uncertainty, 15 ps margin | +14.9 ps (`pfe`) and +15.0 ps (`pfe_1000`) at FF, both modes | release sign-off |
+| size | 52,000 cells at most; `STREAM_ENTRIES` 12 to 20 | 28,224 (`pfe`) and 28,136 (`pfe_1000`) synthesized at 20 entries | release sign-off |
 | `lookup_rate_pct` | 100 | 100 | release sign-off |
 | `hit_line_rate_pct` | at least 50 | 50 in all five fill phases | release sign-off |
 | `fill_line_rate_pct` | at least 50 | 50 | release sign-off |
 | `hit_latency_cycles` | at most 5 | 5 | release sign-off |
-| outline | 2:1 east-west, 50% starting utilization, at most 23,562 um2 | 217.008 x 108.54 um (23,554 um2), 51.0% at the floorplan, 56% routed | release sign-off |
+| outline | 2:1 east-west, 50% starting utilization, at most 23,562 um2 | 217.008 x 108.54 um (23,554 um2), 51.1% at the floorplan | release sign-off |
 | layers | M1 to M7 | no shape on M8, M9, V7, V8, V9 in the GDS and DEF (`make check-layers`) | release build |
 | DRC and LVS | no class of error beyond a stock block's | `drc` and `lvs` pass | release sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 99.7% and 99.3% | release sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 100% of lines and branches, with the two points of the `scan_en` line left out | release sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, `make check-views` passes | release build |
 
 Each grade's own figures:
 
 | target | required | `pfe` (900 MHz) | `pfe_1000` (1.0 GHz) |
 |---|---|---|---|
-| controller clock `clk` | 1.111 ns or 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +161.2 ps | setup +70.7 ps |
-| hold at SS | | +25.1 ps | +34.3 ps |
-| scan shift | 100 MHz | setup +970.5 ps | setup +913.6 ps |
-| I/O budgets | per link, from the mean clock arrival | `sdc` 23 of 23, port skew 16.1 ps | `sdc` 23 of 23, port skew 36.1 ps |
-| SLVT share | at most 25% of instances | 5.55% (2,335 of 42,079) | 0.77% (325 of 41,966) |
-| static IR drop | 3% per rail at SS (SRAM powers as stated: estimate) | 2.66% | 2.86% |
-| power | | 55.3 mW on the workload at SS | 57.8 mW on the workload at SS |
-| flat timing across copies | mesh budgets of 350 ps out and in at SS | met: setup +565.5 ps, hold +64.2 ps, in 275.2 ps | setup +458.4 ps, hold +69.6 ps, out met; **in 369.2 ps, missed by 19.2 ps** (open) |
+| controller clock `clk` | 1.111 ns or 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +136.7 ps | setup +48.2 ps |
+| hold at SS | | +22.0 ps | +29.6 ps |
+| scan shift | 100 MHz | setup +808.3 ps | setup +950.3 ps |
+| I/O budgets | per link, from the mean clock arrival | `sdc` 23 of 23, port skew 17.7 ps | `sdc` 23 of 23, port skew 18.5 ps |
+| SLVT share | at most 25% of instances | 2.09% (878 of 42,012) | 0.90% (378 of 42,002) |
+| static IR drop | 3% per rail at SS (SRAM powers as stated: estimate) | 2.68% | 2.86% |
+| power | | 55.2 mW on the workload at SS | 57.9 mW on the workload at SS |
+| mesh between two copies | 350 ps out and in, both sides, east clock 30 ps early to 8 ps late | met: setup +596.3 ps, hold +55.5 ps, `mesh_out` 170.9 ps, `mesh_in` 200.8 ps | met: setup +568.4 ps, hold +64.5 ps, `mesh_out` 230.4 ps, `mesh_in` 260.4 ps |
 
 The SRAMs have a typical view only, so every figure that rests on their timing or power is an
-estimate.
+estimate. The mesh row gives the worst flat figures over the three clock offsets of `make
+trial-top`, each arrival counted from its copy's mean register clock.
+
+What changed since 1.1, and why:
+
+- `mesh_out` has an output delay of 650 ps, the mesh period less the neighbour's 350 ps input
+  budget, in place of its own 350 ps output budget (`doc/spec.rst`, Mesh budgets between copies).
+  In release 1.1 the path could take 620 ps, and `pfe_1000`'s worst bit reached the east copy's
+  `mesh_in` over its budget. The 350 ps output budget of the limits stays a floor that the SDC
+  exceeds. Held to 320 ps, the worst `east_stage` to `mesh_out` path arrives 202.7 ps (`pfe`)
+  and 250.4 ps (`pfe_1000`) after the reference clock, where release 1.1's layouts had
+  271.0 and 375.6 ps (`make mesh-paths`).
+- The trial top takes both mesh budgets from the limits, checks both ports on the late and the
+  early side, times setup at SS and hold at SS and FF with each corner's insertion, and gives
+  each copy its own `mesh_clk` port, so that the east copy's clock can move 30 ps early and 8 ps
+  late, the window that the budgets leave. `doc/integration.rst` (Mesh rows) states the rule:
+  copies of one grade may abut, and a row that mixes grades needs its `mesh_clk` ports offset.
+- The tracker's staged copies no longer take an allocation made at or after a fill's beat-0
+  edge (DR-25). In release 1.1 a fill for a freed index was written under the line of a new
+  prefetch that took the index at that edge or while the fill was staged, and it freed the new
+  prefetch's entry. The interface now says at which edge a fill's entry is judged.
+- The testbench gained tests and lost none (`runs/release_1_1_1.rst`, Testbench changes, which
+  lists every changed line): fills for a freed index (`fill_freed`, `fill_twice`), an assertion
+  in every run that `scan_en` stays 0, and tests for the survivors of the draws with seeds 7, 8
+  and 9 (`stage_copy`, `wait_held`, `fast_aging`), with `long_count` for mutant 24 kept
+  outside the twelve runs. A fifth fault, `fill_for_freed_index`, takes out the fix of DR-25.
+  The stream table's offer move under `scan_en`, which only scan shift reaches, is excluded
+  from coverage with its reason.
+- The proofs behind DR-17 to DR-19 are in the repository: `make proof-copies` (the staged
+  copies against their entries, by induction, in CI) and `make equiv-release` (bounded
+  equivalence of the changed units with release 1.0.1), each with its bad inputs (`formal/`,
+  `tools/README.rst`).
+- `make mesh-paths` times the mesh stages of a signed layout on sign-off's extraction.
+
+The power figures of the two grades differ mostly in the SRAMs. Sign-off's macro power is
+the stated 24 mW (5 mW for each data macro and 1 mW for each tag macro), which does not
+depend on the clock, plus the macros' own Liberty power on the workload. That second part is
+about 2.4 mW a macro at 900 MHz, charged on every clock edge, and it follows the clock: in
+release 1.1, macro power read 44.5 mW in `pfe` and 46.6 mW in `pfe_1000`, so 2.2 of the 2.5 mW
+between the grades came from the macros and 0.4 mW from the flops. The release 1.1 record
+ascribed the difference to SRAMs that do not follow the clock, which holds only for the stated
+24 mW.
+
+The hand-off views of each grade are built from a clean checkout by `make views` into
+`build/flow/views`, or by `make GRADE=pfe_1000 views` into `build/pfe_1000/flow/views`, and
+checked by `make check-views`. `make trial-top` then builds two abutted copies from them alone
+and times the mesh between them, and `doc/integration.rst` holds the placement grid, the clock
+insertion and the chip's duties.
+
+| view | file | built by |
+|---|---|---|
+| GDS | `pfe.gds` | `flow/finish.tcl` and the ECO round, copied |
+| abstract, M7 `VDD`/`VSS` pins, opened around each signal pin | `pfe.lef` | `flow/views.tcl`, `flow/abstract_open.py` |
+| netlist, with and without supplies | `pfe.v`, `pfe_pg.v` | `flow/views.tcl` |
+| parasitics, all corners | `pfe.spef` | the ECO round's extraction (`flow/extract.tcl`) |
+| timing models, functional and shift, SS/TT/FF | `pfe_{ss,tt,ff}.lib`, `pfe_shift_{ss,tt,ff}.lib` | `flow/views_corner.tcl` |
+| constraints for the chip, ports only, one a mode and corner with its clock insertion | `pfe_chip_{ss,tt,ff}.sdc`, `pfe_chip_shift_{ss,tt,ff}.sdc` | `flow/views_chip_sdc.tcl` |
+| resolved block constraints | `pfe_func.sdc`, `pfe_shift.sdc` | `flow/views_sdc.tcl` |
+| seven-layer stack set-up | `stack/` | `make` builds it into `build/stack` |
+
+
+## Release 1.1
+
+Release 1.1 is commit 1ff29e8, tagged `v1.1` in this repository. It added the grade `pfe_1000`
+and signed off both grades on the same RTL, each with SIGNOFF PASS from `--release` on a clean
+clone (`runs/release_1_1.rst`): `pfe` with setup +161.2 ps, hold +15.0 ps at FF and +25.1 ps at
+SS, static drop 2.66%, 55.3 mW and 28,248 synthesized cells; `pfe_1000` with setup +70.7 ps,
+hold +15.0 and +34.3 ps, 2.86%, 57.8 mW and 28,113 cells. Its `pfe_1000` trial top missed the
+neighbour's mesh input budget, and the fill rule for a freed tracker index was not met
+(DR-25); release 1.1.1 closes both.
 
 What changed since 1.0, and why:
 
@@ -83,80 +155,79 @@ What changed since 1.0, and why:
 - `make slack-groups` lists the endpoints under a slack limit by start point on sign-off's
   extraction, with the named paths of the plan.
 
-The hand-off views of each grade are built from a clean checkout by `make views` into
-`build/flow/views`, or by `make GRADE=pfe_1000 views` into `build/pfe_1000/flow/views`, and
-checked by `make check-views`. `make trial-top` then builds two abutted copies from them alone
-and times the mesh between them, and `doc/integration.rst` holds the placement grid, the clock
-insertion and the chip's duties.
-
-| view | file | built by |
-|---|---|---|
-| GDS | `pfe.gds` | `flow/finish.tcl` and the ECO round, copied |
-| abstract, M7 `VDD`/`VSS` pins, opened around each signal pin | `pfe.lef` | `flow/views.tcl`, `flow/abstract_open.py` |
-| netlist, with and without supplies | `pfe.v`, `pfe_pg.v` | `flow/views.tcl` |
-| parasitics, all corners | `pfe.spef` | the ECO round's extraction (`flow/extract.tcl`) |
-| timing models, functional and shift, SS/TT/FF | `pfe_{ss,tt,ff}.lib`, `pfe_shift_{ss,tt,ff}.lib` | `flow/views_corner.tcl` |
-| constraints for the chip, ports only, one a mode and corner with its clock insertion | `pfe_chip_{ss,tt,ff}.sdc`, `pfe_chip_shift_{ss,tt,ff}.sdc` | `flow/views_chip_sdc.tcl` |
-| resolved block constraints | `pfe_func.sdc`, `pfe_shift.sdc` | `flow/views_sdc.tcl` |
-| seven-layer stack set-up | `stack/` | `make` builds it into `build/stack` |
-
 ## Status
 
-Both grades are signed off on the release 1.1 RTL. `make signoff` and `make signoff
-GRADE=pfe_1000` on a clean clone of the release commit 1ff29e8 rebuilt each layout, gave SIGNOFF
-PASS with `--release` (31 checks, goals 5 of 5, the four listed faults caught, the record within
-2%) and passed the project's own checks (`xcheck`, `check-floorplan`, `check-layers`,
-`check-views`, `scan-shift`, `slvt-share`) (`runs/release_1_1.rst`). The RTL was frozen at
-commit 060c396 and changed three times before release 1.0, each for a review finding, and for
-release 1.1 for DR-17 to DR-19 (`doc/spec.rst`, RTL freeze; `doc/design_review.rst`).
+Both grades are signed off on the release 1.1.1 RTL. `make signoff` and `make signoff
+GRADE=pfe_1000` on a clean clone of the release commit 595d9df rebuilt each layout, gave
+SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the five listed faults caught, the
+record within 2%) and passed the project's own checks (`xcheck`, `check-floorplan`,
+`check-layers`, `check-views`, `scan-shift`, `slvt-share`), and `make trial-top` met every mesh
+budget on each grade's views (`runs/release_1_1_1.rst`). The RTL was frozen at commit 060c396
+and changed three times before release 1.0, each for a review finding, for release 1.1 for
+DR-17 to DR-19, and for release 1.1.1 for DR-25 (`doc/spec.rst`, RTL freeze and Changes after
+release 1.0; `doc/design_review.rst`).
 
 Closed:
-- Specification, interface, the four review tables (DR-1 to DR-19) and integration notes in
-  `doc/`, the grades included.
+- Specification, interface, the five review tables (DR-1 to DR-25) and integration notes in
+  `doc/`, the grades and the rule for mesh rows included.
 - Both Murphi models (`make model`), with each fix shown to be needed.
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
-  which chain several tests (`design.json`), locked since release 1.0.1.
-- Mutants (30 of 30, control 20 of 20), coverage (99.7% of lines, 99.3% of branches), gate-level
-  simulation and the four listed faults pass in sign-off for both grades.
+  which chain several tests (`design.json`).
+- Mutants (30 of 30, control 20 of 20), coverage (100% of lines and branches, the `scan_en`
+  line left out with its reason), gate-level simulation and the five listed faults pass in
+  sign-off for both grades. The draws with other seeds on the release RTL give 29 of 30 and 20
+  of 20 (seed 7), 30 of 30 and 20 of 20 (seed 8) and 27 of 30 and 19 of 20 (seed 9), with every
+  survivor argued in `runs/release_1_1_1.rst`.
+- The proofs of the RTL changes: `make proof-copies` (in CI, 30 s) and `make equiv-release`
+  (8.5 min) pass on the release RTL, and their bad inputs (`make proof-copies-bad`, `make
+  equiv-release-bad`) fail as required.
 - The 1.0 ns grade: the first measurement, the RTL fixes of DR-17 to DR-19 and their result
   over five builds (`runs/grade_1000_first.rst`, `runs/grade_1000.rst`).
-- Constraints for `func` and `shift` with the period of `clk` set by the grade, the seven-layer
-  stack set-up, synthesis, floorplan in the frozen outline, grid, scan, clock trees, routing,
-  the hold ECO round on sign-off's parasitics and GDS; equivalence of the placed netlist with the
-  RTL in CI for both grades, and of the signed netlist in sign-off.
+- Constraints for `func` and `shift` with the period of `clk` set by the grade and `mesh_out`
+  held to the neighbour's input budget, the seven-layer stack set-up, synthesis, floorplan in
+  the frozen outline, grid, scan, clock trees, routing, the hold ECO round on sign-off's
+  parasitics and GDS; equivalence of the placed netlist with the RTL in CI for both grades, and
+  of the signed netlist in sign-off.
 - The hand-off views of each grade (`make views`, `make GRADE=pfe_1000 views`) and their check,
-  and a two-copy trial top of each built from them (`make trial-top`).
+  and a two-copy trial top of each built from them (`make trial-top`), with the mesh budgets
+  from the limits on both sides and the east copy's clock moved 30 ps early and 8 ps late.
 - Own checks: scan shift through all eight chains, the four-state reset simulation, SLVT share,
-  floorplan and placed-design checks, the M8/M9 count, the views and the mesh pins of abutted
-  copies, each seen to fail on a bad input.
+  floorplan and placed-design checks, the M8/M9 count, the views, the mesh pins of abutted
+  copies and the trial top's timing, each seen to fail on a bad input.
+- Releases 1.0 and 1.1 still build from their tags: `make eco` on clean clones of `v1.0` and
+  `v1.1` (`GRADE=pfe_1000`) ended without a miss (flow setup +75.5 and +70.0 ps, hold +15.0 ps).
 
 Open:
-- The `pfe_1000` trial top misses the neighbour's mesh input budget: bit 276 reaches the east
-  copy's `mesh_in` 369.2 ps after the reference clock, over 350 ps, though the path keeps
-  +458.4 ps. The block holds `mesh_out` only to its own 350 ps output budget, so the router left
-  x1 inverters on it. The fix is an output delay of 650 ps on `mesh_out` (a neighbour's input
-  budget). A trial build with it, not signed off, brought the input to 250.7 ps; it changes both
-  layouts and so was left for the next release (`runs/release_1_1.rst`).
-- The testbench is locked for this release, so new logic that it does not reach stays
-  uncovered: the stream table's offer move under `scan_en` and a staged fill whose tracker
-  entry is on offer in the same cycle (coverage 99.7% and 99.3%). Both are listed for the next
-  bench release.
-- Four mutants of the release 1.0.1 draw with `--seed 9` survived there (way 3's tag macro
-  enabled in idle cycles, bit 18 of a configuration read's value, two reset values of the
-  stream table's recency matrix), with the arguments in `runs/release_1_0_1.rst`. The draws with
-  other seeds were not repeated on the release 1.1 RTL.
+- Five mutants of the seed draws survive, each argued in `runs/release_1_1_1.rst`: seed 7's
+  15 (slot 1's copy missing a stale mark, argued but not proved) and seed 9's 8, 10 and 91
+  (shown by proofs outside the repository to change no output), and 24 (bit 18 of a
+  configuration read's value). `long_count` catches 24 by traffic alone, in 5.3 s on the RTL but
+  67.6 s a start on a final netlist, too long for the twelve runs, so it stays outside them.
+- The chip SDCs with the timing models may misplace `mesh_out`. A side run of one model copy
+  with the chip SDCs' ideal clocks, outside the trial top, put its late side 13 to 19 ps later at
+  SS and its early side 16 to 26 ps later than propagated clocks with the same insertion, which
+  would hide part of a hold miss between copies. The trial top itself, on propagated clocks,
+  agrees with flat timing within 1.5 ps. The cause was not found.
+- The two grades' `mesh_clk` insertion differs by 36.8 ps at SS and 23.6 ps at FF, outside the
+  window between copies, so a mesh row holds one grade unless the chip offsets the ports
+  (`doc/integration.rst`, Mesh rows).
 - The SRAM figures are estimates, and their GDS cells are empty (the decks take them as black
-  boxes). The 1.0 ns grade's static drop is 2.86% of the 3% limit with the stated macro powers.
+  boxes). The 1.0 ns grade's static drop is 2.86% of the 3% limit with the stated macro
+  powers.
+- Antenna figures: ASAP7's technology LEF has no antenna rules, and its cell LEFs no antenna
+  areas, so the block's LEF carries none, and `check_antennas` at a top has nothing to judge
+  on nets that cross the block's edge.
 - The flow's stage reports before the ECO round use the router's own extraction and read setup
-  12 to 22 ps worse than sign-off; the ECO round, `make slack-groups` and the views use
-  sign-off's.
-- The views: the LEF has no antenna figures, and the timing models' clock-tree latency groups
-  are underated (`doc/integration.rst`).
-- The trial top's DRC, LVS and IR drop were not run; only the mesh path between the copies was
-  timed.
+  12 to 22 ps worse than sign-off; the ECO round, `make slack-groups`, `make mesh-paths` and the
+  views use sign-off's.
+- The timing models' clock-tree latency groups are underated (`doc/integration.rst`).
+- The trial top's DRC, LVS and IR drop were not run, nor its setup at FF or its TT corner; only
+  the mesh paths between the copies were timed.
 - `req_ready` is the ready register ANDed with the synchronized reset at the end of its buffer
-  tree, and the event counters' 32-bit increments were once mapped as a chain of OR gates; both
-  kept more than +42 ps at 1.0 ns on the grade's builds but had no change of their own.
+  tree, and the event counters' 32-bit increments were once mapped as a chain of OR gates. The
+  release build of `pfe_1000` kept +48.2 ps at its worst path (`u_stream_table.region_read`).
+- The proofs' bounds are short (8 and 6 cycles) and leave out scan mode, `STREAM_ENTRIES` = 16
+  and the tag pipe; only the copies proof is unbounded.
 
 ## Building and testing
 
@@ -165,11 +236,12 @@ stack check and its failure on a bad input, `signoff run signoff/pfe.toml --only
 lock,design,bench,mutants,coverage`, the flow through placement (which stops on a constraint
 that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
 placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
-the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the equivalence proof of the
-placed netlist against the RTL, and `signoff run --early` on the placed DEF. It then repeats the
+the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the proof of the tracker's
+staged copies and its failures on bad inputs, the equivalence proof of the placed netlist
+against the RTL, and `signoff run --early` on the placed DEF. It then repeats the
 placement with its placed-design check, the floorplan check, the equivalence proof and the early
-sign-off for `pfe_1000`. On a clean clone of commit fd4c762 (the release and its records) with
-an empty home folder it passed 24 steps of 24 in 14 min 5 s on 15 cores, beside another build.
+sign-off for `pfe_1000`. On a clean clone of the release commit 595d9df with an empty home
+folder it passed 26 steps of 26 in 15 min 30 s on 15 cores, beside both release sign-off runs.
 
 Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRADE=pfe_1000`
 (1.0 GHz, built in `build/pfe_1000`). The whole sign-off of a grade: `make signoff
@@ -181,7 +253,9 @@ included. `runs/signoff.csv` holds each grade's rows, written by a separate `sig
 --record`, because a release run compares its figures with the record.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make clock`, `make route`,
-`make finish`, `make eco`, `make views`, `make trial-top` (outside CI, about four minutes),
+`make finish`, `make eco`, `make views`, `make trial-top` (outside CI, about seven minutes),
+`make mesh-paths` (the mesh stages of the signed layout), `make equiv-release` and `make
+equiv-release-bad` (outside CI, about nine and four minutes),
 `make picture`, `make routed-picture`, `make bench`, `make coverage`, `make early`,
 `make equiv`, `make scan-shift`, `make xcheck`, `make slvt-share`, `make check-layers`,
 `make check-views`, `make slack-groups` (endpoints by start point on sign-off's extraction),
