@@ -69,6 +69,19 @@ export GRID_PIN_LENGTH = 1.0
 export PLACE_DENSITY = 0.62
 export PLACE_REPAIR_TIMING = 1
 
+# spare cells
+# A cluster holds half the largest change that metal alone must mend (six flops and twenty gates
+# in one unit), each cell at a drive and Vt that the layout already uses. The flop is the scan
+# flop that the chains are built from, so SDF* being dont_use for repair does not apply to it.
+export SPARE_CELLS = flop SDFHx1_ASAP7_75t_L 3 tiehi TIEHIx1_ASAP7_75t_L 1 nand2 NAND2x1_ASAP7_75t_R 2 \
+  oai22 OAI22x1_ASAP7_75t_R 1 nor2 NOR2x2_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 2 \
+  xor2 XOR2x2_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_L 1
+export SPARE_HIGH_INPUTS = nand2 oai22
+# Units with the shorter reach; the sparse lattice has twice the dense pitch (um).
+export SPARE_DENSE_UNITS = u_data_path u_tracker u_issue u_stream_table
+export SPARE_SPARSE_UNITS = u_cand_queue u_tag_pipe u_config u_req_in
+export SPARE_DENSE_PITCH = 10.8
+
 # scan
 export SCAN_ENABLE = scan_en
 export SCAN_CLOCKS = clk 6 mesh_clk 2

@@ -12,6 +12,10 @@ set step [clock seconds]
 global_placement -density $::env(PLACE_DENSITY)
 stage_done global_place_plain $step
 
+# spare clusters, fixed before the chains are stitched so that their flops join them
+source flow/spares.tcl
+spare_insert
+
 scan_stitch ${design}_scan_chains.txt
 
 # with the chains in, placed again for timing
