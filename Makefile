@@ -45,7 +45,8 @@ FLOORPLAN_SETTINGS := $(SETUP_SETTINGS) DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION CO
 
 PLACE_INPUTS := $(SETUP_INPUTS) $(FLOORPLAN_DEF) flow/place.tcl flow/scan.tcl flow/spares.tcl
 PLACE_SETTINGS := $(SETUP_SETTINGS) PLACE_DENSITY PLACE_REPAIR_TIMING SCAN_ENABLE SCAN_CLOCKS SCAN_SKIP SCAN_BAND_HEIGHT \
-  MACRO_HALO SPARE_CELLS SPARE_HIGH_INPUTS SPARE_DENSE_UNITS SPARE_DENSE_PITCH
+  MACRO_HALO SPARE_CELLS SPARE_HIGH_INPUTS SPARE_DENSE_UNITS SPARE_DENSE_PITCH SPARE_DENSE_MARGIN \
+  SPARE_SPARSE_UNITS SPARE_DENSE_REACH SPARE_SPARSE_REACH
 
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -63,7 +64,7 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(PLACED_DEF): $(STAMPS)/place.sum flow/check.tcl
+$(PLACED_DEF): $(STAMPS)/place.sum flow/check.tcl flow/check_spares.tcl
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	$(PNR_RUN) flow/check.tcl 2>&1 | tee $(LOGS)/check.log || { rm -f $@; exit 1; }

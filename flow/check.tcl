@@ -109,6 +109,8 @@ foreach net {VDD VSS} {
     }
 }
 
+source flow/check_spares.tcl
+
 if {$faults} {
     error "check: $faults faults in the placed design"
 }

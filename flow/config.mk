@@ -77,10 +77,16 @@ export SPARE_CELLS = flop SDFHx1_ASAP7_75t_L 3 tiehi TIEHIx1_ASAP7_75t_L 1 nand2
   oai22 OAI22x1_ASAP7_75t_R 1 nor2 NOR2x2_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 2 \
   xor2 XOR2x2_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_L 1
 export SPARE_HIGH_INPUTS = nand2 oai22
-# Units with the shorter reach; the sparse lattice has twice the dense pitch (um).
+# Reach (um) is the distance from a unit's flop to its second-nearest cluster. The lattice pitch
+# is kept 0.54 um under the short reach, because taps and macro edges move a cluster off its
+# point. Dense lattice points are kept within SPARE_DENSE_MARGIN of a dense unit's flop after the
+# first global placement, since timing-driven placement moves flops by up to about a pitch.
 export SPARE_DENSE_UNITS = u_data_path u_tracker u_issue u_stream_table
 export SPARE_SPARSE_UNITS = u_cand_queue u_tag_pipe u_config u_req_in
-export SPARE_DENSE_PITCH = 10.8
+export SPARE_DENSE_REACH = 10.8
+export SPARE_SPARSE_REACH = 21.6
+export SPARE_DENSE_PITCH = 10.26
+export SPARE_DENSE_MARGIN = 21.6
 
 # scan
 export SCAN_ENABLE = scan_en

@@ -78,40 +78,63 @@ proc spare_rows {} {
     return $rows
 }
 
-# left edges x at which [x, x + width] fits in a span, as intervals
-proc fits {spans width} {
-    set result {}
-    foreach span $spans {
-        lassign $span a b
-        if {$b - $a >= $width} {
-            lappend result [list $a [expr {$b - $width}]]
-        }
-    }
-    return $result
-}
-
-proc intersect_spans {first second} {
-    set result {}
-    foreach one $first {
-        foreach two $second {
-            set a [expr {max([lindex $one 0], [lindex $two 0])}]
-            set b [expr {min([lindex $one 1], [lindex $two 1])}]
-            if {$a <= $b} {
-                lappend result [list $a $b]
+# Cells of one row packed into its free spans from a start edge, rightward, or leftward from an
+# end edge, stepping over taps and other blockages; the left edge of each cell, or nothing.
+proc pack_row {spans widths edge rightward} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set origin [[[lindex [$block getRows] 0] getBBox] xMin]
+    set spans [lsort -integer -index 0 $spans]
+    set places {}
+    if {$rightward} {
+        set cursor $edge
+        foreach width $widths {
+            set placed 0
+            foreach span $spans {
+                lassign $span a b
+                set x [expr {max($a, $cursor)}]
+                set x [expr {$origin + int(ceil(double($x - $origin) / $site)) * $site}]
+                if {$x + $width <= $b} {
+                    lappend places $x
+                    set cursor [expr {$x + $width}]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                return {}
             }
         }
+        return $places
     }
-    return $result
+    set cursor $edge
+    foreach width [lreverse $widths] {
+        set placed 0
+        foreach span [lreverse $spans] {
+            lassign $span a b
+            set x [expr {min($b, $cursor) - $width}]
+            set x [expr {$origin + int(floor(double($x - $origin) / $site)) * $site}]
+            if {$x >= $a} {
+                set places [linsert $places 0 $x]
+                set cursor $x
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            return {}
+        }
+    }
+    return $places
 }
 
-# Nearest free place for a cluster of two rows (flops over gates) around a point: the lower-left
-# corner, its distance from the point, and the two rows.
-proc cluster_place {rows point widths} {
+# Nearest free place for a cluster of two rows, flops over gates, centred on a point: the rows and
+# the left edges of the cells, and the distance of the cluster's centre from the point. A cluster
+# may step over a tap but not spread wider than its widest row and a slack.
+proc cluster_place {rows point flop_widths gate_widths} {
     lassign $point px py
-    lassign $widths flop_width gate_width
-    set width [expr {max($flop_width, $gate_width)}]
-    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-    set origin [[[lindex [[ord::get_db_block] getRows] 0] getBBox] xMin]
+    set width [expr {max([tcl::mathop::+ {*}$flop_widths], [tcl::mathop::+ {*}$gate_widths])}]
+    set slack [dbu_of 0.54]
     set ys [lsort -integer [dict keys $rows]]
     set best {}
     set best_cost 1e18
@@ -125,39 +148,38 @@ proc cluster_place {rows point widths} {
         if {$dy >= $best_cost} {
             continue
         }
-        set starts [intersect_spans [fits [dict get $rows $high] $flop_width] \
-            [fits [dict get $rows $low] $gate_width]]
-        set target [expr {$px - $width / 2}]
-        foreach span $starts {
-            lassign $span a b
-            set x [expr {min(max($target, $a), $b)}]
-            set x [expr {$origin + int(round(double($x - $origin) / $site)) * $site}]
-            if {$x < $a} {
-                incr x $site
-            }
-            if {$x > $b} {
-                incr x -$site
-            }
-            if {$x < $a || $x > $b} {
+        foreach rightward {1 0} {
+            set edge [expr {$rightward ? $px - $width / 2 : $px + $width / 2}]
+            set flops [pack_row [dict get $rows $high] $flop_widths $edge $rightward]
+            set gates [pack_row [dict get $rows $low] $gate_widths $edge $rightward]
+            if {$flops eq "" || $gates eq ""} {
                 continue
             }
-            set cost [expr {abs($x - $target) + $dy}]
+            set x0 [expr {min([lindex $flops 0], [lindex $gates 0])}]
+            set x1 [expr {max([lindex $flops end] + [lindex $flop_widths end], \
+                [lindex $gates end] + [lindex $gate_widths end])}]
+            if {$x1 - $x0 > $width + $slack} {
+                continue
+            }
+            set cost [expr {abs(($x0 + $x1) / 2 - $px) + $dy}]
             if {$cost < $best_cost} {
                 set best_cost $cost
-                set best [list $x $low $high]
+                set best [list $low $high $flops $gates]
             }
         }
     }
     list $best $best_cost
 }
 
-# lattice of one pitch over the standard-cell area, with its last line on the area's edge
+# lattice lines from one edge of the standard-cell area to the other, evenly spaced at no more
+# than the pitch
 proc lattice_lines {low high pitch} {
+    set steps [expr {int(ceil(double($high - $low) / $pitch))}]
     set lines {}
-    for {set value $low} {$value < $high} {set value [expr {$value + $pitch}]} {
-        lappend lines $value
+    for {set index 0} {$index <= $steps} {incr index} {
+        lappend lines [expr {$low + ($high - $low) * $index / $steps}]
     }
-    lappend lines $high
+    return $lines
 }
 
 proc near_any {points x y reach} {
@@ -187,14 +209,16 @@ proc spare_insert {} {
             error "spares: SPARE_CELLS has no $kind"
         }
     }
-    set flop_width 0
-    set gate_width 0
+    set flop_widths {}
+    set gate_widths {}
     dict for {kind entry} $kinds {
         lassign $entry master count
-        if {$kind eq "flop"} {
-            incr flop_width [expr {$count * [$master getWidth]}]
-        } else {
-            incr gate_width [expr {$count * [$master getWidth]}]
+        for {set n 0} {$n < $count} {incr n} {
+            if {$kind eq "flop"} {
+                lappend flop_widths [$master getWidth]
+            } else {
+                lappend gate_widths [$master getWidth]
+            }
         }
     }
 
@@ -237,6 +261,7 @@ proc spare_insert {} {
     # Lattice points: dense where a dense unit's flop lies within one pitch in x and y, so every
     # corner of the square holding that flop is kept; sparse on every other line elsewhere, where
     # any standard cell lies within the sparse pitch.
+    set dense_reach [dbu_of $::env(SPARE_DENSE_MARGIN)]
     set xs [lattice_lines $x0 $x1 $dense_pitch]
     set ys [lattice_lines $y0 $y1 $dense_pitch]
     set points {}
@@ -244,96 +269,88 @@ proc spare_insert {} {
         for {set j 0} {$j < [llength $ys]} {incr j} {
             set x [lindex $xs $i]
             set y [lindex $ys $j]
-            if {[near_any $dense_flops $x $y $dense_pitch]} {
-                lappend points [list $x $y dense $dense_pitch]
+            if {[near_any $dense_flops $x $y $dense_reach]} {
+                lappend points [list $x $y dense]
                 continue
             }
             set on_sparse [expr {($i % 2 == 0 || $i == [llength $xs] - 1) && ($j % 2 == 0 || $j == [llength $ys] - 1)}]
             if {$on_sparse && [near_any $cells $x $y $sparse_pitch]} {
-                lappend points [list $x $y sparse $sparse_pitch]
+                lappend points [list $x $y sparse]
             }
         }
     }
 
-    # Each cluster takes the free sites nearest its point. A point more than half a pitch inside a
-    # macro, its halo or a fence is dropped, since its neighbours on the far side serve that edge.
+    # Each cluster takes the free sites nearest its point. A point inside a macro, its halo or a
+    # fence moves to the nearest free sites, which puts lattice points on the edges of the area. A
+    # point whose cluster would lie more than a pitch and half a cluster away is dropped.
     set rows [spare_rows]
-    set clk_net [[$block findBTerm clk] getNet]
-    set enable [port_net $::env(SCAN_ENABLE)]
-    set cluster 0
-    set counts [dict create dense 0 sparse 0 dropped 0]
+    set half_width [expr {max([tcl::mathop::+ {*}$flop_widths], [tcl::mathop::+ {*}$gate_widths]) / 2}]
+    set centers {}
+    set counts [dict create dense 0 sparse 0 pocket 0 dropped 0]
     foreach point $points {
-        lassign $point x y density pitch
-        lassign [cluster_place $rows [list $x $y] [list $flop_width $gate_width]] place cost
-        if {$place eq "" || $cost > $pitch / 2} {
+        lassign $point x y density
+        lassign [cluster_place $rows [list $x $y] $flop_widths $gate_widths] place cost
+        if {$place eq "" || $cost > $dense_pitch + $half_width} {
             dict incr counts dropped
             continue
         }
-        lassign $place left low high
+        lappend centers [spare_cluster [llength $centers] $place $kinds rows]
         dict incr counts $density
+    }
 
-        set high_net [odb::dbNet_create $block spare_${cluster}_high]
-        set low_net [odb::dbNet_create $block spare_${cluster}_low]
-        set flop_x $left
-        set gate_x $left
-        set insts {}
-        dict for {kind entry} $kinds {
-            lassign $entry master count
-            for {set n 0} {$n < $count} {incr n} {
-                set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$n]
-                if {$kind eq "flop"} {
-                    $inst setOrient [dict get $::spare_row_orient $high]
-                    $inst setLocation $flop_x $high
-                    incr flop_x [$master getWidth]
-                } else {
-                    $inst setOrient [dict get $::spare_row_orient $low]
-                    $inst setLocation $gate_x $low
-                    incr gate_x [$master getWidth]
-                }
-                $inst setPlacementStatus FIRM
-                lappend insts $kind $inst
+    # Pockets: a dense unit's flop whose second-nearest cluster is still over a pitch away, in a
+    # corner between macros, gets a cluster of its own at the nearest free sites.
+    set distances {}
+    foreach flop $dense_flops {
+        set first 1e18
+        set second 1e18
+        foreach center $centers {
+            set distance [expr {abs([lindex $center 0] - [lindex $flop 0]) + abs([lindex $center 1] - [lindex $flop 1])}]
+            if {$distance < $first} {
+                set second $first
+                set first $distance
+            } elseif {$distance < $second} {
+                set second $distance
             }
         }
-
-        # Ties first, then every input on them. A flop keeps its D on the low tie and joins the
-        # clk tree and the scan chains like any other flop; it must not be dont_touch, because the
-        # tree builder refuses such a sink.
-        foreach {kind inst} $insts {
-            switch $kind {
-                tiehi { [$inst findITerm H] connect $high_net }
-                tielo { [$inst findITerm L] connect $low_net }
+        lappend distances [list $first $second]
+    }
+    for {set round 0} {$round < 50} {incr round} {
+        set worst_index -1
+        set worst $dense_pitch
+        foreach distance $distances index [lsearch -all $distances *] {
+            if {[lindex $distance 1] > $worst} {
+                set worst [lindex $distance 1]
+                set worst_index $index
             }
         }
-        foreach {kind inst} $insts {
-            if {$kind in {tiehi tielo}} {
-                $inst setDoNotTouch 1
-                continue
-            }
-            if {$kind eq "flop"} {
-                [$inst findITerm D] connect $low_net
-                [$inst findITerm CLK] connect $clk_net
-                [$inst findITerm SE] connect $enable
-                continue
-            }
-            set tie [expr {$kind in $::env(SPARE_HIGH_INPUTS) ? $high_net : $low_net}]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm connect $tie
-                }
-            }
-            $inst setDoNotTouch 1
+        if {$worst_index < 0} {
+            break
         }
-        $high_net setDoNotTouch 1
-        $low_net setDoNotTouch 1
-
-        foreach y [list $low $high] width [list $gate_width $flop_width] {
-            dict set rows $y [subtract_span [dict get $rows $y] $left [expr {$left + $width}]]
+        set flop [lindex $dense_flops $worst_index]
+        lassign [cluster_place $rows $flop $flop_widths $gate_widths] place cost
+        if {$place eq ""} {
+            error "spares: no free sites for a cluster near [lmap value $flop {microns_of $value}]"
         }
-        incr cluster
+        set center [spare_cluster [llength $centers] $place $kinds rows]
+        lappend centers $center
+        dict incr counts pocket
+        set updated {}
+        foreach distance $distances flop $dense_flops {
+            lassign $distance first second
+            set new [expr {abs([lindex $center 0] - [lindex $flop 0]) + abs([lindex $center 1] - [lindex $flop 1])}]
+            if {$new < $first} {
+                lappend updated [list $new $first]
+            } elseif {$new < $second} {
+                lappend updated [list $first $new]
+            } else {
+                lappend updated $distance
+            }
+        }
+        set distances $updated
     }
     global_connect
-    puts [format "spares: %d clusters, %d dense and %d sparse, %d lattice points dropped in macros or fences" \
-        $cluster [dict get $counts dense] [dict get $counts sparse] [dict get $counts dropped]]
+
     set cells_per_cluster 0
     set area 0.0
     dict for {kind entry} $kinds {
@@ -341,5 +358,73 @@ proc spare_insert {} {
         incr cells_per_cluster $count
         set area [expr {$area + $count * [microns_of [$master getWidth]] * [microns_of [$master getHeight]]}]
     }
-    puts [format "spares: %d cells, %.1f um2" [expr {$cluster * $cells_per_cluster}] [expr {$cluster * $area}]]
+    set total [llength $centers]
+    puts [format "spares: %d clusters, %d dense, %d sparse and %d in pockets, %d lattice points dropped in macros or fences" \
+        $total [dict get $counts dense] [dict get $counts sparse] [dict get $counts pocket] [dict get $counts dropped]]
+    puts [format "spares: %d cells, %.1f um2" [expr {$total * $cells_per_cluster}] [expr {$total * $area}]]
+}
+
+# One cluster at a place from cluster_place, its rows' free spans updated; returns its centre.
+proc spare_cluster {cluster place kinds rows_name} {
+    upvar $rows_name rows
+    set block [ord::get_db_block]
+    lassign $place low high flop_places gate_places
+    set high_net [odb::dbNet_create $block spare_${cluster}_high]
+    set low_net [odb::dbNet_create $block spare_${cluster}_low]
+    set insts {}
+    set x0 1e18
+    set x1 -1e18
+    dict for {kind entry} $kinds {
+        lassign $entry master count
+        for {set n 0} {$n < $count} {incr n} {
+            set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$n]
+            if {$kind eq "flop"} {
+                set row $high
+                set flop_places [lassign $flop_places x]
+            } else {
+                set row $low
+                set gate_places [lassign $gate_places x]
+            }
+            $inst setOrient [dict get $::spare_row_orient $row]
+            $inst setLocation $x $row
+            $inst setPlacementStatus FIRM
+            set box [$inst getBBox]
+            dict set rows $row [subtract_span [dict get $rows $row] [$box xMin] [$box xMax]]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            lappend insts $kind $inst
+        }
+    }
+
+    # Ties first, then every input on them. A flop keeps its D on the low tie and joins the clk
+    # tree and the scan chains like any other flop; it must not be dont_touch, because the tree
+    # builder refuses such a sink.
+    foreach {kind inst} $insts {
+        switch $kind {
+            tiehi { [$inst findITerm H] connect $high_net }
+            tielo { [$inst findITerm L] connect $low_net }
+        }
+    }
+    foreach {kind inst} $insts {
+        if {$kind in {tiehi tielo}} {
+            $inst setDoNotTouch 1
+            continue
+        }
+        if {$kind eq "flop"} {
+            [$inst findITerm D] connect $low_net
+            [$inst findITerm CLK] connect [[$block findBTerm clk] getNet]
+            [$inst findITerm SE] connect [port_net $::env(SCAN_ENABLE)]
+            continue
+        }
+        set tie [expr {$kind in $::env(SPARE_HIGH_INPUTS) ? $high_net : $low_net}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tie
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    $high_net setDoNotTouch 1
+    $low_net setDoNotTouch 1
+    list [expr {($x0 + $x1) / 2}] $high
 }
