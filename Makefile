@@ -17,7 +17,7 @@ FLOORPLAN_DEF := $(FLOW_DIR)/$(DESIGN_NAME)_floorplan.def
 PLACED_DEF := $(FLOW_DIR)/$(DESIGN_NAME)_placed.def
 PICTURE := $(FLOW_DIR)/$(DESIGN_NAME)_placed.png
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-placed-bad model clean FORCE
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-placed-bad check-spares-bad model clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -213,6 +213,25 @@ check-placed-bad: $(PLACED_DEF)
 	&& grep -q "input ports missing set_input_delay" $(LOGS)/check_bad.log \
 	&& echo "check-placed-bad: the check failed on the bad constraints, as it must"
 
+# The spare check must fail on a copy of the placed design with a gate taken from one cluster, the
+# clusters over one unit's flops removed, and one spare flop taken out of its chain.
+SPARES_BAD_DB := $(FLOW_DIR)/$(DESIGN_NAME)_spares_bad.odb
+SPARES_BAD_EXPECTED := $(LOGS)/spares_bad_expected.txt
+
+check-spares-bad: $(PLACED_DEF)
+	@mkdir -p $(LOGS)
+	@SPARES_BAD_DB=$(SPARES_BAD_DB) SPARES_BAD_EXPECTED=$(SPARES_BAD_EXPECTED) SPARES_BAD_UNIT=u_tracker \
+	  $(PNR_RUN) checks/spares_bad.tcl > $(LOGS)/spares_bad.log 2>&1 || { tail -5 $(LOGS)/spares_bad.log; exit 1; }
+	@grep '^spares bad:' $(LOGS)/spares_bad.log
+	@CHECK_DB=$(SPARES_BAD_DB) $(PNR_RUN) flow/check.tcl > $(LOGS)/check_spares_bad.log 2>&1; status=$$?; \
+	grep 'check: FAIL' $(LOGS)/check_spares_bad.log | head -20; \
+	test $$status -ne 0 || { echo "check-spares-bad: the check passed the bad copy"; exit 1; }; \
+	while read -r line; do \
+	    grep -qF "$$line" $(LOGS)/check_spares_bad.log || { echo "check-spares-bad: no line '$$line'"; exit 1; }; \
+	done < $(SPARES_BAD_EXPECTED); \
+	rm -f $(SPARES_BAD_DB); \
+	echo "check-spares-bad: the check failed on the bad copy, as it must"
+
 model:
 	$(MAKE) -C model
 
@@ -241,7 +260,7 @@ early: $(PLACED_DEF)
 # continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad place check-placed-bad \
-  check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
+  check-spares-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
   check-views-bad trial-pins-bad trial-timing-bad proof-copies proof-copies-bad equiv early
 
 # The 1,000 MHz grade builds its own netlist and placement, and repeats the placed-design, floorplan,

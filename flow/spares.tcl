@@ -286,7 +286,7 @@ proc spare_insert {} {
     set rows [spare_rows]
     set half_width [expr {max([tcl::mathop::+ {*}$flop_widths], [tcl::mathop::+ {*}$gate_widths]) / 2}]
     set centers {}
-    set counts [dict create dense 0 sparse 0 pocket 0 dropped 0]
+    set counts [dict create dense 0 sparse 0 pocket 0 dropped 0 passed 0]
     foreach point $points {
         lassign $point x y density
         lassign [cluster_place $rows [list $x $y] $flop_widths $gate_widths] place cost
@@ -315,7 +315,7 @@ proc spare_insert {} {
         }
         lappend distances [list $first $second]
     }
-    for {set round 0} {$round < 50} {incr round} {
+    for {set round 0} {$round < 200} {incr round} {
         set worst_index -1
         set worst $dense_pitch
         foreach distance $distances index [lsearch -all $distances *] {
@@ -327,12 +327,18 @@ proc spare_insert {} {
         if {$worst_index < 0} {
             break
         }
+        # A flop that global placement left over a macro or its halo is passed by, since
+        # legalization moves it out to where the lattice serves it.
         set flop [lindex $dense_flops $worst_index]
         lassign [cluster_place $rows $flop $flop_widths $gate_widths] place cost
-        if {$place eq ""} {
-            error "spares: no free sites for a cluster near [lmap value $flop {microns_of $value}]"
+        if {$place eq "" || $cost > $dense_pitch / 2} {
+            lset distances $worst_index {0 0}
+            dict incr counts passed
+            continue
         }
         set center [spare_cluster [llength $centers] $place $kinds rows]
+        puts [format "spares: cluster %d at %.1f %.1f for a flop at %.1f %.1f, %.1f um from its second-nearest" \
+            [llength $centers] {*}[lmap value [concat $center $flop $worst] {microns_of $value}]]
         lappend centers $center
         dict incr counts pocket
         set updated {}
@@ -361,6 +367,7 @@ proc spare_insert {} {
     set total [llength $centers]
     puts [format "spares: %d clusters, %d dense, %d sparse and %d in pockets, %d lattice points dropped in macros or fences" \
         $total [dict get $counts dense] [dict get $counts sparse] [dict get $counts pocket] [dict get $counts dropped]]
+    puts "spares: [dict get $counts passed] flops over macros or halos passed by"
     puts [format "spares: %d cells, %.1f um2" [expr {$total * $cells_per_cluster}] [expr {$total * $area}]]
 }
 
