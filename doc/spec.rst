@@ -1472,6 +1472,199 @@ edge, where a router cannot reach them, and they would push some mesh bits off t
 their ``mesh_out`` partners, so they stand on the north edge over the west mesh stage.
 
 
+Spare cells
+-----------
+
+The chip places the block 12 times, so a fault found once the base layers are made has to be
+mended in metal alone. Both grades therefore carry clusters of spare cells over the whole
+standard-cell area, which a later metal-only change wires in on the routed database of this
+release.
+
+Metal can mend a change of up to about six flops and twenty gates in one unit of the controller
+logic, or two smaller changes in the same unit. Earlier fixes give the scale: two flops and a
+few gates in the data path, and six flops and about a dozen gates in the tracker. The first
+planned use is a sticky status bit in the configuration unit, with one flop and about fifteen
+gates. Larger changes, such as 66 staging flops, eight parallel compares or a reworked registered
+form of the stream table, need a full release with new base layers.
+
+Two clusters hold the largest change, so each cluster has half of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 10 42
+
+   * - kind
+     - cell
+     - count
+     - inputs
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - D on the low tie, SE on ``scan_en``, CLK on ``clk``, SI in a chain
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high tie
+   * - nor2
+     - ``NOR2x2_ASAP7_75t_R``
+     - 2
+     - low tie
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - low tie
+   * - aoi22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - low tie
+   * - oai22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - high tie
+   * - xor2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - low tie
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low tie
+   * - tiehi, tielo
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - none
+
+A metal-only change can neither swap a cell's threshold nor resize it, so every spare is a cell
+that the routed netlists already use. The flop is the scan flop of the chains. The gates are RVT,
+the main threshold of the logic after layout (about 30,000 of the 42,000 cells of the final
+netlist), at x2 where the netlist uses x2 for that function and at x1 otherwise. The ties are
+the cells that synthesis uses. A cluster is 0.54 um high (a row of flops over a row of gates and
+ties) and about 4.4 um wide, with 2.29 um\ :sup:`2` of cells.
+
+Each cluster drives its inputs from its own tie cells, so a change never has to cut a tie net
+that another cluster shares. Gate outputs are left open. Gates and ties are placed FIRM and are
+dont_touch, so that repair never sizes, buffers or removes them. The flops are FIRM as well but
+must not be dont_touch, because the clock tree builder refuses such a sink. They join the free
+``clk`` tree and the chains 0 to 5 like any other ``clk`` flop, so a change rewires only their D
+and QN loads and full scan still holds. Repair cannot resize them, since ``SDF*`` is dont_use.
+No spare flop is on ``mesh_clk``, because the mesh stage is outside the controller logic.
+
+Reach
+~~~~~
+
+A change wires a spare that lies d um away from the cells it joins with about 2d um of M2 and
+M3, there and back. The stack's layer RC gives M2 0.185 fF/um and 46 ohm/um and M3
+0.154 fF/um and 36 ohm/um, so each um of d adds about 0.34 fF. At SS an x1 RVT gate adds
+6.4 ps per fF and an x2 gate 3.2 ps, and the spare gate itself takes about 15 to 20 ps. These
+figures are an estimate from the RC and the Liberty tables, not a timed change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - reach d
+     - added wire
+     - load
+     - wire delay, x1 driver
+   * - 10.8 um
+     - 21.6 um
+     - 3.7 fF
+     - about 25 ps
+   * - 21.6 um
+     - 43 um
+     - 7.3 fF
+     - about 55 ps
+   * - 25 um
+     - 50 um
+     - 8.5 fF
+     - about 65 ps
+
+The binding path groups of ``pfe_1000`` keep 42 ps at SS. In the data path (``u_data_path``),
+the tracker (``u_tracker``), the issue unit (``u_issue``) and the stream table
+(``u_stream_table``) a change therefore has to find its spares within 10.8 um. The candidate
+queue, tag pipe, configuration and request input (``u_cand_queue``, ``u_tag_pipe``,
+``u_config``, ``u_req_in``) have slack to spare and get 21.6 um. The reach of a cell is the
+Manhattan distance from it to its second-nearest cluster, because the largest change takes two
+clusters.
+
+Lattice
+~~~~~~~
+
+On a square lattice of pitch p every point of the plane has two lattice points within p, since
+the distances to two opposite corners of its square add up to 2p. The bound is reached at the
+centre of a square, so a cluster that stands off its point breaks it. Taps and macro edges move
+clusters by up to a few tenths of a um, so we use a pitch of 10.26 um (38 rows, 190 sites),
+0.54 um under the short reach. The lines run evenly from the west fence to the east fence and
+from the south to the north edge of the core, so the lattice includes the edges of the
+standard-cell area.
+
+A point is kept for the dense lattice where a flop of one of the four short-reach units lies
+within 21.6 um in x and in y after the first global placement. Timing-driven placement moves
+flops by several um afterwards, and with a margin of one pitch the worst data path flop of
+``pfe_1000`` came within 0.1 um of its limit. Elsewhere every other point (20.52 um apart) is kept where any standard cell lies
+within that distance. A point inside a macro, its halo or a fence takes the nearest free
+sites, which puts clusters along the edges of the macros. A point whose cluster would stand more
+than a pitch and half a cluster away is dropped. Any flop of the four units that is still more
+than one pitch from its second-nearest cluster, in a corner between macros, gets a cluster of its
+own. Since the flops of the four units spread over nearly the whole core, almost every cluster
+belongs to the dense lattice.
+
+The script ``flow/spares.tcl`` places the clusters after the first global placement and before
+the chains are stitched. The counts of commit ``9794ff2``, built through the ECO round,
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``pfe``
+     - ``pfe_1000``
+   * - clusters: dense, sparse, pockets
+     - 230: 218, 4, 8
+     - 229: 223, 1, 5
+   * - spare cells (flops)
+     - 3,450 (690)
+     - 3,435 (687)
+   * - spare cell area
+     - 526.5 um\ :sup:`2`
+     - 524.2 um\ :sup:`2`
+   * - instances of the final netlist, 1.1.1 and now
+     - 42,004 and 46,901
+     - 41,994 and 45,433
+   * - utilization after placement, 1.1.1 and now
+     - 52% and 55%
+     - 52% and 55%
+   * - utilization of the final layout, 1.1.1 and now
+     - 56% and 59%
+     - 56% and 59%
+   * - flops per ``clk`` chain, 1.1.1 and now
+     - 1,320 and 1,435
+     - 1,320 and 1,435
+
+The spare cells take 2.4% of the core, and the ``clk`` chains grow by about 115 flops each.
+Utilization at the floorplan is unchanged (51%), because the spares are placed later.
+
+Check
+~~~~~
+
+The placed-design check (``flow/check_spares.tcl``, sourced by ``flow/check.tcl``) prints the
+spares by kind and fails on any cluster that lacks a kind, has another cell, is not fixed or
+not dont_touch, drives no net from one of its ties, has an input off its own ties or a gate
+output on a net. It then measures, for each of the eight units, the worst and the mean reach of
+its flops against its limit. Flat synthesis leaves unit names only on the registers, so a unit's
+region is measured at its flops. The mesh stage has no spare of its clock, and the reset
+synchronizers are left out. Finally it traces each chain from its ``scan_in`` through SI and QN
+to its ``scan_out``, and fails unless chains 0 to 5 each hold spare flops, chains 6 and 7 hold
+none and every spare flop is in a chain. ``make check-spares-bad`` takes a gate from one
+cluster, the clusters around the middle of the tracker and one spare flop out of its chain in a
+copy of the placed database, and expects the check to fail on each.
+
+The check measures straight distances at placement to the middle of each cluster. It does not
+route or time a change, and the wire cost above is an estimate. Flops can still move a little
+in the clock and ECO stages, where the check is not run.
+
+
 Power grid
 ==========
 
