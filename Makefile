@@ -158,7 +158,7 @@ KIT_LAYER_TECH := $(KIT_PLATFORM)/KLayout/asap7.lyt
 CHECK_LAYERS := $(PYTHON_EXE) checks/layers.py --kit-lyt $(KIT_LAYER_TECH) --kit-lef $(KIT_TECH_LEF) \
   --layers M8 M9 V7 V8 V9
 
-.PHONY: check-layers check-layers-bad signoff-layout
+.PHONY: check-layers check-layers-bad signoff-layout check-signed
 
 check-layers: $(SIGNED_GDS) $(SIGNED_DEF)
 	$(CHECK_LAYERS) --gds $(SIGNED_GDS) --def $(SIGNED_DEF)
@@ -181,6 +181,14 @@ check-layers-bad:
 signoff-layout: $(SIGNED_GDS) $(SIGNED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,routing,antenna,placement,macros,grid \
 	    --out $(SIGNOFF_OUT)/layout
+
+# the placed-design checks again on the signed layout, so that the spares are seen to outlast
+# the clock, routing and ECO stages
+check-signed: $(SIGNED_DB)
+	@mkdir -p $(LOGS)
+	@CHECK_DB=$(SIGNED_DB) $(PNR_RUN) flow/check.tcl > $(LOGS)/check_signed.log 2>&1; status=$$?; \
+	grep -E '^check: [0-9]+ spare|^check: FAIL|^u_' $(LOGS)/check_signed.log; \
+	test $$status -eq 0 && grep -q '^check: the placed design passes' $(LOGS)/check_signed.log
 
 # checks of the layout against the floorplan and scan plan
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
@@ -285,7 +293,7 @@ ci:
 	test $$failed -eq 0
 
 # whole sign-off: the routed block from a clean checkout, the command, and the project's own checks
-SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views
+SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views check-signed
 .PHONY: signoff
 
 # --release adds the release bars: nothing may stand in signoff/pending.
