@@ -258,10 +258,10 @@ proc spare_insert {} {
         }
     }
 
-    # Lattice points: dense where a dense unit's flop lies within one pitch in x and y, so every
-    # corner of the square holding that flop is kept; sparse on every other line elsewhere, where
-    # any standard cell lies within the sparse pitch.
-    set dense_reach [dbu_of $::env(SPARE_DENSE_MARGIN)]
+    # Lattice points: dense where a dense unit's flop lies within SPARE_DENSE_MARGIN in x and y,
+    # so every corner of the square holding that flop is kept after placement moves it; sparse on
+    # every other line elsewhere, where any standard cell lies within the sparse pitch.
+    set dense_margin [dbu_of $::env(SPARE_DENSE_MARGIN)]
     set xs [lattice_lines $x0 $x1 $dense_pitch]
     set ys [lattice_lines $y0 $y1 $dense_pitch]
     set points {}
@@ -269,7 +269,7 @@ proc spare_insert {} {
         for {set j 0} {$j < [llength $ys]} {incr j} {
             set x [lindex $xs $i]
             set y [lindex $ys $j]
-            if {[near_any $dense_flops $x $y $dense_reach]} {
+            if {[near_any $dense_flops $x $y $dense_margin]} {
                 lappend points [list $x $y dense]
                 continue
             }
