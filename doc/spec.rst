@@ -1660,9 +1660,10 @@ none and every spare flop is in a chain. ``make check-spares-bad`` takes a gate 
 cluster, the clusters around the middle of the tracker and one spare flop out of its chain in a
 copy of the placed database, and expects the check to fail on each.
 
-The check measures straight distances at placement to the middle of each cluster. It does not
-route or time a change, and the wire cost above is an estimate. Flops can still move a little
-in the clock and ECO stages, where the check is not run.
+``make check-signed`` runs the same check on the signed layout. In both grades every cluster
+is intact there, and the worst reach is 10.0 um for the four short-reach units and 10.5 um for
+the others, against 10.8 and 21.6 um. The check measures straight distances to the middle of
+each cluster. It does not route or time a change, and the wire cost above is an estimate.
 
 
 Power grid
