@@ -1661,7 +1661,7 @@ cluster, the clusters around the middle of the tracker and one spare flop out of
 copy of the placed database, and expects the check to fail on each.
 
 ``make check-signed`` runs the same check on the signed layout. In both grades every cluster
-is intact there, and the worst reach is 10.0 um for the four short-reach units and 10.5 um for
+is intact there, and the reach is at most 10.0 um for the four short-reach units and 10.5 um for
 the others, against 10.8 and 21.6 um. The check measures straight distances to the middle of
 each cluster. It does not route or time a change, and the wire cost above is an estimate.
 
