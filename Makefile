@@ -17,7 +17,7 @@ FLOORPLAN_DEF := $(FLOW_DIR)/$(DESIGN_NAME)_floorplan.def
 PLACED_DEF := $(FLOW_DIR)/$(DESIGN_NAME)_placed.def
 PICTURE := $(FLOW_DIR)/$(DESIGN_NAME)_placed.png
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-placed-bad model clean FORCE
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-placed-bad check-spares-bad model clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -43,8 +43,10 @@ FLOORPLAN_SETTINGS := $(SETUP_SETTINGS) DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION CO
   NORTH_PIN_LAYER SOUTH_PIN_LAYERS SIDE_PIN_LAYER PIN_PITCH NORTH_PIN_SPACING SOUTH_CONTROL_WIDTH $(filter GRID_%,$(.VARIABLES)) \
   SCAN_ENABLE SCAN_SKIP
 
-PLACE_INPUTS := $(SETUP_INPUTS) $(FLOORPLAN_DEF) flow/place.tcl flow/scan.tcl
-PLACE_SETTINGS := $(SETUP_SETTINGS) PLACE_DENSITY PLACE_REPAIR_TIMING SCAN_ENABLE SCAN_CLOCKS SCAN_SKIP SCAN_BAND_HEIGHT
+PLACE_INPUTS := $(SETUP_INPUTS) $(FLOORPLAN_DEF) flow/place.tcl flow/scan.tcl flow/spares.tcl
+PLACE_SETTINGS := $(SETUP_SETTINGS) PLACE_DENSITY PLACE_REPAIR_TIMING SCAN_ENABLE SCAN_CLOCKS SCAN_SKIP SCAN_BAND_HEIGHT \
+  MACRO_HALO SPARE_CELLS SPARE_HIGH_INPUTS SPARE_DENSE_UNITS SPARE_DENSE_PITCH SPARE_DENSE_MARGIN \
+  SPARE_SPARSE_UNITS SPARE_DENSE_REACH SPARE_SPARSE_REACH
 
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -62,7 +64,7 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(PLACED_DEF): $(STAMPS)/place.sum flow/check.tcl
+$(PLACED_DEF): $(STAMPS)/place.sum flow/check.tcl flow/check_spares.tcl
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	$(PNR_RUN) flow/check.tcl 2>&1 | tee $(LOGS)/check.log || { rm -f $@; exit 1; }
@@ -156,7 +158,7 @@ KIT_LAYER_TECH := $(KIT_PLATFORM)/KLayout/asap7.lyt
 CHECK_LAYERS := $(PYTHON_EXE) checks/layers.py --kit-lyt $(KIT_LAYER_TECH) --kit-lef $(KIT_TECH_LEF) \
   --layers M8 M9 V7 V8 V9
 
-.PHONY: check-layers check-layers-bad signoff-layout
+.PHONY: check-layers check-layers-bad signoff-layout check-signed
 
 check-layers: $(SIGNED_GDS) $(SIGNED_DEF)
 	$(CHECK_LAYERS) --gds $(SIGNED_GDS) --def $(SIGNED_DEF)
@@ -179,6 +181,14 @@ check-layers-bad:
 signoff-layout: $(SIGNED_GDS) $(SIGNED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,routing,antenna,placement,macros,grid \
 	    --out $(SIGNOFF_OUT)/layout
+
+# the placed-design checks again on the signed layout, so that the spares are seen to outlast
+# the clock, routing and ECO stages
+check-signed: $(SIGNED_DB)
+	@mkdir -p $(LOGS)
+	@CHECK_DB=$(SIGNED_DB) $(PNR_RUN) flow/check.tcl > $(LOGS)/check_signed.log 2>&1; status=$$?; \
+	grep -E '^check: [0-9]+ spare|^check: FAIL|^u_' $(LOGS)/check_signed.log; \
+	test $$status -eq 0 && grep -q '^check: the placed design passes' $(LOGS)/check_signed.log
 
 # checks of the layout against the floorplan and scan plan
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
@@ -211,6 +221,25 @@ check-placed-bad: $(PLACED_DEF)
 	&& grep -q "input ports missing set_input_delay" $(LOGS)/check_bad.log \
 	&& echo "check-placed-bad: the check failed on the bad constraints, as it must"
 
+# The spare check must fail on a copy of the placed design with a gate taken from one cluster, the
+# clusters over one unit's flops removed, and one spare flop taken out of its chain.
+SPARES_BAD_DB := $(FLOW_DIR)/$(DESIGN_NAME)_spares_bad.odb
+SPARES_BAD_EXPECTED := $(LOGS)/spares_bad_expected.txt
+
+check-spares-bad: $(PLACED_DEF)
+	@mkdir -p $(LOGS)
+	@SPARES_BAD_DB=$(SPARES_BAD_DB) SPARES_BAD_EXPECTED=$(SPARES_BAD_EXPECTED) SPARES_BAD_UNIT=u_tracker \
+	  $(PNR_RUN) checks/spares_bad.tcl > $(LOGS)/spares_bad.log 2>&1 || { tail -5 $(LOGS)/spares_bad.log; exit 1; }
+	@grep '^spares bad:' $(LOGS)/spares_bad.log
+	@CHECK_DB=$(SPARES_BAD_DB) $(PNR_RUN) flow/check.tcl > $(LOGS)/check_spares_bad.log 2>&1; status=$$?; \
+	grep 'check: FAIL' $(LOGS)/check_spares_bad.log | head -20; \
+	test $$status -ne 0 || { echo "check-spares-bad: the check passed the bad copy"; exit 1; }; \
+	while read -r line; do \
+	    grep -qF "$$line" $(LOGS)/check_spares_bad.log || { echo "check-spares-bad: no line '$$line'"; exit 1; }; \
+	done < $(SPARES_BAD_EXPECTED); \
+	rm -f $(SPARES_BAD_DB); \
+	echo "check-spares-bad: the check failed on the bad copy, as it must"
+
 model:
 	$(MAKE) -C model
 
@@ -239,8 +268,8 @@ early: $(PLACED_DEF)
 # continuous integration
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad place check-placed-bad \
-  check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
-  check-views-bad trial-pins-bad trial-timing-bad proof-copies proof-copies-bad equiv early
+  check-spares-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad \
+  check-layers-bad check-views-bad trial-pins-bad trial-timing-bad proof-copies proof-copies-bad equiv early
 
 # The 1,000 MHz grade builds its own netlist and placement, and repeats the placed-design, floorplan,
 # equivalence and early sign-off steps on them.
@@ -264,7 +293,7 @@ ci:
 	test $$failed -eq 0
 
 # whole sign-off: the routed block from a clean checkout, the command, and the project's own checks
-SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views
+SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views check-signed
 .PHONY: signoff
 
 # --release adds the release bars: nothing may stand in signoff/pending.
