@@ -43,7 +43,8 @@ FLOORPLAN_SETTINGS := $(SETUP_SETTINGS) DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION CO
   NORTH_PIN_LAYER SOUTH_PIN_LAYERS SIDE_PIN_LAYER PIN_PITCH NORTH_PIN_SPACING SOUTH_CONTROL_WIDTH $(filter GRID_%,$(.VARIABLES)) \
   SCAN_ENABLE SCAN_SKIP
 
-PLACE_INPUTS := $(SETUP_INPUTS) $(FLOORPLAN_DEF) flow/place.tcl flow/scan.tcl flow/spares.tcl
+PLACE_INPUTS := $(SETUP_INPUTS) $(FLOORPLAN_DEF) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/check.tcl \
+  flow/check_spares.tcl
 PLACE_SETTINGS := $(SETUP_SETTINGS) PLACE_DENSITY PLACE_REPAIR_TIMING SCAN_ENABLE SCAN_CLOCKS SCAN_SKIP SCAN_BAND_HEIGHT \
   MACRO_HALO SPARE_CELLS SPARE_HIGH_INPUTS SPARE_DENSE_UNITS SPARE_DENSE_PITCH SPARE_DENSE_MARGIN \
   SPARE_SPARSE_UNITS SPARE_DENSE_REACH SPARE_SPARSE_REACH
@@ -64,7 +65,7 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(PLACED_DEF): $(STAMPS)/place.sum flow/check.tcl flow/check_spares.tcl
+$(PLACED_DEF): $(STAMPS)/place.sum
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	$(PNR_RUN) flow/check.tcl 2>&1 | tee $(LOGS)/check.log || { rm -f $@; exit 1; }
