@@ -12,8 +12,11 @@ set insertion {}
 foreach file $::env(VIEWS_INSERTION_FILES) {
     set handle [open $file]
     foreach line [split [string trim [read $handle]] \n] {
-        lassign $line clock table_corner mean minimum maximum registers
-        dict set insertion $clock $table_corner [list $mean $minimum $maximum $registers]
+        lassign $line clock table_corner mean minimum maximum registers early late
+        if {$late eq ""} {
+            error "views: no early and late insertion of $clock in $file"
+        }
+        dict set insertion $clock $table_corner [list $mean $minimum $maximum $registers $early $late]
     }
     close $handle
 }
@@ -46,6 +49,49 @@ foreach clock {clk mesh_clk} {
 set body $::env(VIEWS_DIR)/${design}_chip_${mode}_$corner.body
 write_sdc -no_timestamp $body
 
+# port delays against the reference register
+# The block's SDC counts each port delay from a reference register's clock, which OpenSTA takes
+# late on the setup side and early on the hold side. Against the ideal mean latency, a setup
+# budget therefore moves by the late insertion less the mean and a hold budget by the mean less
+# the early insertion, later for inputs and earlier for outputs.
+set clock_ports {}
+foreach clock {clk mesh_clk} {
+    foreach source [get_property [get_clocks $clock] sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set handle [open $body]
+set lines [split [read -nonewline $handle] \n]
+close $handle
+set moved 0
+set dropped 0
+set kept {}
+foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port] && $port in $clock_ports} {
+        incr dropped
+        continue
+    }
+    if {[regexp {^(set_(input|output)_delay) (-?[\d.]+) (-clock \[get_clocks \{(\w+)\}\] -(min|max) .*)$} $line \
+            -> command direction delay tail clock side]} {
+        lassign [dict get $insertion $clock $corner] mean minimum maximum registers early late
+        set offset [expr {$side eq "max" ? $late - $mean : $early - $mean}]
+        if {$direction eq "output"} {
+            set offset [expr {-$offset}]
+        }
+        set line [format "%s %.4f %s" $command [expr {$delay + $offset}] $tail]
+        incr moved
+    } elseif {[regexp {^set_(input|output)_delay } $line]} {
+        error "views: port delay not understood: $line"
+    }
+    lappend kept $line
+}
+if {!$moved || $dropped != [llength $clock_ports]} {
+    error "views: $moved port delays moved and $dropped clock drivers dropped in $body"
+}
+set handle [open $body w]
+puts $handle [join $kept \n]
+close $handle
+
 set sdc [expr {$mode eq "func" ? "${design}_chip_$corner.sdc" : "${design}_chip_${mode}_$corner.sdc"}]
 set out [open $::env(VIEWS_DIR)/$sdc w]
 puts $out "# $design, $mode mode, [string toupper $corner] corner, on the block's ports alone (ps, fF)"
@@ -63,9 +109,20 @@ foreach clock {clk mesh_clk} {
     }
 }
 puts $out "#"
-puts $out "# Port delays count from the registers' mean clock edge, as in the block's own constraints,"
-puts $out "# so each clock carries its mean insertion at [string toupper $corner] as an ideal latency. The timing models"
-puts $out "# hold the block's derates."
+puts $out "# Early and late insertion at [string toupper $corner], the means over the same pins (ps):"
+puts $out "#"
+foreach clock {clk mesh_clk} {
+    lassign [dict get $insertion $clock $corner] mean minimum maximum registers early late
+    puts $out [format "#   %-9s early %7.1f late %7.1f" $clock $early $late]
+}
+puts $out "#"
+puts $out "# Each clock carries its mean insertion at [string toupper $corner] as an ideal latency, which the timing"
+puts $out "# models' clock-tree groups hold too. The block's own constraints count a port delay from a"
+puts $out "# reference register's clock, late on the setup side and early on the hold side, so each"
+puts $out "# setup delay here is moved by the late insertion less the mean and each hold delay by the"
+puts $out "# mean less the early insertion (later for inputs, earlier for outputs). The clock ports have"
+puts $out "# no driving cell, because the models were written without one. The timing models hold the"
+puts $out "# block's derates."
 puts $out ""
 set handle [open $body]
 puts -nonewline $out [read $handle]
