@@ -240,7 +240,7 @@ early: $(PLACED_DEF)
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad place check-placed-bad \
   check-floorplan check-floorplan-bad scan-shift scan-shift-bad slvt-share slvt-share-bad check-layers-bad \
-  check-views-bad trial-pins-bad trial-timing-bad proof-copies proof-copies-bad equiv early
+  check-views-bad trial-pins-bad trial-timing-bad views-compare-bad proof-copies proof-copies-bad equiv early
 
 # The 1,000 MHz grade builds its own netlist and placement, and repeats the placed-design, floorplan,
 # equivalence and early sign-off steps on them.

@@ -35,12 +35,14 @@ TRIAL_LOGS := $(TRIAL_DIR)/logs
 TRIAL_LAYOUT := $(TRIAL_TOP).def $(TRIAL_TOP).spef $(TRIAL_TOP).gds
 TRIAL_TIMING := $(foreach method,model flat,$(foreach corner,ss ff,$(TRIAL_DIR)/timing_$(method)_$(corner).rpt))
 
-.PHONY: trial-top trial-pins trial-pins-bad trial-timing-bad
+.PHONY: trial-top trial-pins trial-pins-bad trial-timing-bad trial-models-bad views-compare-bad
 
-# The report stays when the comparison fails, so its last line decides every later run as well.
-trial-top: $(TRIAL_DIR)/timing.rpt
+# The reports stay when a comparison fails, so their last lines decide every later run as well.
+trial-top: $(TRIAL_DIR)/timing.rpt $(TRIAL_DIR)/views_compare.rpt
 	$(CHECK_LAYERS) --gds $(TRIAL_TOP).gds --def $(TRIAL_TOP).def
+	cat $(TRIAL_DIR)/views_compare.rpt
 	cat $<
+	tail -n 1 $(TRIAL_DIR)/views_compare.rpt | grep -qx 'views compare: 0 failures'
 	tail -n 1 $< | grep -qx 'trial compare: 0 failures'
 
 $(TRIAL_DIR)/inputs.sum: FORCE
@@ -143,3 +145,94 @@ trial-timing-bad:
 	test $$status -eq 1 \
 	&& echo "$$out" | grep -q 'limits_no_mesh_out.toml has no single output_ns of mesh_out'
 	@echo "trial-timing-bad: the comparison failed on the bad reports and limits, as it must"
+
+# one copy the chip's way against flat timing
+# The copy is timed on its timing model with the chip SDC of the corner, and flat on the netlist
+# view with the block's own SDC, and every port group must agree within the bounds that
+# doc/integration.rst derives (Timing models against flat timing). Like the top, the reports
+# follow the content of the views and scripts.
+VIEWS_COMPARE_INPUT_BOUND = 12
+VIEWS_COMPARE_OUTPUT_BOUND = 3
+VIEWS_COMPARE := python3 flow/views_compare.py compare --input-bound $(VIEWS_COMPARE_INPUT_BOUND) \
+    --output-bound $(VIEWS_COMPARE_OUTPUT_BOUND)
+COMPARE_WRAPPER := $(TRIAL_DIR)/$(DESIGN_NAME)_chip.v
+COMPARE_REPORTS := $(foreach method,model flat,$(foreach corner,ss ff,$(TRIAL_DIR)/compare_$(method)_$(corner).rpt))
+
+COMPARE_INPUTS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.v .spef _ss.lib _ff.lib _chip_ss.sdc _chip_ff.sdc) $(SDC_FILE) \
+  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) flow/views_compare.tcl flow/views_compare.py
+
+$(TRIAL_DIR)/compare_inputs.sum: FORCE
+	@for view in $(TRIAL_VIEWS); do test -f $$view || { echo "trial top: $$view is missing, run make views"; exit 1; }; done
+	$(call content_stamp,$(COMPARE_INPUTS),CLK_PERIOD_PS VIEWS_DIR)
+
+$(COMPARE_WRAPPER): $(TRIAL_DIR)/compare_inputs.sum
+	@mkdir -p $(@D)
+	python3 flow/views_compare.py wrapper --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --design $(DESIGN_NAME) --out $@
+
+$(COMPARE_REPORTS): $(COMPARE_WRAPPER)
+	@mkdir -p $(TRIAL_LOGS)
+	@rm -f $@
+	VIEWS_DIR=$(VIEWS_DIR) COMPARE_METHOD=$(word 2,$(subst _, ,$(basename $(@F)))) \
+	    COMPARE_CORNER=$(word 3,$(subst _, ,$(basename $(@F)))) COMPARE_REPORT=$@ COMPARE_WRAPPER=$(COMPARE_WRAPPER) \
+	    COMPARE_MODE_SDC=$(SDC_FILE) sta -no_splash -exit -threads $(FLOW_THREADS) flow/views_compare.tcl 2>&1 \
+	    | tee $(TRIAL_LOGS)/$(basename $(@F)).log
+	test -s $@
+
+$(TRIAL_DIR)/views_compare.rpt: $(COMPARE_REPORTS) $(TRIAL_LIMITS) flow/views_compare.py
+	$(VIEWS_COMPARE) --dir $(TRIAL_DIR) --limits $(TRIAL_LIMITS) > $@.new; status=$$?; \
+	mv $@.new $@; test $$status -eq 0 || { cat $@; exit 1; }
+
+# The comparison must fail on reports of the release 1.1.1 views, whose clock-tree groups and chip
+# SDCs moved clk inputs by 52 to 60 ps and the other ports by 6 to 16 ps, and on a port that only
+# the model times. It must stop on a missing report, an unparsed line, a wrong header and a port
+# count that differs from the lines.
+VIEWS_COMPARE_BAD := tests/cases/views_compare_bad
+
+views-compare-bad:
+	@out=$$($(VIEWS_COMPARE) --dir $(VIEWS_COMPARE_BAD) --limits signoff/pfe.limits.toml 2>&1); status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'FAIL req_data\[20\] setup time at SS: model minus flat -55.6 ps, bound 12' \
+	&& echo "$$out" | grep -q 'FAIL fill_data\[126\] hold time at SS: model minus flat -60.2 ps, bound 12' \
+	&& echo "$$out" | grep -q 'FAIL mesh_in\[24\] hold time at SS: model minus flat -27.1 ps, bound 12' \
+	&& echo "$$out" | grep -q 'FAIL mesh_out\[299\] early arrival at SS: model minus flat -11.6 ps, bound 3' \
+	&& echo "$$out" | grep -q 'FAIL hit_data\[126\] early arrival at SS: model minus flat +15.9 ps, bound 3' \
+	&& echo "$$out" | grep -q 'FAIL scan_out\[7\] early arrival at FF: model minus flat -6.8 ps, bound 3' \
+	&& echo "$$out" | grep -q 'FAIL pf_ready hold at FF: timed on the model alone' \
+	&& echo "$$out" | grep -q 'Held by case analysis: scan_en' \
+	&& echo "$$out" | grep -q 'views compare: 39 failures'
+	@out=$$($(VIEWS_COMPARE) --dir $(VIEWS_COMPARE_BAD)/unreadable --limits signoff/pfe.limits.toml 2>&1); status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'unreadable/compare_model_ss.rpt line 4 not understood: port mesh_in\[24\]' \
+	&& echo "$$out" | grep -q 'unreadable/compare_model_ff.rpt is missing' \
+	&& echo "$$out" | grep -q 'unreadable/compare_flat_ss.rpt has no header of the flat method at SS' \
+	&& echo "$$out" | grep -q 'unreadable/compare_flat_ff.rpt holds 12 ports against a count of 13'
+	@echo "views-compare-bad: the comparison failed on the bad reports, as it must"
+
+# On the real views, the comparison must fail once the chip SDCs lose their latency. The copy is
+# timed again on the models with such SDCs in a folder of its own, against the flat reports of
+# make trial-top.
+TRIAL_BAD_DIR := $(TRIAL_DIR)/models_bad
+
+trial-models-bad: $(COMPARE_WRAPPER) $(foreach corner,ss ff,$(TRIAL_DIR)/compare_flat_$(corner).rpt)
+	@rm -rf $(TRIAL_BAD_DIR) && mkdir -p $(TRIAL_BAD_DIR)/views
+	for corner in ss ff; do \
+	    cp $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib $(TRIAL_BAD_DIR)/views/; \
+	    grep -v '^set_clock_latency ' $(VIEWS_DIR)/$(DESIGN_NAME)_chip_$$corner.sdc \
+	        > $(TRIAL_BAD_DIR)/views/$(DESIGN_NAME)_chip_$$corner.sdc; \
+	    ! grep -q set_clock_latency $(TRIAL_BAD_DIR)/views/$(DESIGN_NAME)_chip_$$corner.sdc || exit 1; \
+	    cp $(TRIAL_DIR)/compare_flat_$$corner.rpt $(TRIAL_BAD_DIR)/; \
+	    VIEWS_DIR=$(TRIAL_BAD_DIR)/views COMPARE_METHOD=model COMPARE_CORNER=$$corner \
+	        COMPARE_REPORT=$(TRIAL_BAD_DIR)/compare_model_$$corner.rpt COMPARE_WRAPPER=$(COMPARE_WRAPPER) \
+	        sta -no_splash -exit -threads $(FLOW_THREADS) flow/views_compare.tcl > $(TRIAL_BAD_DIR)/model_$$corner.log 2>&1 \
+	        || exit 1; \
+	done
+	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR) --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
+	echo "$$out" | tail -n 12; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'FAIL mesh_in\[[0-9]*\] setup time at SS: model minus flat' \
+	&& echo "$$out" | grep -q 'FAIL mesh_out\[[0-9]*\] late arrival at FF: model minus flat' \
+	&& echo "$$out" | grep -q 'FAIL req_data\[[0-9]*\] hold time at SS: model minus flat' \
+	&& echo "$$out" | grep -q 'FAIL hit_data\[[0-9]*\] early arrival at FF: model minus flat' \
+	&& echo "trial-models-bad: the comparison failed on chip SDCs without the latency, as it must"

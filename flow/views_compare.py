@@ -1,0 +1,199 @@
+"""One copy of the block timed the chip's way, on its timing model and chip SDC, against flat timing."""
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from trial_top_netlist import block_ports  # noqa: E402
+
+METHODS = ("model", "flat")
+CORNERS = ("ss", "ff")
+HEADER = re.compile(r"views compare: method (\w+) corner (\w+) sdc (\S+)")
+PORT = re.compile(r"port (\S+) (input|output) setup (-?\d+\.\d+|INF) hold (-?\d+\.\d+|INF)")
+CONSTANT = re.compile(r"port (\S+) (input|output) constant ([01])")
+COUNT = re.compile(r"ports (\d+)")
+
+# Each side of a port group, by the slack that it follows: a required setup time and a late
+# output arrival grow as the setup slack falls, a hold time grows and an early output arrival
+# shrinks as the hold slack falls.
+SIDES = {
+    "input": (("setup", "setup time", -1), ("hold", "hold time", -1)),
+    "output": (("setup", "late arrival", -1), ("hold", "early arrival", +1)),
+}
+
+
+def wrapper(args):
+    ports = block_ports(args.netlist, args.design)
+    lines = [f"module {args.design}_chip ({', '.join(name for direction, msb, lsb, name in ports)});"]
+    for direction, msb, lsb, name in ports:
+        width = "" if msb is None else f"[{msb}:{lsb}] "
+        lines.append(f"  {direction} {width}{name};")
+    pins = ",\n".join(f"    .{name}({name})" for direction, msb, lsb, name in ports)
+    lines += [f"  {args.design} copy (\n{pins}\n  );", "endmodule"]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+
+
+def port_groups(path):
+    """[(group name, patterns)] of the functional mode's port budgets, in the limits' order."""
+    try:
+        limits = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"views compare: {path} can't be read: {error}")
+    groups = []
+    for entry in limits.get("timing", {}).get("port", []):
+        if "func" not in entry.get("modes", ["func"]):
+            continue
+        if not any(key in entry for key in ("input_ns", "output_ns", "input_pct", "output_pct")):
+            continue
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        if names == ["*"]:
+            continue
+        groups.append((" ".join(names), names))
+    if not groups:
+        sys.exit(f"views compare: {path} has no port budget of the functional mode")
+    return groups
+
+
+def read_report(path, method, corner, problems):
+    """{port: (direction, {side: slack or None})}, or None after a problem."""
+    if not path.is_file():
+        problems.append(f"{path} is missing")
+        return None
+    ports = {}
+    header = count = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if match := HEADER.fullmatch(line):
+            header = match.groups()
+        elif match := PORT.fullmatch(line):
+            slacks = {side: None if value == "INF" else float(value)
+                      for side, value in (("setup", match[3]), ("hold", match[4]))}
+            ports[match[1]] = (match[2], slacks)
+        elif match := CONSTANT.fullmatch(line):
+            ports[match[1]] = (match[2], {"constant": match[3]})
+        elif match := COUNT.fullmatch(line):
+            count = int(match[1])
+        else:
+            problems.append(f"{path} line {number} not understood: {line}")
+            return None
+    if header is None or header[:2] != (method, corner):
+        problems.append(f"{path} has no header of the {method} method at {corner.upper()}")
+        return None
+    if count is None or count != len(ports) or not ports:
+        problems.append(f"{path} holds {len(ports)} ports against a count of {count}")
+        return None
+    return ports
+
+
+def compare(args):
+    groups = port_groups(args.limits)
+    problems = []
+    reports = {}
+    for method in METHODS:
+        for corner in CORNERS:
+            path = Path(args.dir) / f"compare_{method}_{corner}.rpt"
+            reports[method, corner] = read_report(path, method, corner, problems)
+    if not problems:
+        for corner in CORNERS:
+            model, flat = reports["model", corner], reports["flat", corner]
+            if set(model) != set(flat):
+                problems.append(f"model and flat time different ports at {corner.upper()}: "
+                                f"{' '.join(sorted(set(model) ^ set(flat))[:5])}")
+    if problems:
+        for problem in problems:
+            print(f"views compare: {problem}")
+        sys.exit(1)
+
+    ports = reports["model", "ss"]
+    members = {}
+    constants = []
+    for port, (direction, slacks) in ports.items():
+        if "constant" in slacks or any("constant" in reports[key][port][1] for key in reports):
+            values = {reports[key][port][1].get("constant") for key in reports}
+            if len(values) != 1:
+                problems.append(f"{port} is held constant by one method alone")
+            constants.append(port)
+            continue
+        group = next((name for name, patterns in groups
+                      if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)), "other")
+        members.setdefault((group, direction), []).append(port)
+
+    if problems:
+        for problem in problems:
+            print(f"views compare: {problem}")
+        sys.exit(1)
+
+    bounds = {"input": args.input_bound, "output": args.output_bound}
+    print("One copy of the block on its timing model and chip SDC against flat timing, bound "
+          f"{args.input_bound:g} ps on inputs and {args.output_bound:g} ps on outputs")
+    print()
+    print("Differences are model minus flat of each port's required setup or hold time (inputs) or of")
+    print("its late or early arrival after the clock (outputs), from the worst slack through the port.")
+    print("A positive setup or hold time, a positive late arrival and a negative early arrival are")
+    print("pessimistic in the model. Ports of no port budget (other) are listed and never fail.")
+    print()
+    rule = "  ".join(["=" * 18, "======", "======", "=" * 14, "=====", "=" * 10, "=" * 10, "=" * 16])
+    print(rule)
+    print(f"{'ports':<20}{'corner':<8}{'side':<8}{'':<16}{'count':<7}{'flat':<12}{'model':<12}difference")
+    print(f"{'':<20}{'':<8}{'':<8}{'':<16}{'':<7}{'worst slack':<12}{'worst slack':<12}least to most")
+    print(rule)
+    failures = set()
+    untimed = []
+    for (group, direction), names in sorted(members.items(), key=lambda item: (item[0][1], item[0][0])):
+        label = f"{group} ({direction[:-3] if direction == 'output' else direction[:2]})"
+        for corner in CORNERS:
+            model, flat = reports["model", corner], reports["flat", corner]
+            for side, quantity, sign in SIDES[direction]:
+                pairs = [(name, model[name][1][side], flat[name][1][side]) for name in names]
+                timed = [(name, mine, theirs) for name, mine, theirs in pairs if mine is not None and theirs is not None]
+                one_sided = [name for name, mine, theirs in pairs if (mine is None) != (theirs is None)]
+                for name in one_sided[:3]:
+                    failures.add(f"{name} {side} at {corner.upper()}: timed on the "
+                                    f"{'model' if model[name][1][side] is not None else 'netlist'} alone")
+                if not timed:
+                    untimed.append(f"{label} {side} at {corner.upper()}")
+                    continue
+                differences = [(sign * (mine - theirs), name) for name, mine, theirs in timed]
+                least, most = min(differences), max(differences)
+                worst_model = min(mine for name, mine, theirs in timed)
+                worst_flat = min(theirs for name, mine, theirs in timed)
+                print(f"{label:<20}{corner.upper():<8}{side:<8}{quantity:<16}{len(timed):<7}{worst_flat:<12.1f}"
+                      f"{worst_model:<12.1f}{least[0]:+.1f} to {most[0]:+.1f}")
+                for difference, name in (least, most):
+                    if abs(difference) > bounds[direction] and group != "other":
+                        failures.add(f"{name} {quantity} at {corner.upper()}: model minus flat "
+                                     f"{difference:+.1f} ps, bound {bounds[direction]:g}")
+    print(rule)
+    if untimed:
+        print()
+        print(f"No check reaches: {', '.join(untimed)}.")
+    if constants:
+        print(f"Held by case analysis: {' '.join(sorted(constants))}.")
+    print()
+    for failure in sorted(failures):
+        print(f"FAIL {failure}")
+    print(f"views compare: {len(failures)} failures")
+    sys.exit(1 if failures else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    make = commands.add_parser("wrapper", help="a top with one copy whose ports carry the block's names")
+    make.add_argument("--netlist", required=True)
+    make.add_argument("--design", required=True)
+    make.add_argument("--out", required=True)
+    check = commands.add_parser("compare", help="port slacks of the model against flat")
+    check.add_argument("--dir", required=True, help="folder of the reports")
+    check.add_argument("--limits", required=True, help="the grade's locked limits file")
+    check.add_argument("--input-bound", type=float, required=True, help="largest difference on an input, ps")
+    check.add_argument("--output-bound", type=float, required=True, help="largest difference on an output, ps")
+    args = parser.parse_args()
+    wrapper(args) if args.command == "wrapper" else compare(args)
+
+
+if __name__ == "__main__":
+    main()
