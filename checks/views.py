@@ -246,7 +246,8 @@ def liberty_pins(cell):
 
 def clock_to_output(pins):
     """{(clock, output pin): largest clock-to-output delay (ps) over its rising_edge tables},
-    with the clocks' minimum periods under (clock, "period")."""
+    with the clocks' minimum periods under (clock, "period") and the least and greatest value of
+    their clock-tree groups at zero clock slew under (clock, "tree")."""
     delays = {}
     for name, pin in pins.items():
         for timing in subgroups(pin, "timing"):
@@ -254,6 +255,11 @@ def clock_to_output(pins):
                 periods = [value for table in subgroups(timing, "rise_constraint") for value in table_values(table)]
                 if periods:
                     delays[(name, "period")] = max(periods)
+            if timing["attributes"].get("timing_type") in ("min_clock_tree_path", "max_clock_tree_path"):
+                firsts = [table_values(table)[0] for kind in ("cell_rise", "cell_fall")
+                          for table in subgroups(timing, kind) if table_values(table)]
+                low, high = delays.get((name, "tree"), (min(firsts, default=0.0), max(firsts, default=0.0)))
+                delays[(name, "tree")] = (min([low, *firsts]), max([high, *firsts]))
             if timing["attributes"].get("timing_type") != "rising_edge":
                 continue
             values = [value for kind in ("cell_rise", "cell_fall") for table in subgroups(timing, kind)
@@ -366,18 +372,25 @@ def check_chip_sdc(path, ports, corner):
                       and not any(fnmatch.fnmatchcase(port, pattern.replace("[", "[[]")) for port in ports)})
     for pattern in unknown[:5]:
         fail(name, f"get_ports {pattern} matches no port of the block")
+    latencies = {}
     for clock in CLOCKS:
         if not re.search(r"create_clock\b[^\n]*-name\s+%s\b[^\n]*get_ports\s+\{?%s\}?\]" % (clock, clock), commands):
             fail(name, f"no clock {clock} on its port")
         latency = re.search(r"set_clock_latency\s+([\d.]+)\s+\[get_clocks\s+\{?%s\}?\]" % clock, commands)
         if not latency:
             fail(name, f"no latency on {clock}")
-        elif (clock, corner) in figures and abs(float(latency.group(1)) - figures[(clock, corner)][0]) > 0.05:
-            fail(name, f"latency of {clock} {float(latency.group(1)):.1f} ps is not its mean insertion at {corner.upper()}")
+        else:
+            latencies[clock] = float(latency.group(1))
+            if (clock, corner) in figures and abs(latencies[clock] - figures[(clock, corner)][0]) > 0.05:
+                fail(name, f"latency of {clock} {latencies[clock]:.1f} ps is not its mean insertion at {corner.upper()}")
+        # The models were written without a driver on the clock ports, and OpenSTA would look their
+        # clock-tree groups up at its slew.
+        if re.search(r"set_driving_cell\b[^\n]*get_ports\s+\{?%s\}?\]" % clock, commands):
+            fail(name, f"driving cell on the clock port {clock}")
     for command in ("set_input_delay", "set_output_delay"):
         if command not in commands:
             fail(name, f"no {command}")
-    return len(patterns)
+    return len(patterns), latencies
 
 
 def main():
@@ -411,6 +424,7 @@ def main():
     else:
         step("lef", lambda: None, base + ".lef")
 
+    models = {}
     for mode in ("", "_shift"):
         delays = {}
         for corner in CORNERS:
@@ -428,9 +442,11 @@ def main():
                 fail(fast, f"{len(slower)} clock-to-output arcs not below SS in all")
             if not common:
                 fail(fast, "no clock-to-output arc to compare with SS")
+        models[mode] = delays
         for corner, found in delays.items():
             for clock in CLOCKS:
-                worst = [delay for (related, pin), delay in (found or {}).items() if related == clock and pin != "period"]
+                worst = [delay for (related, pin), delay in (found or {}).items()
+                         if related == clock and pin not in ("period", "tree")]
                 if worst:
                     print(f"{design}{mode}_{corner}: {len(worst)} outputs on {clock}, clock-to-output up to {max(worst):.1f} ps")
 
@@ -443,9 +459,24 @@ def main():
         for corner in CORNERS:
             suffix = f"_chip{mode}_{corner}.sdc"
             path = base + suffix
-            patterns = step(design + suffix, lambda: check_chip_sdc(path, ports or [], corner), path)
-            if patterns:
-                print(f"{design}{suffix}: {patterns} port patterns checked")
+            found = step(design + suffix, lambda: check_chip_sdc(path, ports or [], corner), path)
+            if not found:
+                continue
+            patterns, latencies = found
+            print(f"{design}{suffix}: {patterns} port patterns checked")
+            # Under ideal clocks OpenSTA subtracts the models' clock-tree groups where the chip SDC
+            # adds its latency, so the two must hold the same insertion.
+            model = models.get(mode, {}).get(corner)
+            if model is None:
+                continue
+            for clock, latency in latencies.items():
+                if (clock, "tree") not in model:
+                    fail(f"{design}{mode}_{corner}.lib", f"no clock-tree group on {clock}")
+                    continue
+                low, high = model[(clock, "tree")]
+                if abs(low - latency) > 0.06 or abs(high - latency) > 0.06:
+                    fail(f"{design}{mode}_{corner}.lib", f"clock-tree groups of {clock} from {low:.1f} to {high:.1f} ps "
+                         f"at zero slew, not the latency {latency:.1f} ps of {design}{suffix}")
     gds = step(design + ".gds", lambda: open(base + ".gds", "rb").read(4), base + ".gds")
     if gds is not None and gds != b"\x00\x06\x00\x02":
         fail(design + ".gds", "no GDS header")

@@ -147,8 +147,9 @@ check-views: views $(SIGNED_DEF) $(TECH_LEF)
 # without hit_last and with mesh_clk as no clock; a TT model cut short; an FF model slower than SS
 # on hit_valid; shift models without arcs on scan_en (SS) or scan_out (TT), and one named as the
 # functional FF library; a SPEF of another design; no shift SDC; an SS chip SDC without the FF
-# insertion of mesh_clk that names a register pin, an FF one with the SS latency on clk, and an SS
-# shift one with a port inside the block.
+# insertion of mesh_clk that names a register pin and drives mesh_clk through a cell, an FF one
+# with the SS latency on clk, and an SS shift one with a port inside the block; an SS model whose
+# clock-tree groups on clk hold the extreme sinks instead of the chip SDC's latency.
 check-views-bad: $(TECH_LEF)
 	@out=$$($(CHECK_VIEWS) --views $(VIEWS_BAD_DIR) --def $(VIEWS_BAD_DIR)/pfe.def 2>&1); status=$$?; \
 	echo "$$out"; \
@@ -170,6 +171,8 @@ check-views-bad: $(TECH_LEF)
 	&& echo "$$out" | grep -q 'FAIL pfe_shift.sdc: missing' \
 	&& echo "$$out" | grep -q 'FAIL pfe_chip_ss.sdc: no insertion delay of mesh_clk at FF' \
 	&& echo "$$out" | grep -q 'FAIL pfe_chip_ss.sdc: names get_pins' \
+	&& echo "$$out" | grep -q 'FAIL pfe_chip_ss.sdc: driving cell on the clock port mesh_clk' \
+	&& echo "$$out" | grep -q 'FAIL pfe_ss.lib: clock-tree groups of clk from 194.6 to 260.7 ps at zero slew, not the latency 226.9 ps' \
 	&& echo "$$out" | grep -q 'FAIL pfe_chip_ff.sdc: latency of clk 226.9 ps is not its mean insertion at FF' \
 	&& echo "$$out" | grep -q 'FAIL pfe_chip_shift_ss.sdc: get_ports u_scan/scan_en matches no port' \
 	&& echo "check-views-bad: the check failed on the bad views, as it must"

@@ -6,6 +6,20 @@ library (pfe_ss) {
     pin("clk") {
       direction : input;
       clock : true;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("194.6");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("260.7");
+        }
+      }
     }
     pin("mesh_clk") {
       direction : input;
