@@ -170,9 +170,10 @@ technology LEF.
    * - ``pfe_chip_{ss,tt,ff}.sdc``, ``pfe_chip_shift_{ss,tt,ff}.sdc``
      - the constraints of each mode for the chip at each corner, on the block's ports alone.
        They hold the clocks with that corner's insertion as latency, the port delays, the case
-       analysis on ``scan_en``, the bounds on the reset pins, the drivers and loads, and the
-       clock insertion of every corner in their header. They hold no derates, because the timing
-       models already include them
+       analysis on ``scan_en``, the bounds on the reset pins, the drivers of the data inputs and
+       the loads, and the clock insertion of every corner in their header. They hold no derates,
+       because the timing models already include them, and no driving cell on ``clk`` or
+       ``mesh_clk``
    * - ``pfe_func.sdc``, ``pfe_shift.sdc``
      - the block's constraints of each mode as OpenSTA writes them back, with every figure
        resolved. The port delays that follow the clock tree refer to a register clock pin
@@ -401,33 +402,111 @@ tree is its own, so the chip takes the figures of the grade that it places.
      - 128.7 (126.5 to 130.5)
      - 105.1 (99.5 to 110.2)
 
-The same table stands in the header of every chip SDC. Their port delays count from the
-registers' mean clock edge, as in the block's own constraints, so each ideal clock carries the
-mean of its file's corner as latency (at SS in ``pfe`` 236.9 ps on ``clk`` and 204.0 ps on
-``mesh_clk``).
+The same table stands in the header of every chip SDC, followed by the mean early and late
+arrival at its own corner. Each ideal clock carries the mean of its file's corner as latency (at
+SS in ``pfe`` 236.9 ps on ``clk`` and 204.0 ps on ``mesh_clk``), and the timing models'
+clock-tree groups hold the same mean.
+
+The block's own constraints count each port delay from one reference register near the mean,
+and OpenSTA takes that register's late clock arrival on setup paths and its early arrival on hold
+paths. The chip SDCs keep that convention against the single latency, so each setup delay is
+moved by the late mean less the mean and each hold delay by the mean less the early mean, later
+for inputs and earlier for outputs. At SS in ``pfe`` that is 17.9 ps each way on ``clk`` and
+13.3 and 13.2 ps on ``mesh_clk``, so ``mesh_in`` is given 363.3 ps instead of 350 and -13.2 ps
+instead of 0.
 
 Points for the chip's flow:
 
 * The timing models include the block's on-chip-variation derates (5% on cells, 10% on the
   SRAMs). A top that derates library cells should leave the ``pfe`` cell out of its derates.
   The writer derates only the checks, so ``make views`` scales each clock-to-output table by
-  its output's derated over underated arrival (1.05 late, 0.95 early). The models' clock-tree
-  latency groups (``min_clock_tree_path``, ``max_clock_tree_path``) stay underated; use the
-  insertion table above instead.
+  its output's derated over underated arrival (1.05 late, 0.95 early).
+* The models' clock-tree latency groups (``min_clock_tree_path``, ``max_clock_tree_path``) hold
+  the mean insertion of the table above at zero clock slew, with its derates, and rise with the
+  clock slew as the tree does. Under ideal clocks OpenSTA takes the chip's latency for the
+  block's registers and subtracts these groups from the clock-to-output, setup and hold tables,
+  so the latency of the chip SDCs and the groups must stay equal. Under propagated clocks the
+  groups are not used.
+* The chip SDCs leave the ideal clocks at zero transition, as the models and the insertion
+  were measured. A transition on the ideal clocks moves the clock-to-output and check tables
+  and the clock-tree groups together, but only zero transition was compared with flat timing.
+  No driving cell may be put on the clock ports, because the models were written without one.
 * Place each copy on the grid above. Off the grid the trial's pins lost their access points,
   with the openings or without them.
-* The LEF has no antenna figures, so a net that crosses the block's edge can break the antenna
-  rule at the top while ``check_antennas`` passes.
-* With the timing models and the chip SDCs' ideal clocks, one copy timed alone showed
-  ``mesh_out`` 13 to 19 ps later at SS, and its early side 16 to 26 ps later, than with
-  propagated clocks of the same insertion. The cause was not found. Until it is, time the
-  mesh between copies with propagated clocks, as ``make trial-top`` does, because the ideal
-  clocks could hide part of a hold miss.
+* ASAP7's technology LEF has no antenna rules and its cell LEFs no antenna areas, so the block's
+  LEF carries none, and ``check_antennas`` at a top has nothing to judge on nets that cross the
+  block's edge.
+* One copy timed on the models with the chip SDCs agrees with flat timing within the bounds of
+  Timing models against flat timing below, on every port group. The mesh between copies can
+  therefore be timed with the chip SDCs' ideal clocks as well as with propagated ones.
+* The reset pins' bound (``set_max_delay -ignore_clock_latency``) cannot be carried by a model,
+  whose recovery tables hold the synchronizers' clock insertion. On the models the pins show
+  about one insertion more slack than flat (188 to 209 ps at SS in ``pfe``), so the chip must
+  hold the reset wires to the bound by its own means.
 * In the shift models every other port also has arcs, from the functional and the scan paths
   together at the 10 ns shift period, because ``scan_en`` is not held there.
 * Flat timing of a top against the block's netlist and SPEF can give hold a few ps worse than
   the block alone; the ECO round leaves a margin of 15 ps at FF for that (``spec.rst``, Hold
   margin).
+
+
+Timing models against flat timing
+----------------------------------
+
+``make trial-top`` also times one copy at SS and FF in two ways: on the timing model of the
+corner with its chip SDC and ideal clocks, as a chip would, and flat on ``pfe.v``, ``pfe.spef``
+and the block's own SDC with propagated clocks, as sign-off does. For each port of every budget
+group of the limits file it takes the worst setup and hold slack through the port, and it fails
+when the two ways differ by more than 12 ps on an input or 3 ps on an output. The reset pins
+belong to no budget group and are only listed.
+
+In release 1.1.1 the two ways differed by up to 60 ps in ``pfe`` and 99 ps in ``pfe_1000``, for
+three reasons. The clock-tree groups of the models held the extreme sinks without derates
+(194.6 and 260.7 ps on ``clk`` at SS, against a mean of 236.9 ps), and OpenSTA subtracts them
+under ideal clocks. The chip SDCs drove the clock ports through a BUFx4, at whose slew OpenSTA
+looked the groups up (202.3 and 268.6 ps), while every other arc took the ideal clock's zero
+slew. And the chip SDCs counted the port delays from the mean insertion, where the block's SDC
+counts them from the reference register's late or early arrival. ``make views`` now sets the groups to the mean, drops the drivers of the
+clock ports and moves the port delays, as described under Clock insertion.
+
+What remains is largest in ``pfe`` at SS, and sets the bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - source
+     - inputs (ps)
+     - outputs (ps)
+     - side of the models
+   * - the clock port's driver, which sign-off has and the models do not. Its delay cancels,
+       but the derates split it into 18.9 ps late and 15.1 ps early on ``clk``
+     - 3.8
+     - 0
+     - optimistic
+   * - input wires, which a model holds as a pin capacitance. The chip's driver sees a lumped
+       load, and the tables take its slew as a ramp at the pin (``fill_data``, 12 fF)
+     - 6.8
+     - 0
+     - optimistic on hold
+   * - the reference register against the mean early and late arrival
+     - 0.3
+     - 0.3
+     - either
+   * - table interpolation, the scaled output tables and the driver's slew along the tree,
+       seen up to 1.6 ps on outputs, with 1 ps more for another layout
+     - 1.0
+     - 2.6
+     - mostly pessimistic on outputs
+   * - bound
+     - 12
+     - 3
+     -
+
+The models are therefore optimistic on the inputs, by up to 4 ps on most ports and 11 ps on the
+longest input wires at SS (``fill_*`` hold in ``pfe``), and within 2 ps on the outputs, mostly
+pessimistic. In ``pfe_1000`` every group agrees within 3.5 ps. A chip that meets an input budget
+on the models by less than 12 ps should confirm it flat.
 
 
 Clocks
@@ -483,4 +562,5 @@ Still open
 
 * The SRAMs' timing, power and IR figures rest on typical views and stated powers, and their
   GDS cells are empty.
-* The LEF has no antenna figures.
+* The LEF has no antenna figures, because ASAP7's technology has no antenna rules.
+* The reset pins' bound is not carried by the timing models (Points for the chip's flow).
