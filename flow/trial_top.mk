@@ -210,29 +210,38 @@ views-compare-bad:
 	&& echo "$$out" | grep -q 'unreadable/compare_flat_ff.rpt holds 12 ports against a count of 13'
 	@echo "views-compare-bad: the comparison failed on the bad reports, as it must"
 
-# On the real views, the comparison must fail once the chip SDCs lose their latency. The copy is
-# timed again on the models with such SDCs in a folder of its own, against the flat reports of
-# make trial-top.
+# On the real views, the comparison must fail on views written the release 1.1.1 way: clock-tree
+# groups at the least and greatest register insertion, port delays at the bare budgets and a BUFx4
+# on each clock port. A chip SDC without its latency must pass, because under ideal clocks the
+# latency moves the port delays and the model's registers alike; checks/views.py rejects such an
+# SDC instead. Each copy is timed again on the models in a folder of its own, against the flat
+# reports of make trial-top.
 TRIAL_BAD_DIR := $(TRIAL_DIR)/models_bad
 
 trial-models-bad: $(COMPARE_WRAPPER) $(foreach corner,ss ff,$(TRIAL_DIR)/compare_flat_$(corner).rpt)
-	@rm -rf $(TRIAL_BAD_DIR) && mkdir -p $(TRIAL_BAD_DIR)/views
-	for corner in ss ff; do \
-	    cp $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib $(TRIAL_BAD_DIR)/views/; \
-	    grep -v '^set_clock_latency ' $(VIEWS_DIR)/$(DESIGN_NAME)_chip_$$corner.sdc \
-	        > $(TRIAL_BAD_DIR)/views/$(DESIGN_NAME)_chip_$$corner.sdc; \
-	    ! grep -q set_clock_latency $(TRIAL_BAD_DIR)/views/$(DESIGN_NAME)_chip_$$corner.sdc || exit 1; \
-	    cp $(TRIAL_DIR)/compare_flat_$$corner.rpt $(TRIAL_BAD_DIR)/; \
-	    VIEWS_DIR=$(TRIAL_BAD_DIR)/views COMPARE_METHOD=model COMPARE_CORNER=$$corner \
-	        COMPARE_REPORT=$(TRIAL_BAD_DIR)/compare_model_$$corner.rpt COMPARE_WRAPPER=$(COMPARE_WRAPPER) \
-	        sta -no_splash -exit -threads $(FLOW_THREADS) flow/views_compare.tcl > $(TRIAL_BAD_DIR)/model_$$corner.log 2>&1 \
-	        || exit 1; \
+	@rm -rf $(TRIAL_BAD_DIR)
+	for fault in old no-latency; do \
+	    mkdir -p $(TRIAL_BAD_DIR)/$$fault; \
+	    for corner in ss ff; do \
+	        python3 flow/views_compare.py degrade --views $(VIEWS_DIR) --design $(DESIGN_NAME) --corner $$corner \
+	            --fault $$fault --out $(TRIAL_BAD_DIR)/$$fault || exit 1; \
+	        cp $(TRIAL_DIR)/compare_flat_$$corner.rpt $(TRIAL_BAD_DIR)/$$fault/; \
+	        VIEWS_DIR=$(TRIAL_BAD_DIR)/$$fault COMPARE_METHOD=model COMPARE_CORNER=$$corner \
+	            COMPARE_REPORT=$(TRIAL_BAD_DIR)/$$fault/compare_model_$$corner.rpt COMPARE_WRAPPER=$(COMPARE_WRAPPER) \
+	            sta -no_splash -exit -threads $(FLOW_THREADS) flow/views_compare.tcl \
+	            > $(TRIAL_BAD_DIR)/$$fault/model_$$corner.log 2>&1 || exit 1; \
+	    done; \
 	done
-	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR) --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
-	echo "$$out" | tail -n 12; \
+	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/old --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
+	echo "$$out" > $(TRIAL_BAD_DIR)/old/views_compare.rpt; \
+	echo "$$out" | grep -E '^(FAIL|views compare)' | head -n 12; \
 	test $$status -eq 1 \
-	&& echo "$$out" | grep -q 'FAIL mesh_in\[[0-9]*\] setup time at SS: model minus flat' \
+	&& echo "$$out" | grep -q 'FAIL req_data\[[0-9]*\] setup time at SS: model minus flat' \
+	&& echo "$$out" | grep -q 'FAIL mesh_in\[[0-9]*\] hold time at SS: model minus flat' \
 	&& echo "$$out" | grep -q 'FAIL mesh_out\[[0-9]*\] late arrival at FF: model minus flat' \
-	&& echo "$$out" | grep -q 'FAIL req_data\[[0-9]*\] hold time at SS: model minus flat' \
-	&& echo "$$out" | grep -q 'FAIL hit_data\[[0-9]*\] early arrival at FF: model minus flat' \
-	&& echo "trial-models-bad: the comparison failed on chip SDCs without the latency, as it must"
+	&& echo "$$out" | grep -q 'FAIL hit_data\[[0-9]*\] early arrival at SS: model minus flat' \
+	&& echo "trial-models-bad: the comparison failed on views written the old way, as it must"
+	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/no-latency --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
+	echo "$$out" > $(TRIAL_BAD_DIR)/no-latency/views_compare.rpt; \
+	test $$status -eq 0 && cmp -s <(sed 1d $(TRIAL_DIR)/views_compare.rpt) <(echo "$$out" | sed 1d) \
+	&& echo "trial-models-bad: without the latency every port timed as with it"

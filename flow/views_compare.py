@@ -37,6 +37,58 @@ def wrapper(args):
     Path(args.out).write_text("\n".join(lines) + "\n")
 
 
+def degrade(args):
+    """Views of one corner written the release 1.1.1 way, or a chip SDC without its latency."""
+    base = Path(args.views) / args.design
+    out = Path(args.out) / args.design
+    sdc = Path(f"{base}_chip_{args.corner}.sdc").read_text()
+    library = Path(f"{base}_{args.corner}.lib").read_text()
+    figures = {found[0]: tuple(map(float, found[1:])) for found in re.findall(
+        rf"^#\s+(\w+)\s+{args.corner}\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\d+\s*$", sdc, re.M)}
+    spreads = {clock: (float(early), float(late)) for clock, early, late in re.findall(
+        r"^#\s+(\w+)\s+early\s+([\d.]+)\s+late\s+([\d.]+)\s*$", sdc, re.M)}
+    if set(figures) != {"clk", "mesh_clk"} or set(spreads) != set(figures):
+        sys.exit(f"views compare: {base}_chip_{args.corner}.sdc has no insertion of both clocks")
+    if args.fault == "no-latency":
+        sdc, count = re.subn(r"^set_clock_latency .*\n", "", sdc, flags=re.M)
+        if count != 2:
+            sys.exit(f"views compare: {count} latencies in {base}_chip_{args.corner}.sdc")
+    else:
+        # port delays back at the budgets, and the clock ports driven by a BUFx4
+        def budget(match):
+            command, delay, clock, side = match[1], float(match[2]), match[3], match[4]
+            early, late = spreads[clock]
+            mean = figures[clock][0]
+            offset = late - mean if side == "max" else early - mean
+            return f"{command} {delay - (offset if command == 'set_input_delay' else -offset):.4f} -clock " \
+                   f"[get_clocks {{{clock}}}] -{side}"
+        sdc, count = re.subn(r"^(set_input_delay|set_output_delay) (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max)",
+                             budget, sdc, flags=re.M)
+        if not count:
+            sys.exit(f"views compare: no port delay in {base}_chip_{args.corner}.sdc")
+        sdc += "".join(f"set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {{Y}} [get_ports {{{clock}}}]\n"
+                       for clock in figures)
+        # clock-tree groups at the least and greatest register insertion instead of the mean
+        lines = []
+        pin = kind = None
+        for line in library.splitlines():
+            if found := re.match(r'\s*pin\("([^"]+)"\)', line):
+                pin = found[1]
+            elif found := re.match(r"\s*timing_type : (min|max)_clock_tree_path;", line):
+                kind = found[1]
+            elif re.match(r"\s*timing\(\)", line):
+                kind = None
+            elif kind and (found := re.match(r'^(\s*values\(")([^"]+)("\);)$', line)):
+                numbers = [float(value) for value in found[2].split(",")]
+                target = figures[pin][1 if kind == "min" else 2]
+                line = found[1] + ",".join(f"{value - numbers[0] + target:.2f}" for value in numbers) + found[3]
+            lines.append(line)
+        library = "\n".join(lines) + "\n"
+    out.parent.mkdir(parents=True, exist_ok=True)
+    Path(f"{out}_chip_{args.corner}.sdc").write_text(sdc)
+    Path(f"{out}_{args.corner}.lib").write_text(library)
+
+
 def port_groups(path):
     """[(group name, patterns)] of the functional mode's port budgets, in the limits' order."""
     try:
@@ -186,13 +238,19 @@ def main():
     make.add_argument("--netlist", required=True)
     make.add_argument("--design", required=True)
     make.add_argument("--out", required=True)
+    bad = commands.add_parser("degrade", help="a corner's views written the old way, or a chip SDC without latency")
+    bad.add_argument("--views", required=True)
+    bad.add_argument("--design", required=True)
+    bad.add_argument("--corner", required=True)
+    bad.add_argument("--fault", choices=("old", "no-latency"), required=True)
+    bad.add_argument("--out", required=True)
     check = commands.add_parser("compare", help="port slacks of the model against flat")
     check.add_argument("--dir", required=True, help="folder of the reports")
     check.add_argument("--limits", required=True, help="the grade's locked limits file")
     check.add_argument("--input-bound", type=float, required=True, help="largest difference on an input, ps")
     check.add_argument("--output-bound", type=float, required=True, help="largest difference on an output, ps")
     args = parser.parse_args()
-    wrapper(args) if args.command == "wrapper" else compare(args)
+    {"wrapper": wrapper, "degrade": degrade, "compare": compare}[args.command](args)
 
 
 if __name__ == "__main__":
