@@ -84,7 +84,7 @@ foreach clock {clk mesh_clk} {
 # Under ideal clocks OpenSTA takes the chip's latency for the model's registers and subtracts the
 # min_clock_tree_path group from the early clock paths and the max group from the late ones. The
 # writer fills them with the extreme sinks, SRAMs and clock gates included and underated, which
-# moved the model's port timing by up to 55 ps against flat timing. Both groups are therefore
+# moved the model's port timing by up to 99 ps against flat timing. Both groups are therefore
 # shifted to the mean insertion at zero clock slew, the latency of the chip SDC, and keep their
 # slope in the clock slew.
 set arrivals {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}
