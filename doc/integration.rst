@@ -467,7 +467,11 @@ under ideal clocks. The chip SDCs drove the clock ports through a BUFx4, at whos
 looked the groups up (202.3 and 268.6 ps), while every other arc took the ideal clock's zero
 slew. And the chip SDCs counted the port delays from the mean insertion, where the block's SDC
 counts them from the reference register's late or early arrival. ``make views`` now sets the groups to the mean, drops the drivers of the
-clock ports and moves the port delays, as described under Clock insertion.
+clock ports and moves the port delays, as described under Clock insertion. The latency itself
+cancels in one copy's port checks, because it moves the port delays and the model's registers
+alike, and a chip SDC without it timed every port the same. It places the copy's registers
+against the chip's own logic, so it must still equal the groups, which ``make check-views``
+holds.
 
 What remains is largest in ``pfe`` at SS, and sets the bounds:
 
