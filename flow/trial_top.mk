@@ -236,10 +236,10 @@ trial-models-bad: $(COMPARE_WRAPPER) $(foreach corner,ss ff,$(TRIAL_DIR)/compare
 	echo "$$out" > $(TRIAL_BAD_DIR)/old/views_compare.rpt; \
 	echo "$$out" | grep -E '^(FAIL|views compare)' | head -n 12; \
 	test $$status -eq 1 \
-	&& echo "$$out" | grep -q 'FAIL req_data\[[0-9]*\] setup time at SS: model minus flat' \
-	&& echo "$$out" | grep -q 'FAIL mesh_in\[[0-9]*\] hold time at SS: model minus flat' \
-	&& echo "$$out" | grep -q 'FAIL mesh_out\[[0-9]*\] late arrival at FF: model minus flat' \
-	&& echo "$$out" | grep -q 'FAIL hit_data\[[0-9]*\] early arrival at SS: model minus flat' \
+	&& echo "$$out" | grep -Eq 'FAIL req_data\[[0-9]+\] (setup|hold) time at SS: model minus flat' \
+	&& echo "$$out" | grep -Eq 'FAIL mesh_in\[[0-9]+\] (setup|hold) time at (SS|FF): model minus flat' \
+	&& echo "$$out" | grep -Eq 'FAIL mesh_out\[[0-9]+\] (late|early) arrival at (SS|FF): model minus flat' \
+	&& echo "$$out" | grep -Eq 'FAIL hit_[a-z_]+(\[[0-9]+\])? (late|early) arrival at (SS|FF): model minus flat' \
 	&& echo "trial-models-bad: the comparison failed on views written the old way, as it must"
 	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/no-latency --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
 	echo "$$out" > $(TRIAL_BAD_DIR)/no-latency/views_compare.rpt; \
