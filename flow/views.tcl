@@ -94,6 +94,9 @@ write_verilog -include_pwr_gnd -remove_cells $physical_cells ${views}_pg.v
 # The ECO round's SPEF is OpenROAD's extraction of the signed DEF, as sign-off extracts it; this
 # tool's own extraction would give a top about a fifth more capacitance and hold about 4 ps better.
 # The rules hold one model for every corner, so one file serves SS, TT and FF.
+# The copy keeps the source's date, which would leave the views older than their stamp and write
+# them again at every make, so it takes the time of the copy.
 file copy -force $::env(VIEWS_SPEF) ${views}.spef
+file mtime ${views}.spef [clock seconds]
 
 puts [format "views: took %d s" [expr {[clock seconds] - $start}]]
