@@ -437,8 +437,10 @@ Points for the chip's flow:
   LEF carries none, and ``check_antennas`` at a top has nothing to judge on nets that cross the
   block's edge.
 * One copy timed on the models with the chip SDCs agrees with flat timing within the bounds of
-  Timing models against flat timing below, on every port group. The mesh between copies can
-  therefore be timed with the chip SDCs' ideal clocks as well as with propagated ones.
+  Timing models against flat timing below, on every port group, ``mesh_out`` and ``mesh_in``
+  within 2 and 4 ps. Nothing in that comparison calls for propagated clocks on the mesh any
+  more. ``make trial-top`` still times the two copies with propagated clocks, and the pair has
+  not been timed with ideal ones.
 * The reset pins' bound (``set_max_delay -ignore_clock_latency``) cannot be carried by a model,
   whose recovery tables hold the synchronizers' clock insertion. On the models the pins show
   about one insertion more slack than flat (188 to 209 ps at SS in ``pfe``), so the chip must
@@ -466,8 +468,9 @@ three reasons. The clock-tree groups of the models held the extreme sinks withou
 under ideal clocks. The chip SDCs drove the clock ports through a BUFx4, at whose slew OpenSTA
 looked the groups up (202.3 and 268.6 ps), while every other arc took the ideal clock's zero
 slew. And the chip SDCs counted the port delays from the mean insertion, where the block's SDC
-counts them from the reference register's late or early arrival. ``make views`` now sets the groups to the mean, drops the drivers of the
-clock ports and moves the port delays, as described under Clock insertion. The latency itself
+counts them from the reference register's late or early arrival. ``make views`` now sets the
+groups to the mean, drops the drivers of the clock ports and moves the port delays, as described
+under Clock insertion. The latency itself
 cancels in one copy's port checks, because it moves the port delays and the model's registers
 alike, and a chip SDC without it timed every port the same. It places the copy's registers
 against the chip's own logic, so it must still equal the groups, which ``make check-views``
