@@ -459,8 +459,9 @@ Timing models against flat timing
 corner with its chip SDC and ideal clocks, as a chip would, and flat on ``pfe.v``, ``pfe.spef``
 and the block's own SDC with propagated clocks, as sign-off does. For each port of every budget
 group of the limits file it takes the worst setup and hold slack through the port, and it fails
-when the two ways differ by more than 12 ps on an input or 3 ps on an output. The reset pins
-belong to no budget group and are only listed.
+when the two ways differ by more than 12 ps on an input or 3 ps on an output, or when a chip
+SDC's clock latency is off the measured insertion. The reset pins belong to no budget group and
+are only listed.
 
 In release 1.1.1 the two ways differed by up to 60 ps in ``pfe`` and 99 ps in ``pfe_1000``, for
 three reasons. The clock-tree groups of the models held the extreme sinks without derates
@@ -470,11 +471,15 @@ looked the groups up (202.3 and 268.6 ps), while every other arc took the ideal 
 slew. And the chip SDCs counted the port delays from the mean insertion, where the block's SDC
 counts them from the reference register's late or early arrival. ``make views`` now sets the
 groups to the mean, drops the drivers of the clock ports and moves the port delays, as described
-under Clock insertion. The latency itself
-cancels in one copy's port checks, because it moves the port delays and the model's registers
-alike, and a chip SDC without it timed every port the same. It places the copy's registers
-against the chip's own logic, so it must still equal the groups, which ``make check-views``
-holds.
+under Clock insertion.
+
+The latency itself cancels in one copy's port checks, because it moves the port delays and the
+model's registers alike, and a chip SDC without it times every port the same. It places the
+copy's registers against the chip's own logic and clock tree, so the comparison also holds the
+latency of each clock in the chip SDC against the mean register insertion that ``make views``
+measured flat on the same netlist and parasitics, within the 0.1 ps to which the SDC writes it,
+and ``make check-views`` holds the models' clock-tree groups to the same figure. A chip SDC
+without the latency fails there (``make trial-models-bad``).
 
 What remains is largest in ``pfe`` at SS, and sets the bounds:
 

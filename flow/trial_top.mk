@@ -178,18 +178,26 @@ $(COMPARE_REPORTS): $(COMPARE_WRAPPER)
 	    | tee $(TRIAL_LOGS)/$(basename $(@F)).log
 	test -s $@
 
-$(TRIAL_DIR)/views_compare.rpt: $(COMPARE_REPORTS) $(TRIAL_LIMITS) flow/views_compare.py
-	$(VIEWS_COMPARE) --dir $(TRIAL_DIR) --limits $(TRIAL_LIMITS) > $@.new; status=$$?; \
+# The chip SDC's latency of each clock must equal the insertion that make views measured, within
+# the 0.1 ps to which the SDC writes it.
+COMPARE_INSERTION := --insertion $(call INSERTION_FILE,ss) $(call INSERTION_FILE,ff)
+
+$(TRIAL_DIR)/views_compare.rpt: $(COMPARE_REPORTS) $(TRIAL_LIMITS) flow/views_compare.py $(call INSERTION_FILE,ss) \
+  $(call INSERTION_FILE,ff)
+	$(VIEWS_COMPARE) --dir $(TRIAL_DIR) --limits $(TRIAL_LIMITS) $(COMPARE_INSERTION) > $@.new; status=$$?; \
 	mv $@.new $@; test $$status -eq 0 || { cat $@; exit 1; }
 
 # The comparison must fail on reports of the release 1.1.1 views, whose clock-tree groups and chip
 # SDCs moved clk inputs by 52 to 60 ps and the other ports by 6 to 16 ps, and on a port that only
 # the model times. It must stop on a missing report, an unparsed line, a wrong header and a port
-# count that differs from the lines.
+# count that differs from the lines. A chip SDC without the latency of mesh_clk at SS, and one whose
+# latency of clk at FF is 2 ps off the measured insertion, must fail as well.
 VIEWS_COMPARE_BAD := tests/cases/views_compare_bad
+BAD_INSERTION := --insertion $(VIEWS_COMPARE_BAD)/pfe_insertion_ss.txt $(VIEWS_COMPARE_BAD)/pfe_insertion_ff.txt
 
 views-compare-bad:
-	@out=$$($(VIEWS_COMPARE) --dir $(VIEWS_COMPARE_BAD) --limits signoff/pfe.limits.toml 2>&1); status=$$?; \
+	@out=$$($(VIEWS_COMPARE) --dir $(VIEWS_COMPARE_BAD) --limits signoff/pfe.limits.toml $(BAD_INSERTION) 2>&1); \
+	status=$$?; \
 	echo "$$out"; \
 	test $$status -eq 1 \
 	&& echo "$$out" | grep -q 'FAIL req_data\[20\] setup time at SS: model minus flat -55.6 ps, bound 12' \
@@ -200,22 +208,27 @@ views-compare-bad:
 	&& echo "$$out" | grep -q 'FAIL scan_out\[7\] early arrival at FF: model minus flat -6.8 ps, bound 3' \
 	&& echo "$$out" | grep -q 'FAIL pf_ready hold at FF: timed on the model alone' \
 	&& echo "$$out" | grep -q 'Held by case analysis: scan_en' \
-	&& echo "$$out" | grep -q 'views compare: 39 failures'
-	@out=$$($(VIEWS_COMPARE) --dir $(VIEWS_COMPARE_BAD)/unreadable --limits signoff/pfe.limits.toml 2>&1); status=$$?; \
+	&& echo "$$out" | grep -q 'FAIL mesh_clk insertion at SS: the chip SDC gives no latency, flat 204.0 ps' \
+	&& echo "$$out" | grep -q 'FAIL clk insertion at FF: chip SDC 140.7 ps, flat 138.7 ps, bound 0.1' \
+	&& echo "$$out" | grep -q 'views compare: 41 failures'
+	@out=$$($(VIEWS_COMPARE) --dir $(VIEWS_COMPARE_BAD)/unreadable --limits signoff/pfe.limits.toml \
+	    --insertion $(VIEWS_COMPARE_BAD)/pfe_insertion_ss.txt $(VIEWS_COMPARE_BAD)/missing_insertion_ff.txt 2>&1); \
+	status=$$?; \
 	echo "$$out"; \
 	test $$status -eq 1 \
 	&& echo "$$out" | grep -q 'unreadable/compare_model_ss.rpt line 4 not understood: port mesh_in\[24\]' \
 	&& echo "$$out" | grep -q 'unreadable/compare_model_ff.rpt is missing' \
 	&& echo "$$out" | grep -q 'unreadable/compare_flat_ss.rpt has no header of the flat method at SS' \
-	&& echo "$$out" | grep -q 'unreadable/compare_flat_ff.rpt holds 12 ports against a count of 13'
+	&& echo "$$out" | grep -q 'unreadable/compare_flat_ff.rpt holds 12 ports against a count of 13' \
+	&& echo "$$out" | grep -q 'missing_insertion_ff.txt is missing'
 	@echo "views-compare-bad: the comparison failed on the bad reports, as it must"
 
 # On the real views, the comparison must fail on views written the release 1.1.1 way: clock-tree
 # groups at the least and greatest register insertion, port delays at the bare budgets and a BUFx4
-# on each clock port. A chip SDC without its latency must pass, because under ideal clocks the
-# latency moves the port delays and the model's registers alike; checks/views.py rejects such an
-# SDC instead. Each copy is timed again on the models in a folder of its own, against the flat
-# reports of make trial-top.
+# on each clock port. A chip SDC without its latency must fail on the insertion of both clocks,
+# and on nothing else, because under ideal clocks the latency moves the port delays and the
+# model's registers alike. Each copy is timed again on the models in a folder of its own, against
+# the flat reports of make trial-top.
 TRIAL_BAD_DIR := $(TRIAL_DIR)/models_bad
 
 trial-models-bad: $(COMPARE_WRAPPER) $(foreach corner,ss ff,$(TRIAL_DIR)/compare_flat_$(corner).rpt)
@@ -232,7 +245,7 @@ trial-models-bad: $(COMPARE_WRAPPER) $(foreach corner,ss ff,$(TRIAL_DIR)/compare
 	            > $(TRIAL_BAD_DIR)/$$fault/model_$$corner.log 2>&1 || exit 1; \
 	    done; \
 	done
-	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/old --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
+	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/old --limits $(TRIAL_LIMITS) $(COMPARE_INSERTION) 2>&1); status=$$?; \
 	echo "$$out" > $(TRIAL_BAD_DIR)/old/views_compare.rpt; \
 	echo "$$out" | grep -E '^(FAIL|views compare)' | head -n 12; \
 	test $$status -eq 1 \
@@ -241,7 +254,12 @@ trial-models-bad: $(COMPARE_WRAPPER) $(foreach corner,ss ff,$(TRIAL_DIR)/compare
 	&& echo "$$out" | grep -Eq 'FAIL mesh_out\[[0-9]+\] (late|early) arrival at (SS|FF): model minus flat' \
 	&& echo "$$out" | grep -Eq 'FAIL hit_[a-z_]+(\[[0-9]+\])? (late|early) arrival at (SS|FF): model minus flat' \
 	&& echo "trial-models-bad: the comparison failed on views written the old way, as it must"
-	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/no-latency --limits $(TRIAL_LIMITS) 2>&1); status=$$?; \
+	@out=$$($(VIEWS_COMPARE) --dir $(TRIAL_BAD_DIR)/no-latency --limits $(TRIAL_LIMITS) $(COMPARE_INSERTION) 2>&1); \
+	status=$$?; \
 	echo "$$out" > $(TRIAL_BAD_DIR)/no-latency/views_compare.rpt; \
-	test $$status -eq 0 && cmp -s <(sed 1d $(TRIAL_DIR)/views_compare.rpt) <(echo "$$out" | sed 1d) \
-	&& echo "trial-models-bad: without the latency every port timed as with it"
+	echo "$$out" | grep -E '^(FAIL|views compare)'; \
+	test $$status -eq 1 \
+	&& echo "$$out" | grep -q 'FAIL clk insertion at SS: the chip SDC gives no latency' \
+	&& echo "$$out" | grep -q 'FAIL mesh_clk insertion at FF: the chip SDC gives no latency' \
+	&& echo "$$out" | grep -q 'views compare: 4 failures' \
+	&& echo "trial-models-bad: the comparison failed on chip SDCs without the latency, as it must"

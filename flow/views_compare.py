@@ -16,6 +16,8 @@ HEADER = re.compile(r"views compare: method (\w+) corner (\w+) sdc (\S+)")
 PORT = re.compile(r"port (\S+) (input|output) setup (-?\d+\.\d+|INF) hold (-?\d+\.\d+|INF)")
 CONSTANT = re.compile(r"port (\S+) (input|output) constant ([01])")
 COUNT = re.compile(r"ports (\d+)")
+INSERTION = re.compile(r"clock (\S+) insertion (none|-?\d+\.\d+)")
+CLOCKS = ("clk", "mesh_clk")
 
 # Each side of a port group, by the slack that it follows: a required setup time and a late
 # output arrival grow as the setup slack falls, a hold time grows and an early output arrival
@@ -116,6 +118,7 @@ def read_report(path, method, corner, problems):
         problems.append(f"{path} is missing")
         return None
     ports = {}
+    insertions = {}
     header = count = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if match := HEADER.fullmatch(line):
@@ -128,6 +131,8 @@ def read_report(path, method, corner, problems):
             ports[match[1]] = (match[2], {"constant": match[3]})
         elif match := COUNT.fullmatch(line):
             count = int(match[1])
+        elif match := INSERTION.fullmatch(line):
+            insertions[match[1]] = None if match[2] == "none" else float(match[2])
         else:
             problems.append(f"{path} line {number} not understood: {line}")
             return None
@@ -137,7 +142,40 @@ def read_report(path, method, corner, problems):
     if count is None or count != len(ports) or not ports:
         problems.append(f"{path} holds {len(ports)} ports against a count of {count}")
         return None
+    if method == "model":
+        missing = [clock for clock in CLOCKS if clock not in insertions]
+        if missing:
+            problems.append(f"{path} has no insertion line of {' '.join(missing)}")
+            return None
+        insertion_reports[corner] = insertions
     return ports
+
+
+def read_insertion(path, corner, problems):
+    """{clock: mean insertion} of one corner, as make views measured it flat."""
+    figures = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError:
+        problems.append(f"{path} is missing")
+        return None
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        try:
+            clock, table_corner, mean = fields[0], fields[1], float(fields[2])
+        except (IndexError, ValueError):
+            problems.append(f"{path} line {number} not understood: {line}")
+            return None
+        if table_corner == corner:
+            figures[clock] = mean
+    missing = [clock for clock in CLOCKS if clock not in figures]
+    if missing:
+        problems.append(f"{path} has no insertion of {' '.join(missing)} at {corner.upper()}")
+        return None
+    return figures
+
+
+insertion_reports = {}
 
 
 def compare(args):
@@ -148,6 +186,8 @@ def compare(args):
         for corner in CORNERS:
             path = Path(args.dir) / f"compare_{method}_{corner}.rpt"
             reports[method, corner] = read_report(path, method, corner, problems)
+    measured = {corner: read_insertion(path, corner, problems)
+                for corner, path in zip(CORNERS, args.insertion)}
     if not problems:
         for corner in CORNERS:
             model, flat = reports["model", corner], reports["flat", corner]
@@ -219,6 +259,20 @@ def compare(args):
                         failures.add(f"{name} {quantity} at {corner.upper()}: model minus flat "
                                      f"{difference:+.1f} ps, bound {bounds[direction]:g}")
     print(rule)
+    print()
+    print("Clock insertion: the chip SDC's latency against the mean register insertion that make views")
+    print(f"measured flat, bound {args.insertion_bound:g} ps")
+    print()
+    for corner in CORNERS:
+        for clock in CLOCKS:
+            latency, flat = insertion_reports[corner][clock], measured[corner][clock]
+            shown = "none" if latency is None else f"{latency:.1f} ps"
+            print(f"  {clock:<10}{corner.upper():<4}chip SDC {shown:<10} flat {flat:.1f} ps")
+            if latency is None:
+                failures.add(f"{clock} insertion at {corner.upper()}: the chip SDC gives no latency, flat {flat:.1f} ps")
+            elif abs(latency - flat) > args.insertion_bound:
+                failures.add(f"{clock} insertion at {corner.upper()}: chip SDC {latency:.1f} ps, flat {flat:.1f} ps, "
+                             f"bound {args.insertion_bound:g}")
     if untimed:
         print()
         print(f"No check reaches: {', '.join(untimed)}.")
@@ -249,6 +303,10 @@ def main():
     check.add_argument("--limits", required=True, help="the grade's locked limits file")
     check.add_argument("--input-bound", type=float, required=True, help="largest difference on an input, ps")
     check.add_argument("--output-bound", type=float, required=True, help="largest difference on an output, ps")
+    check.add_argument("--insertion", nargs=2, required=True, metavar=("SS", "FF"),
+                       help="insertion files of make views at SS and FF")
+    check.add_argument("--insertion-bound", type=float, default=0.1,
+                       help="largest difference of a clock's latency, ps")
     args = parser.parse_args()
     {"wrapper": wrapper, "degrade": degrade, "compare": compare}[args.command](args)
 

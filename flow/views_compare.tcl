@@ -72,6 +72,23 @@ foreach port [get_ports *] {
     incr ports
 }
 puts $report "ports $ports"
+
+# clock insertion
+# The chip SDC's latency places the copy's registers against the chip's own clock tree. It
+# cancels in the port checks above, so the comparison holds it against the insertion that make
+# views measured flat.
+if {$method eq "model"} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    foreach clock {clk mesh_clk} {
+        if {[regexp "\nset_clock_latency (\\S+) \\\[get_clocks \\{$clock\\}\\\]\n" $text -> latency]} {
+            puts $report [format "clock %s insertion %.2f" $clock $latency]
+        } else {
+            puts $report "clock $clock insertion none"
+        }
+    }
+}
 close $report
 file rename -force $report_file.new $report_file
 puts [format "views compare: %s %s, %d ports, took %d s" $method $corner $ports [expr {[clock seconds] - $start}]]
