@@ -223,7 +223,8 @@ check-placed-bad: $(PLACED_DEF)
 	&& echo "check-placed-bad: the check failed on the bad constraints, as it must"
 
 # The spare check must fail on a copy of the placed design with a gate taken from one cluster, the
-# clusters over one unit's flops removed, and one spare flop taken out of its chain.
+# tie-high cell from another, the clusters over one unit's flops removed, and one spare flop taken
+# out of its chain.
 SPARES_BAD_DB := $(FLOW_DIR)/$(DESIGN_NAME)_spares_bad.odb
 SPARES_BAD_EXPECTED := $(LOGS)/spares_bad_expected.txt
 

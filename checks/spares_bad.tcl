@@ -91,11 +91,11 @@ foreach cluster $removed {
     remove_cluster $cluster
 }
 set kept [lsort -integer [lmap cluster [dict keys $clusters] {expr {$cluster in $removed ? [continue] : $cluster}}]]
-if {[llength $removed] == 0 || [llength $kept] < 2} {
+if {[llength $removed] == 0 || [llength $kept] < 3} {
     error "spares bad: [llength $removed] clusters over $unit, [llength $kept] left"
 }
 
-# One kept cluster loses its XOR gate, another's second flop leaves its chain.
+# One kept cluster loses its XOR gate, and another's second flop leaves its chain.
 set short [lindex $kept 0]
 set gate [$block findInst spare_${short}_xor2_0]
 set nets [lmap name [list spare_${short}_high spare_${short}_low] {$block findNet $name}]
@@ -110,10 +110,20 @@ foreach net $nets {
 set loose [lindex $kept 1]
 bypass [$block findInst spare_${loose}_flop_1]
 
+# A third keeps only its tie-low cell, so its NAND2 and OAI22 inputs lose their level.
+set tieless [lindex $kept 2]
+set tie [$block findInst spare_${tieless}_tiehi_0]
+set net [$block findNet spare_${tieless}_high]
+$net setDoNotTouch 0
+$tie setDoNotTouch 0
+odb::dbInst_destroy $tie
+$net setDoNotTouch 1
+
 write_db $bad_db
 set channel [open $expected_file w]
 puts $channel "check: FAIL cluster $short has 0 xor2, not 1"
 puts $channel "check: FAIL $unit: second-nearest spare cluster "
 puts $channel "check: FAIL spare_${loose}_flop_1 is in no chain"
+puts $channel "check: FAIL cluster $tieless has 0 tiehi, not 1"
 close $channel
-puts "spares bad: [llength $removed] clusters around the middle of $unit removed, xor2 of cluster $short removed, spare_${loose}_flop_1 out of its chain"
+puts "spares bad: [llength $removed] clusters around the middle of $unit removed, xor2 of cluster $short removed, spare_${loose}_flop_1 out of its chain, tiehi of cluster $tieless removed"
