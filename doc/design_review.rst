@@ -534,3 +534,95 @@ RTL, listed as DR-25.
      - The cases pass on the release 1.1.1 RTL. They fail on release 1.1, and on the first
        fix (f6a9115), which left out only later allocations because the copy loads one edge
        after beat 0 is sampled.
+
+
+Review of release 1.2
+=====================
+
+The plan for release 1.2 (spare cells for metal-only changes, the sticky ``STATUS`` bit at
+0x05 as the first such change in release 1.2.1, and timing models that agree with flat timing
+under the chip SDCs) was reviewed against the requirements and the plan, across ordinary
+operation, mode changes and budgets. Three serious and two minor faults were shown, all in the
+spare-cell part, and the plan was corrected before the layout was changed. No fault was shown
+in the part on the views. The wire delay in DR-28 was an estimate at the review, and the
+specification derives it again (Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 20 22 21
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-26
+     - Spare flops left out of the chains break full scan once used. In release 1.2.1
+       ``STATUS`` becomes a working register that no chain reaches, so after shift its value
+       and the gates that set, clear and read it cannot be observed, and an exception written
+       for unused spares would cover a live register.
+     - serious
+     - Spare flops are the design's scan flop, leaves of the ``clk`` tree, stitched into
+       chains 0 to 5 with their data inputs tied, so a change rewires data and output only.
+     - ``make scan-shift`` through every chain with the spares in, on the placed and the
+       signed netlists; the spare flops per chain in the placed-design check and its failure
+       on a flop taken out of its chain (``make check-spares-bad``).
+     - Chains 0 to 5 hold 105, 93, 135, 69, 137 and 151 spare flops in ``pfe`` and 113, 94,
+       129, 67, 149 and 135 in ``pfe_1000``, chains 6 and 7 none, so each ``clk`` chain holds
+       1,434 or 1,435 flops. ``make scan-shift`` passes through all eight chains on the placed
+       and the signed netlists of both grades, and the check fails on the flop taken out of its
+       chain.
+   * - DR-27
+     - The sizing case held that every earlier fix was a few gates and at most one register.
+       DR-17 added 66 flops, DR-18 eight compares and a one-hot select, DR-19 reworked 476
+       endpoints. About 30 clusters of 14 cells on a 25 um grid hold about 30 flops in all,
+       so a change of DR-17's size cannot be made in metal, and ``STATUS`` alone fills a
+       cluster.
+     - serious
+     - The specification states the class that metal serves (up to about six flops and
+       twenty gates in one unit of the controller logic, or two smaller changes there) and
+       which changes need new base layers, and derives the cluster mix and count from it,
+       denser near the staging, tracker, issue unit and stream table.
+     - The specification (Spare cells); the count by kind and by cluster in the placed-design
+       check and its failure on a cluster with a kind missing; release 1.2.1's change made
+       from the spares.
+     - Clusters of 15 cells (three flops, ten gates and a tie pair), 230 in ``pfe`` and 229 in
+       ``pfe_1000``, so two clusters hold the class. They add 3,450 and 3,435 cells, 2.4% of the
+       core and three points of utilization after placement. The check fails on a cluster
+       without its XOR2. Release 1.2.1's change is not made yet.
+   * - DR-28
+     - At 1.0 GHz a spare about 25 um away costs more than the margin. About 50 um of added
+       M2 or M3 and one spare gate on a tapped net take roughly 50 to 60 ps at SS, where the
+       binding groups keep about +42 ps, so a mended endpoint would fail in ``pfe_1000`` and
+       pass in ``pfe``. ``STATUS``'s set condition sits in the staging logic.
+     - serious
+     - A reach of about 10 um in those units and about 25 um elsewhere, x2 spares where the
+       netlists use that drive, set conditions tapped at register outputs (``STATUS`` set one cycle
+       late), and every metal-only change timed at SS on both grades.
+     - The reach per unit region in the placed-design check and its failure on a region out of
+       reach; setup of both grades after the release 1.2.1 change.
+     - On the signed layouts of both grades the second-nearest cluster lies at most 10.0 um
+       from a flop of the four units (limit 10.8 um) and 10.5 um from any other (limit
+       21.6 um). The check fails when the clusters around the tracker are removed (23.8 um).
+       Inverters, NOR2, XOR2 and buffers are x2, and NAND2, AOI22 and OAI22 x1, the drives that
+       the netlists use. The wire cost is still an estimate, since no change has been routed or
+       timed, and the setup after the change belongs to release 1.2.1.
+   * - DR-29
+     - ``STATUS`` had no reset term. Spare flops have no reset, so a read of 0x05 after a
+       controller reset could return 1.
+     - minor
+     - Gate its data with the synchronized controller reset and count that gate.
+     - A testbench read of 0x05 in the first cycles after each controller reset, in release
+       1.2.1.
+     - Belongs to release 1.2.1, with the ``STATUS`` change itself. Nothing of it is in
+       release 1.2.
+   * - DR-30
+     - One tie cell gives a cluster only one level. With tie-low alone a NAND2 or the AND side
+       of an AOI22 cannot be used with one input, and tie-high alone blocks NOR2 and OAI22.
+     - minor
+     - A tie-high and a tie-low cell in each cluster.
+     - The placed-design check's count by kind, which fails on a cluster without one of them.
+     - Every cluster of both grades has its own tie-high cell (on the NAND2 and OAI22 inputs)
+       and tie-low cell (on every other input), and the check fails on a cluster whose tie-high
+       cell was removed.
