@@ -9,19 +9,19 @@ pfe,bench_hit_line_rate_sp3_pct,50
 pfe,bench_hit_line_rate_sp4_pct,50
 pfe,bench_hit_line_rate_sp5_pct,50
 pfe,bench_lookup_rate_pct,100
-pfe,cell_area_um2,6437.36
+pfe,cell_area_um2,7043.35
 pfe,core_area_um2,22162.6
 pfe,die_area_um2,23554
 pfe,excepted_endpoints,8
 pfe,exceptions,6
-pfe,hold_slack_ns,0.014864
+pfe,hold_slack_ns,0.014643
 pfe,max_delays_ns,1
 pfe,period_ns,1.111
-pfe,power_mw,55.238
-pfe,setup_slack_ns,0.136689
+pfe,power_mw,56.1753
+pfe,setup_slack_ns,0.121655
 pfe,synth_cells,28224
-pfe,timed_endpoints,37264
-pfe,wire_length_um,376065
+pfe,timed_endpoints,38644
+pfe,wire_length_um,385136
 pfe_1000,bench_cycles,4122
 pfe_1000,bench_fill_line_rate_pct,50
 pfe_1000,bench_hit_latency_cycles,5
@@ -32,16 +32,16 @@ pfe_1000,bench_hit_line_rate_sp3_pct,50
 pfe_1000,bench_hit_line_rate_sp4_pct,50
 pfe_1000,bench_hit_line_rate_sp5_pct,50
 pfe_1000,bench_lookup_rate_pct,100
-pfe_1000,cell_area_um2,6405.8
+pfe_1000,cell_area_um2,6940.07
 pfe_1000,core_area_um2,22162.6
 pfe_1000,die_area_um2,23554
 pfe_1000,excepted_endpoints,8
 pfe_1000,exceptions,6
-pfe_1000,hold_slack_ns,0.01503
+pfe_1000,hold_slack_ns,0.015038
 pfe_1000,max_delays_ns,1
 pfe_1000,period_ns,1
-pfe_1000,power_mw,57.8957
-pfe_1000,setup_slack_ns,0.048205
+pfe_1000,power_mw,59.0897
+pfe_1000,setup_slack_ns,0.062464
 pfe_1000,synth_cells,28136
-pfe_1000,timed_endpoints,37264
-pfe_1000,wire_length_um,369848
+pfe_1000,timed_endpoints,38638
+pfe_1000,wire_length_um,393073
