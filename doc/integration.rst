@@ -287,8 +287,8 @@ and 8 ps late, as well as left in step. ``flow/trial_top_compare.py`` takes the 
 grade's limits file, never from the SDC, and checks both ports on both sides against each
 copy's mean register clock.
 
-On the release 1.1.1 views every check is met at every offset, and models and flat agree within
-1.5 ps (``runs/release_1_1_1.rst``):
+On the release 1.2 views every check is met at every offset, and models and flat agree within
+1.0 ps on the mesh paths (``runs/release_1_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -298,23 +298,23 @@ On the release 1.1.1 views every check is met at every offset, and models and fl
      - ``pfe``
      - ``pfe_1000``
    * - setup slack at SS
-     - +596.3 ps
-     - +568.4 ps
+     - +598.4 ps
+     - +553.8 ps
    * - hold slack at SS and FF
-     - +55.5 ps (FF)
-     - +64.5 ps (FF)
+     - +62.4 ps (FF)
+     - +62.8 ps (FF)
    * - west ``mesh_out`` after its clock, at most 320 ps
-     - 170.9 ps
-     - 230.4 ps
+     - 184.6 ps
+     - 233.1 ps
    * - east ``mesh_in`` after its clock, at most 350 ps
-     - 200.8 ps
-     - 260.4 ps
+     - 214.6 ps
+     - 263.1 ps
    * - west ``mesh_out`` after its clock, at least 8 ps
-     - 37.7 ps (FF)
-     - 45.6 ps (FF)
+     - 44.0 ps (FF)
+     - 43.0 ps (FF)
    * - east ``mesh_in`` after its clock, at least 0 ps
-     - 29.7 ps (FF)
-     - 37.6 ps (FF)
+     - 36.0 ps (FF)
+     - 35.0 ps (FF)
 
 Flat timing needs one SPEF in which each net that crosses a copy's edge is whole. Read with
 ``read_spef -path`` for each copy beside the top's SPEF, such nets were timed without their
@@ -338,15 +338,15 @@ The pins of two abutted copies meet pin to pin, so the wire is under 1 ps and th
 -30 to +8 ps. Register clocks count from the chip's ``mesh_clk`` at each copy's port plus the
 copy's own insertion (table below). Copies of one grade have the same insertion, so they may
 abut whenever the chip's tree delivers ``mesh_clk`` to their ports within the window. The two
-grades do not: in release 1.1.1 ``pfe`` has 36.8 ps more ``mesh_clk`` insertion than
-``pfe_1000`` at SS and 23.6 ps more at FF. With both ports clocked at once, a ``pfe`` copy west
-of a ``pfe_1000`` copy sees the east clock 36.8 ps early at SS and misses setup by about 7 ps,
-and a ``pfe_1000`` copy west of a ``pfe`` copy sees it 23.6 ps late at FF and misses hold by
-about 16 ps. A mesh row should therefore hold one grade. Where grades must be mixed, the chip's
-tree has to delay the ``pfe_1000`` copy's ``mesh_clk`` port so that the register clocks fall
-within the window at SS and at FF alike. For a row in which ``pfe_1000`` copies have ``pfe``
-neighbours on both sides, that delay must lie between 28.8 and 44.8 ps at SS and between 15.6
-and 31.6 ps at FF. Each grade's tree is rebuilt with its layout, so these differences
+grades do not: in release 1.2 ``pfe_1000`` has 12.8 ps more ``mesh_clk`` insertion than
+``pfe`` at SS and 10.3 ps more at FF (in release 1.1.1 it had 36.8 and 23.6 ps less). With both
+ports clocked at once, a ``pfe_1000`` copy east of a ``pfe`` copy sees its clock 12.8 ps late at
+SS and 10.3 ps late at FF, past the 8 ps of the hold side, while the other order stays within
+the window. A mesh row should therefore hold one grade. Where grades must be mixed, the chip's
+tree has to delay the ``pfe`` copies' ``mesh_clk`` ports so that the register clocks fall within
+the window at SS and at FF alike. For a row in which ``pfe_1000`` copies have ``pfe``
+neighbours on both sides, that delay must lie between 4.8 and 20.8 ps at SS and between 2.3
+and 18.3 ps at FF. Each grade's tree is rebuilt with its layout, so these differences
 belong to this release's layouts and must be taken again from the table below for another.
 
 The functional chip SDCs of every corner (``pfe_chip_{ss,tt,ff}.sdc``) carry the same output
@@ -356,7 +356,7 @@ neighbour's budget too. The shift SDCs keep 40% of the 10 ns shift period.
 ``make trial-top`` checks the rule. It takes both 350 ps budgets and their ``-min`` values from
 the specification's limits, not from the SDC, and times the mesh paths between the copies on the
 models and flat, setup at SS and hold at SS and FF, with the east copy's clock moved to each end
-of the window. Both grades meet it in release 1.1.1 (see Two copies side by side).
+of the window. Both grades meet it in release 1.2 (see Two copies side by side).
 
 Clock insertion
 ---------------
@@ -365,8 +365,9 @@ Clock insertion
 functional model's session of each corner, on the signed layout with its parasitics and without
 a driving cell at the port. Each pin counts midway between its early and late arrival under the
 block's 5% derates, as the port budgets count it, and the SRAMs' clock pins are left out. The
-figures below are those of the release 1.1.1 layouts (``runs/release_1_1_1.rst``), mean, least
-and greatest in ps, over 7,922 register pins of ``clk`` and 642 of ``mesh_clk``. Each grade's
+figures below are those of the release 1.2 layouts (``runs/release_1_2.rst``), mean, least
+and greatest in ps, over 8,612 register pins of ``clk`` in ``pfe`` and 8,609 in ``pfe_1000``
+(the spare flops included) and 642 of ``mesh_clk``. Each grade's
 tree is its own, so the chip takes the figures of the grade that it places.
 
 .. list-table::
@@ -379,40 +380,40 @@ tree is its own, so the chip takes the figures of the grade that it places.
      - ``pfe_1000``
    * - ``clk``
      - SS
-     - 236.9 (219.6 to 256.0)
-     - 223.0 (206.9 to 241.9)
+     - 219.4 (207.0 to 239.1)
+     - 213.5 (195.3 to 225.1)
    * - ``clk``
      - TT
-     - 174.5 (163.0 to 187.6)
-     - 164.1 (153.0 to 180.4)
+     - 161.7 (149.8 to 177.1)
+     - 156.8 (145.0 to 164.6)
    * - ``clk``
      - FF
-     - 138.7 (127.8 to 153.0)
-     - 130.6 (120.4 to 146.6)
+     - 128.7 (116.5 to 141.5)
+     - 124.5 (113.4 to 131.6)
    * - ``mesh_clk``
      - SS
-     - 204.0 (199.1 to 207.6)
-     - 167.2 (164.1 to 169.1)
+     - 169.5 (163.7 to 175.8)
+     - 182.3 (177.3 to 184.8)
    * - ``mesh_clk``
      - TT
-     - 156.1 (153.3 to 158.5)
-     - 127.9 (123.3 to 131.9)
+     - 129.1 (124.3 to 134.5)
+     - 140.3 (132.2 to 141.9)
    * - ``mesh_clk``
      - FF
-     - 128.7 (126.5 to 130.5)
-     - 105.1 (99.5 to 110.2)
+     - 105.5 (99.3 to 112.5)
+     - 115.8 (105.9 to 117.9)
 
 The same table stands in the header of every chip SDC, followed by the mean early and late
 arrival at its own corner. Each ideal clock carries the mean of its file's corner as latency (at
-SS in ``pfe`` 236.9 ps on ``clk`` and 204.0 ps on ``mesh_clk``), and the timing models'
+SS in ``pfe`` 219.4 ps on ``clk`` and 169.5 ps on ``mesh_clk``), and the timing models'
 clock-tree groups hold the same mean.
 
 The block's own constraints count each port delay from one reference register near the mean,
 and OpenSTA takes that register's late clock arrival on setup paths and its early arrival on hold
 paths. The chip SDCs keep that convention against the single latency, so each setup delay is
 moved by the late mean less the mean and each hold delay by the mean less the early mean, later
-for inputs and earlier for outputs. At SS in ``pfe`` that is 17.9 ps each way on ``clk`` and
-13.3 and 13.2 ps on ``mesh_clk``, so ``mesh_in`` is given 363.3 ps instead of 350 and -13.2 ps
+for inputs and earlier for outputs. At SS in ``pfe`` that is 17.1 and 17.2 ps on ``clk`` and
+11.3 and 11.4 ps on ``mesh_clk``, so ``mesh_in`` is given 361.3 ps instead of 350 and -11.4 ps
 instead of 0.
 
 Points for the chip's flow:
@@ -517,8 +518,10 @@ What remains is largest in ``pfe`` at SS, and sets the bounds:
 
 The models are therefore optimistic on the inputs, by up to 4 ps on most ports and 11 ps on the
 longest input wires at SS (``fill_*`` hold in ``pfe``), and within 2 ps on the outputs, mostly
-pessimistic. In ``pfe_1000`` every group agrees within 3.5 ps. A chip that meets an input budget
-on the models by less than 12 ps should confirm it flat.
+pessimistic. In ``pfe_1000`` every group agrees within 3.5 ps. These figures come from the
+release 1.1.1 layouts with the new views. On the release 1.2 layouts the largest differences are
+4.5 ps on an input and 1.3 ps on an output in ``pfe``, and 2.9 and 1.6 ps in ``pfe_1000``. A chip
+that meets an input budget on the models by less than 12 ps should confirm it flat.
 
 
 Clocks

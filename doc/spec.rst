@@ -1610,7 +1610,7 @@ own. Since the flops of the four units spread over nearly the whole core, almost
 belongs to the dense lattice.
 
 The script ``flow/spares.tcl`` places the clusters after the first global placement and before
-the chains are stitched. The counts of commit ``9794ff2``, built through the ECO round,
+the chains are stitched. The counts of the release 1.2 layouts (commit ``e3a45ba``),
 are:
 
 .. list-table::

@@ -26,6 +26,8 @@ fae7bea    ECO         +46.2 (1 ns)   0           +15.0     none        0       
 9796ab3    ECO         +60.6 (1 ns)   0           +15.0     none        0         --     --       release_1_1_1.rst (pfe_1000, SDC only)
 595d9df    ECO         +136.7         0           +14.9     none        0         42004  6,437    release_1_1_1.rst (pfe, SIGNOFF PASS)
 595d9df    ECO         +48.2 (1 ns)   0           +15.0     none        0         41994  6,406    release_1_1_1.rst (pfe_1000, SIGNOFF PASS)
+e3a45ba    ECO         +121.7         0           +14.6     none        0         46901  7,043    release_1_2.rst (pfe, SIGNOFF PASS)
+e3a45ba    ECO         +62.5 (1 ns)   0           +15.0     none        0         45433  6,940    release_1_2.rst (pfe_1000, SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the

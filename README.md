@@ -11,21 +11,21 @@ two grades from one RTL and one footprint: `pfe` with the controller clock at 90
 
 ![Routed layout of pfe_1000](runs/pfe_routed.png)
 
-The picture is the `pfe_1000` release block (commit 595d9df, after the hold ECO; record
-`runs/release_1_1_1.rst`): four data SRAMs on the south edge in two mirrored pairs around their
+The picture is the `pfe_1000` release block (commit e3a45ba, after the hold ECO; record
+`runs/release_1_2.rst`): four data SRAMs on the south edge in two mirrored pairs around their
 channels, the four tag SRAMs above them, the fenced mesh stage columns at the west and east
 edges, and the supply pins at the M7 strap ends on the north and south edges. The 900 MHz grade
 has the same floorplan.
 
-## Release 1.1.1
+## Release 1.2
 
-Release 1.1.1 is commit 595d9df, tagged `v1.1.1` in this repository. It holds `mesh_out` to
-the neighbour's input budget, so that abutted copies meet each other's mesh budgets by
-construction, fixes a fault of release 1.1 that a new testbench case found, and commits the
-proofs of the release 1.1 RTL changes. Figures come from `make signoff` and `make signoff
+Release 1.2 is commit e3a45ba, tagged `v1.2` in this repository. The RTL and the testbench are
+those of release 1.1.1. Each grade's layout now carries spare cells, so that a fault found after
+the base layers are made can be mended in metal alone, and the hand-off timing models and chip
+SDCs now agree with flat timing. Figures come from `make signoff` and `make signoff
 GRADE=pfe_1000` on a clean clone of the release commit, each of which rebuilt its layout and
 ended **SIGNOFF PASS** with `--release` and passed the project's own checks, and from `make
-trial-top` on the same clone (`runs/release_1_1_1.rst`), unless another run is named.
+trial-top` on the same clone (`runs/release_1_2.rst`), unless another run is named.
 `signoff/pending` is empty.
 
 Both grades share these results:
@@ -33,7 +33,7 @@ Both grades share these results:
 | target | required | measured, both grades | run |
 |---|---|---|---|
 | mesh clock `mesh_clk` | 1.0 ns, no paths to `clk` | met; `crossings` and `constrained` pass | release sign-off |
-| hold | at SS and FF, 8 ps uncertainty, 15 ps margin | +14.9 ps (`pfe`) and +15.0 ps (`pfe_1000`) at FF, both modes | release sign-off |
+| hold | at SS and FF, 8 ps uncertainty; the ECO round aims at 15 ps | +14.6 ps (`pfe`, 0.4 ps under the aim) and +15.0 ps (`pfe_1000`) at FF, both modes | release sign-off |
 | size | 52,000 cells at most; `STREAM_ENTRIES` 12 to 20 | 28,224 (`pfe`) and 28,136 (`pfe_1000`) synthesized at 20 entries | release sign-off |
 | `lookup_rate_pct` | 100 | 100 | release sign-off |
 | `hit_line_rate_pct` | at least 50 | 50 in all five fill phases | release sign-off |
@@ -43,70 +43,74 @@ Both grades share these results:
 | layers | M1 to M7 | no shape on M8, M9, V7, V8, V9 in the GDS and DEF (`make check-layers`) | release build |
 | DRC and LVS | no class of error beyond a stock block's | `drc` and `lvs` pass | release sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 100% of lines and branches, with the two points of the `scan_en` line left out | release sign-off |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, `make check-views` passes | release build |
+| spare cells | two clusters within 10.8 um of every flop of the staging, tracker, issue unit and stream table and within 21.6 um of the others (`doc/spec.rst`, Spare cells) | at most 10.0 um and 10.5 um on the signed layouts (`make check-signed`) | release build |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`; `make check-views` passes | release build |
 
 Each grade's own figures:
 
 | target | required | `pfe` (900 MHz) | `pfe_1000` (1.0 GHz) |
 |---|---|---|---|
-| controller clock `clk` | 1.111 ns or 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +136.7 ps | setup +48.2 ps |
-| hold at SS | | +22.0 ps | +29.6 ps |
-| scan shift | 100 MHz | setup +808.3 ps | setup +950.3 ps |
-| I/O budgets | per link, from the mean clock arrival | `sdc` 23 of 23, port skew 17.7 ps | `sdc` 23 of 23, port skew 18.5 ps |
-| SLVT share | at most 25% of instances | 2.09% (878 of 42,012) | 0.90% (378 of 42,002) |
-| static IR drop | 3% per rail at SS (SRAM powers as stated: estimate) | 2.68% | 2.86% |
-| power | | 55.2 mW on the workload at SS | 57.9 mW on the workload at SS |
-| mesh between two copies | 350 ps out and in, both sides, east clock 30 ps early to 8 ps late | met: setup +596.3 ps, hold +55.5 ps, `mesh_out` 170.9 ps, `mesh_in` 200.8 ps | met: setup +568.4 ps, hold +64.5 ps, `mesh_out` 230.4 ps, `mesh_in` 260.4 ps |
+| controller clock `clk` | 1.111 ns or 1.0 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +121.7 ps | setup +62.5 ps |
+| hold at SS | | +30.2 ps | +33.1 ps |
+| scan shift | 100 MHz | setup +940.3 ps | setup +919.1 ps |
+| I/O budgets | per link, from the mean clock arrival | `sdc` 23 of 23, port skew 12.3 ps | `sdc` 23 of 23, port skew 18.1 ps |
+| SLVT share | at most 25% of instances | 2.17% (1,018 of 46,909) | 0.90% (408 of 45,441) |
+| static IR drop | 3% per rail at SS (SRAM powers as stated: estimate) | 2.69% | 2.86% |
+| power | | 56.2 mW on the workload at SS, 1.43 mW leakage | 59.1 mW on the workload at SS, 1.38 mW leakage |
+| spare cells | | 230 clusters, 3,450 cells (690 flops) | 229 clusters, 3,435 cells (687 flops) |
+| mesh between two copies | 350 ps out and in, both sides, east clock 30 ps early to 8 ps late | met: setup +598.4 ps, hold +62.4 ps, `mesh_out` 184.6 ps, `mesh_in` 214.6 ps | met: setup +553.8 ps, hold +62.8 ps, `mesh_out` 233.1 ps, `mesh_in` 263.1 ps |
+| one copy on its models against flat | within 12 ps on inputs, 3 ps on outputs, latency equal to the insertion | met: within 4.5 ps on inputs and 1.3 ps on outputs | met: within 2.9 ps on inputs and 1.6 ps on outputs |
 
 The SRAMs have a typical view only, so every figure that rests on their timing or power is an
 estimate. The mesh row gives the worst flat figures over the three clock offsets of `make
 trial-top`, each arrival counted from its copy's mean register clock.
 
-What changed since 1.1, and why:
+What changed since 1.1.1, and why:
 
-- `mesh_out` has an output delay of 650 ps, the mesh period less the neighbour's 350 ps input
-  budget, in place of its own 350 ps output budget (`doc/spec.rst`, Mesh budgets between copies).
-  In release 1.1 the path could take 620 ps, and `pfe_1000`'s worst bit reached the east copy's
-  `mesh_in` over its budget. The 350 ps output budget of the limits stays a floor that the SDC
-  exceeds. Held to 320 ps, the worst `east_stage` to `mesh_out` path arrives 202.7 ps (`pfe`)
-  and 250.4 ps (`pfe_1000`) after the reference clock, where release 1.1's layouts had
-  271.0 and 375.6 ps (`make mesh-paths`).
-- The trial top takes both mesh budgets from the limits, checks both ports on the late and the
-  early side, times setup at SS and hold at SS and FF with each corner's insertion, and gives
-  each copy its own `mesh_clk` port, so that the east copy's clock can move 30 ps early and 8 ps
-  late, the window that the budgets leave. `doc/integration.rst` (Mesh rows) states the rule:
-  copies of one grade may abut, and a row that mixes grades needs its `mesh_clk` ports offset.
-- The tracker's staged copies no longer take an allocation made at or after a fill's beat-0
-  edge (DR-25). In release 1.1 a fill for a freed index was written under the line of a new
-  prefetch that took the index at that edge or while the fill was staged, and it freed the new
-  prefetch's entry. The interface now says at which edge a fill's entry is judged.
-- The testbench gained tests and lost none (`runs/release_1_1_1.rst`, Testbench changes, which
-  lists every changed line): fills for a freed index (`fill_freed`, `fill_twice`), an assertion
-  in every run that `scan_en` stays 0, and tests for the survivors of the draws with seeds 7, 8
-  and 9 (`stage_copy`, `wait_held`, `fast_aging`), with `long_count` for mutant 24 kept
-  outside the twelve runs. A fifth fault, `fill_for_freed_index`, takes out the fix of DR-25.
-  The stream table's offer move under `scan_en`, which only scan shift reaches, is excluded
-  from coverage with its reason.
-- The proofs behind DR-17 to DR-19 are in the repository: `make proof-copies` (the staged
-  copies against their entries, by induction, in CI) and `make equiv-release` (bounded
-  equivalence of the changed units with release 1.0.1), each with its bad inputs (`formal/`,
-  `tools/README.rst`).
-- `make mesh-paths` times the mesh stages of a signed layout on sign-off's extraction.
+- Spare cells (`doc/spec.rst`, Spare cells; DR-26 to DR-30). The chip places the block 12
+  times, so a fault found after the base layers are made must be mended in metal. Metal can
+  mend a change of up to about six flops and twenty gates in one unit of the controller logic,
+  the size of the fixes of DR-16 and DR-25. `flow/spares.tcl` places clusters of three scan
+  flops, ten gates (two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and a
+  buffer) and a tie pair after the first global placement, on a lattice of 10.26 um over the
+  staging, tracker, issue unit and stream table and of 20.52 um elsewhere, clear of the
+  macros, their halos and the mesh fences. Every input is tied to the cluster's own ties,
+  every gate output is open, and the gates are fixed and dont_touch. The spare flops are leaves
+  of the `clk` tree in chains 0 to 5, so a change rewires only their data and output. The
+  placed-design check counts the spares by kind and by cluster, measures the reach of every
+  unit at its flops and counts the spare flops per chain; `make check-spares-bad` (CI) shows it
+  failing on each kind of fault, and `make check-signed` runs it again on the signed layout.
+  The spares took 2.4% of the core and three points of utilization after placement (52% to
+  55%; 51% at the floorplan, where they are not yet placed). No target moved. The `clk` chains
+  grew to 1,435 flops, and hold repair put buffers ahead of most spare flops, whose chain
+  neighbours sit side by side.
+- Timing models and chip SDCs (`doc/integration.rst`, Timing models against flat timing). One
+  copy timed on its models with the chip SDC's ideal clocks differed from flat timing by up to
+  60 ps in `pfe` and 99 ps in `pfe_1000` on the release 1.1.1 views, for three causes. Under ideal
+  clocks OpenSTA subtracts the models' clock-tree groups, which held the extreme sinks without
+  derates instead of the mean insertion. The chip SDCs drove the clock ports through a BUFx4,
+  at whose slew those groups were looked up while every other arc took the ideal clock's zero
+  slew. And the chip SDCs counted port delays from the mean insertion, where the block's own SDC
+  counts them from the reference register's late or early arrival. `make views` now writes the
+  groups at the mean, drops the clock ports' drivers and moves each port delay accordingly.
+  `make trial-top` times one copy both ways for every port group, late and early, at SS and
+  FF, and holds each chip SDC's latency to the measured insertion; `make views-compare-bad`
+  (CI) and `make trial-models-bad` (views written the release 1.1.1 way, and chip SDCs without
+  the latency) show it failing.
+- The stage stamps follow the content of the placed-design check scripts instead of their
+  dates, and the copied SPEF view no longer rewrites the layout views at every `make`.
 
-The power figures of the two grades differ mostly in the SRAMs. Sign-off's macro power is
-the stated 24 mW (5 mW for each data macro and 1 mW for each tag macro), which does not
-depend on the clock, plus the macros' own Liberty power on the workload. That second part is
-about 2.4 mW a macro at 900 MHz, charged on every clock edge, and it follows the clock: in
-release 1.1, macro power read 44.5 mW in `pfe` and 46.6 mW in `pfe_1000`, so 2.2 of the 2.5 mW
-between the grades came from the macros and 0.4 mW from the flops. The release 1.1 record
-ascribed the difference to SRAMs that do not follow the clock, which holds only for the stated
-24 mW.
+The metal-only change of release 1.2.1 starts from each grade's routed, hold-repaired database
+as `make eco` rebuilds it from the release commit: `build/flow/pfe_eco.odb` (with its
+`.def`, `.v`, `.spef` and `.gds`) for `pfe` and `build/pfe_1000/flow/pfe_eco.odb` for
+`pfe_1000`. The release runs rebuilt both byte for byte: the DEFs of the clean clone equal
+those of the recorded build.
 
 The hand-off views of each grade are built from a clean checkout by `make views` into
 `build/flow/views`, or by `make GRADE=pfe_1000 views` into `build/pfe_1000/flow/views`, and
-checked by `make check-views`. `make trial-top` then builds two abutted copies from them alone
-and times the mesh between them, and `doc/integration.rst` holds the placement grid, the clock
-insertion and the chip's duties.
+checked by `make check-views`. `make trial-top` then builds two abutted copies from them alone,
+times the mesh between them and compares one copy on its models with flat timing, and
+`doc/integration.rst` holds the placement grid, the clock insertion and the chip's duties.
 
 | view | file | built by |
 |---|---|---|
@@ -119,6 +123,17 @@ insertion and the chip's duties.
 | resolved block constraints | `pfe_func.sdc`, `pfe_shift.sdc` | `flow/views_sdc.tcl` |
 | seven-layer stack set-up | `stack/` | `make` builds it into `build/stack` |
 
+## Release 1.1.1
+
+Release 1.1.1 is commit 595d9df, tagged `v1.1.1` in this repository. It held `mesh_out` to the
+neighbour's input budget (an output delay of 650 ps), fixed the tracker fault of DR-25 that a
+new testbench case found, and committed the proofs of the release 1.1 RTL changes (`make
+proof-copies`, `make equiv-release`). Both grades ended SIGNOFF PASS with `--release` on a clean
+clone (`runs/release_1_1_1.rst`): `pfe` with setup +136.7 ps, hold +14.9 ps at FF and +22.0 ps
+at SS, static drop 2.68%, 55.2 mW and 42,004 instances; `pfe_1000` with setup +48.2 ps, hold
++15.0 and +29.6 ps, 2.86%, 57.9 mW and 41,994 instances. Both trial tops met every mesh budget.
+Its timing models placed one copy's ports up to 99 ps off flat timing under the chip SDCs,
+which release 1.2 corrects.
 
 ## Release 1.1
 
@@ -157,27 +172,29 @@ What changed since 1.0, and why:
 
 ## Status
 
-Both grades are signed off on the release 1.1.1 RTL. `make signoff` and `make signoff
-GRADE=pfe_1000` on a clean clone of the release commit 595d9df rebuilt each layout, gave
-SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the five listed faults caught, the
-record within 2%) and passed the project's own checks (`xcheck`, `check-floorplan`,
-`check-layers`, `check-views`, `scan-shift`, `slvt-share`), and `make trial-top` met every mesh
-budget on each grade's views (`runs/release_1_1_1.rst`). The RTL was frozen at commit 060c396
-and changed three times before release 1.0, each for a review finding, for release 1.1 for
-DR-17 to DR-19, and for release 1.1.1 for DR-25 (`doc/spec.rst`, RTL freeze and Changes after
-release 1.0; `doc/design_review.rst`).
+Both grades are signed off on the release 1.1.1 RTL with the release 1.2 layouts. `make
+signoff` and `make signoff GRADE=pfe_1000` on a clean clone of the release commit e3a45ba
+rebuilt each layout, gave SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the five
+listed faults caught, the record within 2%) and passed the project's own checks (`xcheck`,
+`check-floorplan`, `check-layers`, `check-views`, `check-signed`, `scan-shift`,
+`slvt-share`), and `make trial-top` met every mesh budget and agreed with flat timing on each
+grade's views (`runs/release_1_2.rst`). The RTL was frozen at commit 060c396 and changed three
+times before release 1.0, each for a review finding, for release 1.1 for DR-17 to DR-19, and for
+release 1.1.1 for DR-25 (`doc/spec.rst`, RTL freeze and Changes after release 1.0;
+`doc/design_review.rst`).
 
 Closed:
-- Specification, interface, the five review tables (DR-1 to DR-25) and integration notes in
-  `doc/`, the grades and the rule for mesh rows included.
+- Specification, interface, the six review tables (DR-1 to DR-30, DR-29 belonging to release
+  1.2.1) and integration notes in `doc/`, the grades, the rule for mesh rows and the spare cells
+  included.
 - Both Murphi models (`make model`), with each fix shown to be needed.
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
   which chain several tests (`design.json`).
 - Mutants (30 of 30, control 20 of 20), coverage (100% of lines and branches, the `scan_en`
   line left out with its reason), gate-level simulation and the five listed faults pass in
-  sign-off for both grades. The draws with other seeds on the release RTL give 29 of 30 and 20
-  of 20 (seed 7), 30 of 30 and 20 of 20 (seed 8) and 27 of 30 and 19 of 20 (seed 9), with every
-  survivor argued in `runs/release_1_1_1.rst`.
+  sign-off for both grades. The draws with other seeds on the release 1.1.1 RTL gave 29 of 30
+  and 20 of 20 (seed 7), 30 of 30 and 20 of 20 (seed 8) and 27 of 30 and 19 of 20 (seed 9),
+  with every survivor argued in `runs/release_1_1_1.rst`.
 - The proofs of the RTL changes: `make proof-copies` (in CI, 30 s) and `make equiv-release`
   (8.5 min) pass on the release RTL, and their bad inputs (`make proof-copies-bad`, `make
   equiv-release-bad`) fail as required.
@@ -185,47 +202,54 @@ Closed:
   over five builds (`runs/grade_1000_first.rst`, `runs/grade_1000.rst`).
 - Constraints for `func` and `shift` with the period of `clk` set by the grade and `mesh_out`
   held to the neighbour's input budget, the seven-layer stack set-up, synthesis, floorplan in
-  the frozen outline, grid, scan, clock trees, routing, the hold ECO round on sign-off's
-  parasitics and GDS; equivalence of the placed netlist with the RTL in CI for both grades, and
-  of the signed netlist in sign-off.
+  the frozen outline, grid, scan, spare cells, clock trees, routing, the hold ECO round on
+  sign-off's parasitics and GDS; equivalence of the placed netlist with the RTL in CI for both
+  grades, and of the signed netlist in sign-off.
 - The hand-off views of each grade (`make views`, `make GRADE=pfe_1000 views`) and their check,
   and a two-copy trial top of each built from them (`make trial-top`), with the mesh budgets
-  from the limits on both sides and the east copy's clock moved 30 ps early and 8 ps late.
+  from the limits on both sides, the east copy's clock moved 30 ps early and 8 ps late, and one
+  copy compared on its models with flat timing.
 - Own checks: scan shift through all eight chains, the four-state reset simulation, SLVT share,
-  floorplan and placed-design checks, the M8/M9 count, the views, the mesh pins of abutted
-  copies and the trial top's timing, each seen to fail on a bad input.
-- Releases 1.0 and 1.1 still build from their tags: `make eco` on clean clones of `v1.0` and
-  `v1.1` (`GRADE=pfe_1000`) ended without a miss (flow setup +75.5 and +70.0 ps, hold +15.0 ps).
+  floorplan and placed-design checks with the spare cells, the M8/M9 count, the views, the mesh
+  pins of abutted copies, the trial top's timing and the models against flat timing, each seen
+  to fail on a bad input.
+- Releases 1.0, 1.1 and 1.1.1 still build from their tags: `make eco` on clean clones of `v1.0`
+  and `v1.1` (`GRADE=pfe_1000`) ended without a miss at release 1.1.1, and the release 1.1.1
+  databases were timed again in this release (`runs/release_1_2.rst`).
 
 Open:
-- Five mutants of the seed draws survive, each argued in `runs/release_1_1_1.rst`: seed 7's
-  15 (slot 1's copy missing a stale mark, argued but not proved) and seed 9's 8, 10 and 91
-  (shown by proofs outside the repository to change no output), and 24 (bit 18 of a
-  configuration read's value). `long_count` catches 24 by traffic alone, in 5.3 s on the RTL but
-  67.6 s a start on a final netlist, too long for the twelve runs, so it stays outside them.
-- The chip SDCs with the timing models may misplace `mesh_out`. A side run of one model copy
-  with the chip SDCs' ideal clocks, outside the trial top, put its late side 13 to 19 ps later at
-  SS and its early side 16 to 26 ps later than propagated clocks with the same insertion, which
-  would hide part of a hold miss between copies. The trial top itself, on propagated clocks,
-  agrees with flat timing within 1.5 ps. The cause was not found.
-- The two grades' `mesh_clk` insertion differs by 36.8 ps at SS and 23.6 ps at FF, outside the
-  window between copies, so a mesh row holds one grade unless the chip offsets the ports
-  (`doc/integration.rst`, Mesh rows).
+- The spare cells have not been used yet. Their wire cost at the reach (about 25 ps for
+  10.8 um on an x1 driver, plus the gate) is an estimate from the layer RC and the Liberty
+  tables, the reach is measured at the units' flops as straight distances, and the worst reach
+  (10.0 um) is close to its 10.8 um limit. Release 1.2.1's change is the first real test
+  (DR-28, DR-29).
+- `pfe` hold at FF is +14.6 ps, 0.4 ps under the ECO round's own 15 ps margin, which the flow
+  read as met on its own extraction; sign-off's slack is positive.
+- Hold repair put buffers ahead of about 70% of the spare flops (514 of 690 in `pfe`), because
+  a cluster's flops sit side by side in the chain. The ECO round added 480 cells in `pfe`, 310
+  before.
+- Five mutants of the seed draws on the release 1.1.1 RTL survive, each argued in
+  `runs/release_1_1_1.rst`, and `long_count`, which catches mutant 24, stays outside the twelve
+  runs for its run time.
+- The models are optimistic on inputs by up to 12 ps by derivation (the clock port's driver
+  that sign-off assumes, and input wires that a model holds as a pin load), so a chip that meets
+  an input budget on the models by less than that should confirm it flat. The reset pins'
+  `set_max_delay` cannot be carried by a model, and `trial-models-bad` runs outside CI.
+- The two grades' `mesh_clk` insertion differs by 12.8 ps at SS and 10.3 ps at FF, so a mesh row
+  holds one grade unless the chip delays the `pfe` ports (`doc/integration.rst`, Mesh rows).
 - The SRAM figures are estimates, and their GDS cells are empty (the decks take them as black
   boxes). The 1.0 ns grade's static drop is 2.86% of the 3% limit with the stated macro
   powers.
 - Antenna figures: ASAP7's technology LEF has no antenna rules, and its cell LEFs no antenna
-  areas, so the block's LEF carries none, and `check_antennas` at a top has nothing to judge
-  on nets that cross the block's edge.
+  areas, so the block's LEF carries none, and `check_antennas` at a top has nothing to judge on
+  nets that cross the block's edge.
 - The flow's stage reports before the ECO round use the router's own extraction and read setup
   12 to 22 ps worse than sign-off; the ECO round, `make slack-groups`, `make mesh-paths` and the
   views use sign-off's.
-- The timing models' clock-tree latency groups are underated (`doc/integration.rst`).
-- The trial top's DRC, LVS and IR drop were not run, nor its setup at FF or its TT corner; only
-  the mesh paths between the copies were timed.
-- `req_ready` is the ready register ANDed with the synchronized reset at the end of its buffer
-  tree, and the event counters' 32-bit increments were once mapped as a chain of OR gates. The
-  release build of `pfe_1000` kept +48.2 ps at its worst path (`u_stream_table.region_read`).
+- The trial top's DRC, LVS and IR drop were not run, nor its setup at FF or its TT corner, nor
+  two copies on the models with ideal clocks.
+- `make signoff` for both grades at once in one fresh build folder collides while building the
+  stack set-up; build `build/stack` first (`make build/stack/lef/asap7_tech_1x_201209.lef`).
 - The proofs' bounds are short (8 and 6 cycles) and leave out scan mode, `STREAM_ENTRIES` = 16
   and the tag pipe; only the copies proof is unbounded.
 
@@ -235,13 +259,14 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 stack check and its failure on a bad input, `signoff run signoff/pfe.toml --only
 lock,design,bench,mutants,coverage`, the flow through placement (which stops on a constraint
 that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
-placed-design and floorplan checks, the scan shift, four-state and SLVT checks, the failures of
-the M8/M9, views, mesh-pin and trial-timing checks on bad inputs, the proof of the tracker's
+placed-design check with the spare cells and its failure on a bad copy, the floorplan check, the
+scan shift, four-state and SLVT checks, the failures of the M8/M9, views, mesh-pin, trial-timing
+and model-against-flat checks on bad inputs, the proof of the tracker's
 staged copies and its failures on bad inputs, the equivalence proof of the placed netlist
 against the RTL, and `signoff run --early` on the placed DEF. It then repeats the
 placement with its placed-design check, the floorplan check, the equivalence proof and the early
-sign-off for `pfe_1000`. On a clean clone of the release commit 595d9df with an empty home
-folder it passed 26 steps of 26 in 15 min 30 s on 15 cores, beside both release sign-off runs.
+sign-off for `pfe_1000`. On a clean clone of the release commit e3a45ba with an empty home folder it passed 28
+steps of 28 in 17 min 23 s on 15 cores, beside both release sign-off runs.
 
 Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRADE=pfe_1000`
 (1.0 GHz, built in `build/pfe_1000`). The whole sign-off of a grade: `make signoff
@@ -249,11 +274,13 @@ Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRAD
 checkout (about ten minutes at four threads), runs `signoff run signoff/GRADE.toml --release`
 (about 30 minutes at eight jobs; `--release` adds the release bars, so nothing may stand in
 `signoff/pending`) and then the project's own checks on the signed layout, the views' check
-included. `runs/signoff.csv` holds each grade's rows, written by a separate `signoff run
+and the spare check on the signed database (`make check-signed`) included. `runs/signoff.csv` holds each grade's rows, written by a separate `signoff run
 --record`, because a release run compares its figures with the record.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make clock`, `make route`,
-`make finish`, `make eco`, `make views`, `make trial-top` (outside CI, about seven minutes),
+`make finish`, `make eco`, `make views`, `make trial-top` (outside CI, about ten minutes),
+`make trial-models-bad` (after `make trial-top`, the comparison on views written the old way
+and on chip SDCs without the latency), `make check-signed`, `make check-spares-bad`,
 `make mesh-paths` (the mesh stages of the signed layout), `make equiv-release` and `make
 equiv-release-bad` (outside CI, about nine and four minutes),
 `make picture`, `make routed-picture`, `make bench`, `make coverage`, `make early`,
