@@ -214,8 +214,8 @@ Closed:
   pins of abutted copies, the trial top's timing and the models against flat timing, each seen
   to fail on a bad input.
 - Releases 1.0, 1.1 and 1.1.1 still build from their tags: `make eco` on clean clones of `v1.0`
-  and `v1.1` (`GRADE=pfe_1000`) ended without a miss at release 1.1.1, and the release 1.1.1
-  databases were timed again in this release (`runs/release_1_2.rst`).
+  and `v1.1` (`GRADE=pfe_1000`) ended without a miss at release 1.1.1, and `make GRADE=pfe_1000
+  eco` on a fresh clone of `v1.1.1` gave its release DEF byte for byte (`runs/release_1_2.rst`).
 
 Open:
 - The spare cells have not been used yet. Their wire cost at the reach (about 25 ps for
