@@ -61,15 +61,14 @@
       "+test=write_read+victim+stage_copy",
       "+test=fill_hit+fill_hold+fill_yield+fill_late+fill_freed+fill_twice",
       "+test=row_rule+row_lag+precharge",
-      "+test=config+wait_limit+wait_drop+cfg_pending+wait_held",
+      "+test=config+wait_limit+wait_drop+cfg_pending+wait_held+status",
       "+test=stream+rotation",
       "+test=address+fast_aging",
       "+test=reset_clk",
       "+test=reset_mesh",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cases",
-      "+test=status"
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

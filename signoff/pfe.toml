@@ -1,5 +1,5 @@
 # pfe, the 900 MHz grade
-include = ["signoff/pfe.limits.toml", "signoff/pfe_block.toml"]
+include = ["signoff/pfe.limits.toml", "signoff/pfe_block.toml", "signoff/pfe_faults.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # pfe_1000, the 1,000 MHz grade of pfe: the same RTL and footprint, with clk at 1.0 ns
-include = ["signoff/pfe_1000.limits.toml", "signoff/pfe_block.toml"]
+include = ["signoff/pfe_1000.limits.toml", "signoff/pfe_block.toml", "signoff/pfe_faults.toml"]
 design = "designs/pfe_1000.json"
 
 [files]

@@ -38,24 +38,3 @@ reason = "each reset pin is asynchronous and enters through a two-flop synchroni
 # the seven-layer technology of the stack set-up script, with the kit's cells
 [platform]
 lef = ["build/stack/lef/asap7_tech_1x_201209.lef", "build/stack/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/stack/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/stack/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
-
-# faults of this design: each fix of a review finding, taken out, must fail the bench
-[[fault]]
-patch = "tests/faults/demand_starves_fill.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/precharge_one_bank.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/fill_never_yields.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/late_fill_yields.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/fill_for_freed_index.patch"
-fails = "bench"
