@@ -35,3 +35,76 @@ status-copies:
 status-synth: status-copies
 	@$(MAKE) --no-print-directory DESIGN_JSON=$(STATUS_DESIGN_JSON) SYNTH_DIR=$(STATUS_SYNTH_DIR) \
 	    $(STATUS_SYNTH_NETLIST)
+
+# the change on the signed layout: the pins it moves, a routing copy in which every other net is
+# held as special wiring, the router on M2 to M4 there, and the new wiring spliced into the DEF
+STATUS_CHANGES := eco/status/$(GRADE).changes
+STATUS_WORK := $(STATUS_GRADE_DIR)/eco
+STATUS_BASE := $(FLOW_DIR)/$(DESIGN_NAME)_status
+STATUS_INPUTS := $(SIGNED_DEF) $(SIGNED_DB) $(STATUS_CHANGES) flow/status_eco.tcl flow/status_def.py $(TECH_LEF)
+STATUS_SETTINGS := TECH_LEF SC_LEF MACRO_LEFS FLOW_THREADS TAP_CELL_NAME FILL_CELLS
+
+.PHONY: status-eco
+
+status-eco: $(STATUS_BASE).odb
+
+$(STAMPS)/status.sum: $(STATUS_INPUTS) FORCE
+	$(call content_stamp,$(STATUS_INPUTS),$(STATUS_SETTINGS))
+
+$(STATUS_BASE).odb: $(STAMPS)/status.sum
+	@mkdir -p $(LOGS) $(STATUS_WORK)
+	@rm -f $@
+	STATUS_STEP=dump STATUS_WORK=$(STATUS_WORK) STATUS_CHANGES=$(STATUS_CHANGES) \
+	    $(PNR_RUN) flow/status_eco.tcl > $(LOGS)/status_dump.log 2>&1 || { tail -5 $(LOGS)/status_dump.log; exit 1; }
+	python3 flow/status_def.py scratch --def-in $(SIGNED_DEF) --changes $(STATUS_WORK)/changes.txt \
+	    --dump $(STATUS_WORK)/pins.txt --def-out $(STATUS_WORK)/scratch.def | tee $(LOGS)/status_scratch.log
+	STATUS_STEP=route STATUS_WORK=$(STATUS_WORK) \
+	    $(PNR_RUN) flow/status_eco.tcl > $(LOGS)/status_route.log 2>&1 || { tail -5 $(LOGS)/status_route.log; exit 1; }
+	python3 flow/status_def.py splice --def-in $(SIGNED_DEF) --changes $(STATUS_WORK)/changes.txt \
+	    --dump $(STATUS_WORK)/pins.txt --routed $(STATUS_WORK)/routed.def --def-out $(STATUS_BASE).def
+	STATUS_STEP=finish STATUS_WORK=$(STATUS_WORK) \
+	    $(PNR_RUN) flow/status_eco.tcl > $(LOGS)/status_finish.log 2>&1 || { tail -5 $(LOGS)/status_finish.log; exit 1; }
+
+$(STATUS_BASE).def $(STATUS_BASE).v: $(STATUS_BASE).odb ;
+
+# GDS and sign-off's extraction of the changed layout
+$(STATUS_BASE).gds: $(STATUS_BASE).odb
+	$(PYTHON_EXE) flow/gds.py --def $(STATUS_BASE).def --top $(DESIGN_NAME) --tech $(GDS_LAYER_TECH) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --cells $(GDS_CELLS) --allow-empty $(GDS_ALLOW_EMPTY) \
+	    --out $@ > $(LOGS)/status_gds.log 2>&1 || { tail -5 $(LOGS)/status_gds.log; exit 1; }
+
+$(STATUS_BASE).spef: $(STATUS_BASE).odb
+	EXTRACT_DEF=$(STATUS_BASE).def EXTRACT_SPEF=$@ openroad -no_splash -no_init -threads $(FLOW_THREADS) \
+	    -exit flow/extract.tcl > $(LOGS)/status_extract.log 2>&1 || { tail -5 $(LOGS)/status_extract.log; exit 1; }
+
+# timing by clock, and through each net that the change taps or adds, before and after
+STATUS_TIMING_NETS = $(shell awk '{print $$3}' $(STATUS_WORK)/changes.txt 2>/dev/null | sort -u) \
+    $(shell grep -h '^status_def: .* loses' $(LOGS)/status_scratch.log 2>/dev/null | awk '{print $$2}' | grep -v '^spare_')
+
+.PHONY: status-timing status-equiv
+
+status-timing: $(STATUS_BASE).spef
+	TIMING_DB=$(SIGNED_DB) TIMING_SPEF=$(SIGNED_BASE).spef TIMING_REPORT=$(STATUS_BASE)_timing_before.rpt \
+	    TIMING_NETS="$(STATUS_TIMING_NETS)" $(PNR_RUN) flow/status_timing.tcl > $(LOGS)/status_timing_before.log 2>&1 \
+	    || { tail -5 $(LOGS)/status_timing_before.log; exit 1; }
+	TIMING_DB=$(STATUS_BASE).odb TIMING_SPEF=$(STATUS_BASE).spef TIMING_REPORT=$(STATUS_BASE)_timing_after.rpt \
+	    TIMING_NETS="$(STATUS_TIMING_NETS)" $(PNR_RUN) flow/status_timing.tcl > $(LOGS)/status_timing_after.log 2>&1 \
+	    || { tail -5 $(LOGS)/status_timing_after.log; exit 1; }
+	paste -d '|' $(STATUS_BASE)_timing_before.rpt $(STATUS_BASE)_timing_after.rpt
+
+# Equivalence of the changed netlist with the patched RTL. The changed netlist keeps the release
+# synthesis's registers, so that synthesis's stages guide the proof. The layout and the netlists
+# are named old (-o) in the inner make, so that no stage of the flow is rebuilt from the patched
+# design's settings.
+status-equiv: status-copies $(STATUS_BASE).v
+	$(MAKE) --no-print-directory equiv -o $(STATUS_BASE).v -o $(SYNTH_NETLIST) \
+	    EQUIV_NETLIST=$(STATUS_BASE).v DESIGN_JSON=$(STATUS_DESIGN_JSON) EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv
+
+# the spare check of the changed layout, and its bad copy
+.PHONY: status-check status-check-bad
+
+status-check: $(STATUS_BASE).odb
+	@CHECK_DB=$(STATUS_BASE).odb STATUS_LIST=$(STATUS_WORK)/changes.txt $(PNR_RUN) flow/status_check.tcl \
+	    > $(LOGS)/status_check.log 2>&1; status=$$?; \
+	grep -E '^check: |^u_|^kind|^(flop|nand2|nor2|inv|aoi22|oai22|xor2|buf|tiehi|tielo) ' $(LOGS)/status_check.log; \
+	test $$status -eq 0 && grep -q "^check: the changed layout's spares pass" $(LOGS)/status_check.log
