@@ -40,18 +40,33 @@ EQUIV_LIB_SOURCE = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 comma := ,
 space := $(subst ,, )
 
-.PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pfe.v tools/equiv.yaml tools/drop_outputs.tcl
+define equiv_libraries
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in/lib
 	for lib in $(EQUIV_LIBS); do \
 	    if [ -f $(EQUIV_LIB_SOURCE)/$$lib.gz ]; then gzip -dc $(EQUIV_LIB_SOURCE)/$$lib.gz; \
 	    else cat $(EQUIV_LIB_SOURCE)/$$lib; fi > $(EQUIV_DIR)/in/lib/$$lib || exit 1; \
 	done
+endef
+
+.PHONY: equiv equiv-netlists
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pfe.v tools/equiv.yaml tools/drop_outputs.tcl
+	$(equiv_libraries)
 	$(SYNTH) ref --top pfe $(addprefix --lib $(EQUIV_DIR)/in/lib/,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(SYNTH_SOURCES)
 	tclsh tools/drop_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v pfe scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp tools/equiv.yaml $(EQUIV_DIR)/equiv.yaml
+	echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'in/lib/%',$(EQUIV_LIBS)))]" >> $(EQUIV_DIR)/equiv.yaml
+	cd $$(cd $(EQUIV_DIR) && pwd -P) && $(EQUIV) --config equiv.yaml
+
+# equivalence of a netlist with another netlist of the same design, in functional mode, for a change
+# made on a layout: the changed netlist against the synthesized netlist of the changed RTL
+EQUIV_GOLDEN ?= $(SYNTH_DIR)/pfe.v
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_NETLIST) tools/equiv_netlists.yaml tools/drop_outputs.tcl
+	$(equiv_libraries)
+	tclsh tools/drop_outputs.tcl $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v pfe scan_out
+	tclsh tools/drop_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v pfe scan_out
+	cp tools/equiv_netlists.yaml $(EQUIV_DIR)/equiv.yaml
 	echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'in/lib/%',$(EQUIV_LIBS)))]" >> $(EQUIV_DIR)/equiv.yaml
 	cd $$(cd $(EQUIV_DIR) && pwd -P) && $(EQUIV) --config equiv.yaml
 
