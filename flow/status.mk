@@ -92,13 +92,16 @@ status-timing: $(STATUS_BASE).spef
 	    || { tail -5 $(LOGS)/status_timing_after.log; exit 1; }
 	paste -d '|' $(STATUS_BASE)_timing_before.rpt $(STATUS_BASE)_timing_after.rpt
 
-# Equivalence of the changed netlist with the patched RTL. The changed netlist keeps the release
-# synthesis's registers, so that synthesis's stages guide the proof. The layout and the netlists
-# are named old (-o) in the inner make, so that no stage of the flow is rebuilt from the patched
-# design's settings.
-status-equiv: status-copies $(STATUS_BASE).v
-	$(MAKE) --no-print-directory equiv -o $(STATUS_BASE).v -o $(SYNTH_NETLIST) \
-	    EQUIV_NETLIST=$(STATUS_BASE).v DESIGN_JSON=$(STATUS_DESIGN_JSON) EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv
+# Equivalence of the changed netlist with the patched RTL, in two steps: the patched RTL's own
+# synthesized netlist against the patched RTL, guided by that synthesis's stages, then the changed
+# netlist against that netlist. The changed netlist keeps the release synthesis's registers, whose
+# stages lead from the unpatched RTL. The netlists are named old (-o) in the inner makes, so that
+# no stage of the flow is rebuilt from the patched design's settings.
+status-equiv: status-synth $(STATUS_BASE).v
+	$(MAKE) --no-print-directory equiv -o $(STATUS_SYNTH_NETLIST) EQUIV_NETLIST=$(STATUS_SYNTH_NETLIST) \
+	    DESIGN_JSON=$(STATUS_DESIGN_JSON) SYNTH_DIR=$(STATUS_SYNTH_DIR) EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv_synth
+	$(MAKE) --no-print-directory equiv-netlists -o $(STATUS_SYNTH_NETLIST) -o $(STATUS_BASE).v \
+	    EQUIV_GOLDEN=$(STATUS_SYNTH_NETLIST) EQUIV_NETLIST=$(STATUS_BASE).v EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv
 
 # the spare check of the changed layout, and its bad copy
 .PHONY: status-check status-check-bad
@@ -108,3 +111,91 @@ status-check: $(STATUS_BASE).odb
 	    > $(LOGS)/status_check.log 2>&1; status=$$?; \
 	grep -E '^check: |^u_|^kind|^(flop|nand2|nor2|inv|aoi22|oai22|xor2|buf|tiehi|tielo) ' $(LOGS)/status_check.log; \
 	test $$status -eq 0 && grep -q "^check: the changed layout's spares pass" $(LOGS)/status_check.log
+
+# The masks that the change must keep: M1, V0, M5 to M7 and V4 to V6 of the changed GDS against
+# release 1.2's, merged over the cells too, so that a via's landing inside a cell's pin is no
+# change. The check must fail on a pair of small layouts that differ by one M1 box.
+STATUS_FROZEN_LAYERS := M1 V0 M5 M6 M7 V4 V5 V6
+MASKS_CHECK := $(PYTHON_EXE) checks/masks.py --lyt $(KIT_LAYER_TECH) --layers $(STATUS_FROZEN_LAYERS)
+
+.PHONY: status-masks status-masks-bad
+
+status-masks: $(STATUS_BASE).gds $(SIGNED_GDS)
+	$(MASKS_CHECK) --before $(SIGNED_GDS) --after $(STATUS_BASE).gds
+
+status-masks-bad:
+	@mkdir -p $(STATUS_COPIES)
+	@$(PYTHON_EXE) checks/masks_bad.py --lyt $(KIT_LAYER_TECH) --layers $(STATUS_FROZEN_LAYERS) \
+	    --before $(STATUS_COPIES)/masks_before.gds --after $(STATUS_COPIES)/masks_after.gds
+	@out=$$($(MASKS_CHECK) --before $(STATUS_COPIES)/masks_before.gds --after $(STATUS_COPIES)/masks_after.gds 2>&1); \
+	status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q 'FAIL M1: 1 polygons differ' && echo "$$out" | grep -q 'ok V0' \
+	&& echo "status-masks-bad: the check failed on the bad layout, as it must"
+
+# Hand-off views and the trial top of the changed layout, made by the release's rules in a flow
+# folder of their own that holds copies of the changed layout under the signed names. Those copies
+# are named old (-o) in the inner make, which therefore never reaches back into the flow.
+STATUS_VIEWS_FLOW := $(STATUS_GRADE_DIR)/views_flow
+STATUS_VIEW_INPUTS := $(addprefix $(STATUS_VIEWS_FLOW)/$(DESIGN_NAME)_eco,.odb .def .gds .spef .v)
+STATUS_VIEWS_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(STATUS_VIEWS_FLOW) $(addprefix -o ,$(STATUS_VIEW_INPUTS))
+
+.PHONY: status-view-inputs status-views status-trial-top
+
+status-view-inputs: $(STATUS_BASE).odb $(STATUS_BASE).gds $(STATUS_BASE).spef
+	@mkdir -p $(STATUS_VIEWS_FLOW)
+	@for ext in odb def gds spef v; do \
+	    cmp -s $(STATUS_BASE).$$ext $(STATUS_VIEWS_FLOW)/$(DESIGN_NAME)_eco.$$ext \
+	    || cp $(STATUS_BASE).$$ext $(STATUS_VIEWS_FLOW)/$(DESIGN_NAME)_eco.$$ext; \
+	done
+
+status-views: status-view-inputs
+	$(STATUS_VIEWS_MAKE) views check-views
+
+status-trial-top: status-views
+	$(STATUS_VIEWS_MAKE) trial-top
+
+# the release's own checks, run on the changed layout and the patched RTL
+.PHONY: status-layers status-xcheck status-scan-shift status-slvt-share
+
+status-layers: $(STATUS_BASE).gds $(STATUS_BASE).def
+	$(CHECK_LAYERS) --gds $(STATUS_BASE).gds --def $(STATUS_BASE).def
+
+status-xcheck: status-copies
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(STATUS_DESIGN_JSON) CHECKS_DIR=$(STATUS_GRADE_DIR)/checks
+
+status-scan-shift status-slvt-share: status-%: $(STATUS_BASE).v
+	$(MAKE) --no-print-directory $* CHECK_NETLIST=$(STATUS_BASE).v CHECKS_DIR=$(STATUS_GRADE_DIR)/checks
+
+# sign-off of the change, and the checks that the project adds to it
+STATUS_SIGNOFF_CONFIG := signoff/$(GRADE)_status.toml
+STATUS_OWN_CHECKS := status-check status-check-bad status-masks status-equiv status-layers status-xcheck \
+  status-scan-shift status-slvt-share status-views
+STATUS_SIGNOFF_INPUTS := status-synth $(STATUS_BASE).gds $(STATUS_BASE).def
+
+.PHONY: status-signoff
+
+status-signoff: $(STATUS_SIGNOFF_INPUTS)
+	signoff run $(STATUS_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/status; \
+	status=$$?; \
+	for check in $(STATUS_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# The spare check must fail on a copy of the changed layout with an unlisted spare wired and a
+# listed pin back on its tie.
+STATUS_BAD_DB := $(STATUS_WORK)/spares_bad.odb
+STATUS_BAD_EXPECTED := $(STATUS_WORK)/spares_bad_expected.txt
+
+status-check-bad: $(STATUS_BASE).odb
+	@CHECK_DB=$(STATUS_BASE).odb STATUS_LIST=$(STATUS_WORK)/changes.txt STATUS_BAD_DB=$(STATUS_BAD_DB) \
+	    STATUS_BAD_EXPECTED=$(STATUS_BAD_EXPECTED) $(PNR_RUN) checks/status_spares_bad.tcl \
+	    > $(LOGS)/status_spares_bad.log 2>&1 || { tail -5 $(LOGS)/status_spares_bad.log; exit 1; }
+	@grep '^status spares bad:' $(LOGS)/status_spares_bad.log
+	@CHECK_DB=$(STATUS_BAD_DB) STATUS_LIST=$(STATUS_WORK)/changes.txt $(PNR_RUN) flow/status_check.tcl \
+	    > $(LOGS)/status_check_bad.log 2>&1; status=$$?; \
+	grep 'check: FAIL' $(LOGS)/status_check_bad.log | head -10; \
+	test $$status -ne 0 || { echo "status-check-bad: the check passed the bad copy"; exit 1; }; \
+	while read -r line; do \
+	    grep -qF "$$line" $(LOGS)/status_check_bad.log || { echo "status-check-bad: no line '$$line'"; exit 1; }; \
+	done < $(STATUS_BAD_EXPECTED); \
+	rm -f $(STATUS_BAD_DB); \
+	echo "status-check-bad: the check failed on the bad copy, as it must"
