@@ -278,6 +278,11 @@ CI_STEPS := tools-present stack-check stack-bad-input function xcheck xcheck-bad
 # equivalence and early sign-off steps on them.
 CI_STEPS += place-1000 check-floorplan-1000 equiv-1000 early-1000
 
+# The STATUS change: its patches apply to the copies, the patched RTL leaves no unknown after reset,
+# the mask check fails on its bad pair, and on the changed layout of pfe the spare check fails on its
+# bad copy and the netlist is equal to the patched RTL.
+CI_STEPS += status-copies status-xcheck status-masks-bad status-check-bad status-equiv
+
 %-1000:
 	$(MAKE) --no-print-directory GRADE=pfe_1000 $*
 
@@ -295,7 +300,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# whole sign-off: the routed block from a clean checkout, the command, and the project's own checks
+# whole sign-off: the routed block from a clean checkout, the command, and the project's own checks,
+# then the STATUS change on that block (flow/status.mk)
 SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views check-signed
 .PHONY: signoff
 
@@ -307,6 +313,7 @@ signoff: $(SIGNED_GDS) $(SIGNED_DEF)
 	status=$$?; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift slvt-share CHECK_NETLIST=$(SIGNED_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory status-signoff || status=1; \
 	exit $$status
 
 # ECO round and hand-off views

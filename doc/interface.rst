@@ -454,6 +454,11 @@ Configuration writes carry 16 bits in ``req_data[63:48]``. Reads return 32 bits 
      - ``WAIT_LIMIT``
      - [7:0] cycles a candidate may spend in the queue before it is dropped
      - 64
+   * - 0x05
+     - ``STATUS``
+     - [0] a fill line was ignored because its tracker entry was not in flight (sticky, cleared
+       by any write). From release 1.2.1; in earlier releases the address is unmapped.
+     - 0
    * - 0x10
      - ``LOOKUPS``
      - 32-bit count of demand lookups, reads and writes
@@ -484,6 +489,29 @@ bits written to its field. For ``THRESHOLD``, ``DISTANCE`` and ``AGE_PERIOD`` a 
 as 1, and this applies only to what the value does. A write to a counter address clears the
 counter, whatever the data. The clear wins over an event at the same edge, so that event is not
 counted. Counters wrap from 2\ :sup:`32` - 1 to 0.
+
+``STATUS`` bit 0 records a scheduler fault that the engine tolerates: a fill line that is
+ignored because its tracker entry is not in flight, in each of the cases of Fill link (the entry
+not in flight at the beat-0 edge, also when a new prefetch takes the index at that edge or while
+the line is staged, and an entry freed after beat 0 by an earlier fill with the same id). Nothing
+else sets it, not a stale fill, a fill without a victim, a fill whose ``fill_id`` lacks the
+prefetch flag or has ``fill_id[10:5]`` other than 0, nor fill beats while the controller domain is
+in reset. A fill of a prefetch transferred before a controller reset and returned after it is
+ignored as not in flight and sets the bit.
+
+The bit is set at every edge at which such a line is staged. With beat 0 sampled at edge e and
+its entry not in flight there, the first of these edges is e+2, which is also the edge at which
+the line leaves staging when no other line is ahead of it. Behind another staged line the bit
+is set again at each edge until the line leaves. When the entry is freed while the line is
+staged, at edge r, the first set is at r+1. A write to 0x05, whatever its data, clears the bit at
+the edge that ends the write's cycle 3 (n+3 for a write accepted at edge n with nothing waiting
+ahead of it), and a set at the same edge wins. For a line alone in staging, a write whose clear
+lands at e+1 or at e+2 therefore leaves the bit at 1, and one whose clear lands at e+3 leaves it
+at 0. A read sees ``STATUS`` as it stands after the edge that ends the read's cycle 2, like the
+counters, so the first read that returns 1 is the one accepted at edge e, when nothing waits
+ahead of it. The controller reset clears the bit, and a read of 0x05 in the first cycle after the
+reset ends returns 0. The mesh reset alone leaves it as it is. ``STATUS`` never changes what a
+demand read returns.
 
 A configuration packet acts in its cycle 3. A write accepted at edge n takes effect at the edge
 that ends its cycle 3, which is n+3 unless requests ahead of it wait for the tag port, and every
