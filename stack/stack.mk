@@ -8,9 +8,17 @@ STACK_CASES = tests/cases/stack_check
 
 stack: $(STACK_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Both grades share the stack and can reach it at once from an empty build folder, while make
+# orders targets only within one process. The recipe holds a lock, and a make that waited on it
+# builds nothing if the stack is by then up to date.
+STACK_LOCK = $(STACK_DIR).lock
+
 $(STACK_DIR)/lef/asap7_tech_1x_201209.lef: stack/make_stack.tcl stack/check_stack.tcl
-	tclsh stack/make_stack.tcl $(KIT_PLATFORM) $(STACK_DIR)
-	tclsh stack/check_stack.tcl $(KIT_PLATFORM) $(STACK_DIR) || { rm -rf $(STACK_DIR); exit 1; }
+	@mkdir -p $(dir $(STACK_DIR))
+	flock $(STACK_LOCK) bash -c 'if [ -f $@ ] && ! [ stack/make_stack.tcl -nt $@ ] && ! [ stack/check_stack.tcl -nt $@ ]; then \
+	        echo "stack: $(STACK_DIR) was built meanwhile by another make"; exit 0; fi; \
+	    tclsh stack/make_stack.tcl $(KIT_PLATFORM) $(STACK_DIR) || exit 1; \
+	    tclsh stack/check_stack.tcl $(KIT_PLATFORM) $(STACK_DIR) || { rm -rf $(STACK_DIR); exit 1; }'
 
 stack-check: stack
 	tclsh stack/check_stack.tcl $(KIT_PLATFORM) $(STACK_DIR)
