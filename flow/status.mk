@@ -12,11 +12,16 @@ STATUS_GRADE_DIR := $(GRADE_DIR)/status
 STATUS_SYNTH_DIR := $(STATUS_GRADE_DIR)/synth
 STATUS_SYNTH_NETLIST := $(STATUS_SYNTH_DIR)/pfe.v
 
-.PHONY: status-copies status-synth
+.PHONY: status-copies status-copies-locked status-synth
 
 # The copies are made in a scratch folder and moved in only where a file's content changed, so
-# that a rebuild with the same sources leaves them, and what is built from them, alone.
+# that a rebuild with the same sources leaves them, and what is built from them, alone. Both
+# grades share the copies, so the work runs under a lock for a make of each grade at once.
 status-copies:
+	@mkdir -p $(dir $(STATUS_COPIES))
+	@flock $(STATUS_COPIES).lock $(MAKE) --no-print-directory status-copies-locked
+
+status-copies-locked:
 	@rm -rf $(STATUS_COPIES).new && mkdir -p $(STATUS_COPIES).new $(STATUS_COPIES)
 	@cp -r rtl tb $(STATUS_COPIES).new/
 	@for patch in $(STATUS_PATCHES); do \
@@ -26,7 +31,7 @@ status-copies:
 	@for file in $$(cd $(STATUS_COPIES).new && find rtl tb -type f); do \
 	    mkdir -p $(STATUS_COPIES)/$$(dirname $$file); \
 	    cmp -s $(STATUS_COPIES).new/$$file $(STATUS_COPIES)/$$file \
-	    || cp $(STATUS_COPIES).new/$$file $(STATUS_COPIES)/$$file; \
+	    || cp $(STATUS_COPIES).new/$$file $(STATUS_COPIES)/$$file || exit 1; \
 	done
 	@rm -rf $(STATUS_COPIES).new
 	@echo "status-copies: $(words $(STATUS_PATCHES)) patches applied to copies in $(STATUS_COPIES)"
