@@ -317,18 +317,22 @@ include flow/status.mk
 
 # setup endpoints under SLACK_LIMIT (ps) at SS, by start point, on the parasitics that sign-off
 # extracts from the DEF of SLACK_STAGE, which it times as it stands and never rebuilds
-SLACK_STAGE ?= final
+# The timing runs in OpenROAD, which is sign-off's timer. The place-and-route tool's timer reads
+# two inputs of a gate on one net as switching together and times port budgets from the early
+# clock, which put release 1.2's figures up to 23 ps from sign-off's (runs/release_1_2.rst).
+SLACK_STAGE ?= eco
 SLACK_LIMIT ?= 42
 SLACK_BASE = $(FLOW_DIR)/$(DESIGN_NAME)_$(SLACK_STAGE)
 .PHONY: slack-groups
 
 slack-groups:
-	@test -f $(SLACK_BASE).def -a -f $(SLACK_BASE).odb || { echo "slack-groups: no $(SLACK_BASE).def or .odb"; exit 1; }
+	@test -f $(SLACK_BASE).def || { echo "slack-groups: no $(SLACK_BASE).def"; exit 1; }
 	@mkdir -p $(LOGS)
 	EXTRACT_DEF=$(SLACK_BASE).def EXTRACT_SPEF=$(SLACK_BASE)_extracted.spef \
 	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(LOGS)/slack_extract.log 2>&1
-	SLACK_DB=$(SLACK_BASE).odb SLACK_SPEF=$(SLACK_BASE)_extracted.spef SLACK_LIMIT=$(SLACK_LIMIT) \
-	    SLACK_REPORT=$(SLACK_BASE)_slack_groups.rpt $(PNR_RUN) flow/slack_groups.tcl > $(LOGS)/slack_groups.log 2>&1
+	SLACK_DEF=$(SLACK_BASE).def SLACK_SPEF=$(SLACK_BASE)_extracted.spef SLACK_LIMIT=$(SLACK_LIMIT) \
+	    SLACK_REPORT=$(SLACK_BASE)_slack_groups.rpt \
+	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/slack_groups.tcl > $(LOGS)/slack_groups.log 2>&1
 	head -40 $(SLACK_BASE)_slack_groups.rpt
 
 # mesh stages and the worst east_stage to mesh_out path, on sign-off's extraction of MESH_STAGE

@@ -1,12 +1,23 @@
 # Setup endpoints under a slack limit at SS in the functional mode, grouped by start point, with
-# the worst path of each group (SLACK_DB and SLACK_SPEF in, SLACK_REPORT out, SLACK_LIMIT in ps)
+# the worst path of each group (SLACK_DEF and SLACK_SPEF in, SLACK_REPORT out, SLACK_LIMIT in ps)
 
-set flow_input_db $::env(SLACK_DB)
-set ::clock_tree_built 1
-source flow/setup.tcl
-foreach scene {slow fast} {
-    read_spef -corner $scene $::env(SLACK_SPEF)
+# The design is timed as sign-off times it: the DEF at the SS corner alone, its SPEF read before
+# the SDC, so that the port budgets take the mean clock arrival of the extracted tree, and again
+# after it, because the output loads come after that arrival is read.
+set_thread_count $::env(FLOW_THREADS)
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
 }
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(SLACK_DEF)
+read_spef $::env(SLACK_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(SLACK_SPEF)
+
 set limit $::env(SLACK_LIMIT)
 set report [open $::env(SLACK_REPORT) w]
 
@@ -22,7 +33,8 @@ proc group_name {pin} {
 }
 
 # worst path of each endpoint
-set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
+# Only pins are kept, because the timer frees its path objects at the next search.
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
 set groups [dict create]
 set failing 0
@@ -31,7 +43,8 @@ foreach path $paths {
     if {$slack < 0} {
         incr failing
     }
-    dict lappend groups [group_name [get_property $path startpoint]] [list $slack $path]
+    set start [get_property $path startpoint]
+    dict lappend groups [group_name $start] [list $slack $start [$path pin]]
 }
 
 puts $report [format "endpoints under %+.1f ps at SS, func: %d, failing %d" $limit [llength $paths] $failing]
@@ -68,33 +81,30 @@ puts $report ""
 puts $report [format "%-40s %9s  %s" "named path" slack "start point, end point"]
 set named_paths {}
 foreach {name options} $named {
-    set path [lindex [find_timing_paths -path_delay max -scenes slow {*}$options] 0]
+    set path [lindex [find_timing_paths -path_delay max {*}$options] 0]
     if {$path eq ""} {
         error "slack_groups: no path for $name"
     }
     puts $report [format "%-40s %+9.1f  %s, %s" $name [expr {1e12 * [$path slack]}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
-    lappend named_paths $name $path
+    lappend named_paths $name [get_property $path startpoint] [$path pin]
 }
 
 # worst path of each group, as the timer reports it
 foreach entry $order {
     set name [lindex $entry 0]
-    set worst [lindex [lsort -real -index 0 [dict get $groups $name]] 0]
-    set endpoint [get_full_name [[lindex $worst 1] pin]]
+    lassign [lindex [lsort -real -index 0 [dict get $groups $name]] 0] slack start end
     puts $report ""
     puts $report "worst path from $name"
     sta::redirect_string_begin
-    report_checks -path_delay max -scenes slow -from [get_property [lindex $worst 1] startpoint] \
-        -to $endpoint -fields {fanout capacitance slew} -digits 1
+    report_checks -path_delay max -through $start -to $end -fields {fanout capacitance slew} -digits 1
     puts $report [sta::redirect_string_end]
 }
-foreach {name path} $named_paths {
+foreach {name start end} $named_paths {
     puts $report ""
     puts $report "named path: $name"
     sta::redirect_string_begin
-    report_checks -path_delay max -scenes slow -from [get_property $path startpoint] -to [get_full_name [$path pin]] \
-        -fields {fanout capacitance slew} -digits 1
+    report_checks -path_delay max -through $start -to $end -fields {fanout capacitance slew} -digits 1
     puts $report [sta::redirect_string_end]
 }
 close $report
