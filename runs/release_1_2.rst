@@ -141,14 +141,116 @@ mode.
 
 The worst paths are sign-off's, by start point: the mesh stage's ``east_stage`` to
 ``mesh_out``, the stream table's ``entry_valid`` and ``region_read`` registers, and the
-``pf_ready`` input, where ``region_read`` follows at +63.2 ps. ``make slack-groups`` on its own
-extraction reads the ``entry_valid`` group of ``pfe`` 12.7 ps lower (+109.0 ps); the two were
-not reconciled. No target moved. ``pfe`` lost 15 ps of setup and ``pfe_1000`` gained 14 ps, within the spread
-between builds of nearly the same netlist that ``runs/grade_1000.rst`` records. The static drop
-of ``pfe_1000`` kept its 0.9 mV of margin: the spares draw leakage only. ``pfe`` hold at FF is
-+14.6 ps, 0.4 ps under the ECO round's own margin of 15 ps, which the round read as met on its
+``pf_ready`` input, where ``region_read`` follows at +63.2 ps. ``make slack-groups`` on sign-off's
+extraction read the ``entry_valid`` group of ``pfe`` 12.7 ps lower (+109.0 ps), because it timed
+the layout in the place-and-route tool, whose timer takes two inputs of a gate on one net as
+switching together. It now times the layout as sign-off does and reads +121.7 ps (see "Slack
+groups against sign-off" below). No target moved. ``pfe`` lost 15 ps of setup and ``pfe_1000``
+gained 14 ps, within the spread between builds of nearly the same netlist that
+``runs/grade_1000.rst`` records. The static drop of ``pfe_1000`` kept its 0.9 mV of margin. The
+spares do not draw leakage only, because every spare flop is a leaf of the ``clk`` tree and its
+clock pin switches every cycle. Their clock pins take 0.64 mW in ``pfe`` and 0.71 mW in
+``pfe_1000``, and their share of the ``clk`` tree about 0.34 mW and 0.40 mW more, 1.8% and 1.9%
+of the totals with the spares' leakage (see "Power of the spare flops" below). ``pfe`` hold at FF
+is +14.6 ps, 0.4 ps under the ECO round's own margin of 15 ps, which the round read as met on its
 own extraction. Hold repair put buffers ahead of 514 of the 690 spare flops in ``pfe`` and 491
 of 687 in ``pfe_1000``, because a cluster's three flops follow each other in the chain.
+
+Power of the spare flops
+------------------------
+
+The spare flops hold a constant while ``scan_en`` is low, but their clock pins switch with
+every other flop on the ``clk`` tree, and the tree drives their pins and the wire to them. We
+measured both on sign-off's own power set-up of each release run (its layout database, SS
+extraction, port constraints and workload activity), read again in OpenROAD. That session's sum
+over all instances equals sign-off's (32.175 mW and 35.090 mW before the 24 mW that the stated
+SRAM powers add), so the figures below are shares of sign-off's totals.
+
+.. list-table:: Power of the spare flops on the workload at SS
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - ``pfe``
+     - ``pfe_1000``
+   * - spare flops among all ``clk`` sinks, and among those behind no clock gate
+     - 690 of 8,620, 690 of 2,385
+     - 687 of 8,617, 687 of 2,382
+   * - internal power of their clock pins
+     - 0.644 mW (1.15%)
+     - 0.711 mW (1.20%)
+   * - their share of the ``clk`` tree, by load
+     - 0.341 mW (0.61%)
+     - 0.395 mW (0.67%)
+   * - leakage of all spare cells
+     - 0.018 mW (0.03%)
+     - 0.018 mW (0.03%)
+   * - together
+     - 1.00 mW (1.8%)
+     - 1.12 mW (1.9%)
+   * - sign-off's total
+     - 56.18 mW
+     - 59.09 mW
+
+The clock pins' power is the spare flops' internal power less what is left when their ``CLK``
+activity is set to zero (0.15 uW and 0.20 uW, which go when their scan inputs are held too). The tree's share gives the internal, switching and leakage power of each ``clk``
+buffer and clock gate to its loads in proportion to their pin capacitance, with the wire split
+the same way, and passes each buffer's share on to its driver. An equal split of the wire among
+the loads moves it by under 0.01 mW. Of the tree's share, 0.222 mW and 0.244 mW is the switching
+of the nets, 0.114 mW and 0.126 mW of it the spare clock pins' own capacitance (318 fF and
+317 fF). The share is large for 4% of the tree's switched capacitance because the spare flops
+are 29% of the sinks that no clock gate stops, and the buffers ahead of those sinks draw 1.40 mW
+of the tree's 1.61 mW in ``pfe`` and 1.55 mW of 1.79 mW in ``pfe_1000``. The share by load
+estimates what a tree without the spares would save. No such tree was built, but 20 and 17
+clock buffers drive spare flops alone, and the totals grew by 1.0 mW and 1.2 mW from release
+1.1.1.
+
+Slack groups against sign-off
+-----------------------------
+
+``make slack-groups`` is how the flow reads a layout's setup by start point, and release 1.2.1
+will be read with it, so it must give sign-off's figures. On release 1.2 it did not. The
+extraction was not the cause, since its SPEF equals sign-off's but for the date line, and nor
+was the stage, since the final and the ECO'd layouts both gave +109.0 ps for ``entry_valid``.
+The worst path of that group is the same in both timers up to one cell:
+
+==================================  =====================  ============
+arrival at (ps)                     ``slack-groups``, old  sign-off
+==================================  =====================  ============
+``rebuffer3322/Y`` (``INVx2``)      908.2                  907.8
+``_37003_/Y`` (``OA332x1``)         1008.7                 996.6
+``_37013_/Y``, at ``cand_la[3]``    1175.2                 1162.6
+slack                               +109.0                 +121.7
+==================================  =====================  ============
+
+``rebuffer3322`` drives both ``A2`` and ``A3`` of ``_37003_``. The place-and-route tool's timer
+takes two inputs of a gate on one net as switching together and gives the falling arc 96.6 ps,
+where sign-off takes the worst single arc, 84.8 ps with the 5% derate. Setting the tool to time
+such inputs one by one brought the register paths to within 3 ps, but not the port paths. Those
+stayed up to 22.6 ps low, because in the tool the sign-off helper picks another register as the
+reference of the port budgets, and the tool times a budget from that register's early clock,
+where sign-off takes its late arrival. Reading the SPEF before the SDC at SS alone, as sign-off
+does, still left them up to 28.4 ps low in the tool.
+
+The script now times the stage's DEF in OpenROAD, sign-off's timer, at SS alone, with the SPEF
+read before the SDC and again after it, and the stage is the ECO'd layout unless ``SLACK_STAGE``
+names another. Every setup endpoint under 300 ps then equals sign-off's within 0.01 ps, 1,680 in
+``pfe`` and 2,883 in ``pfe_1000``. Before, 609 of the 1,727 endpoints of ``pfe`` were within
+1 ps, and the others ranged from 22.6 ps low to 1.7 ps high.
+
+=============================  ==========  ============  ============
+group (worst, ps)              sign-off    old script    new script
+=============================  ==========  ============  ============
+``pfe`` ``entry_valid``        +121.7      +109.0        +121.7
+``pfe`` ``east_stage``         +122.5      +111.5        +122.5
+``pfe`` ``region_read``        +122.7      +113.1        +122.7
+``pfe_1000`` ``pf_ready``      +62.5       +66.0         +62.5
+``pfe_1000`` ``region_read``   +63.2       +63.2         +63.2
+``pfe_1000`` ``east_stage``    +68.2       +61.1         +68.2
+=============================  ==========  ============  ============
+
+The old ``pfe_1000`` figures are those of the main build's report. ``make mesh-paths``
+still times the layout the old way and was not compared again.
 
 Timing models against flat timing
 ---------------------------------
