@@ -248,8 +248,11 @@ Open:
   views use sign-off's.
 - The trial top's DRC, LVS and IR drop were not run, nor its setup at FF or its TT corner, nor
   two copies on the models with ideal clocks.
-- `make signoff` for both grades at once in one fresh build folder collides while building the
-  stack set-up; build `build/stack` first (`make build/stack/lef/asap7_tech_1x_201209.lef`).
+- `make mesh-paths` times the layout in the place-and-route tool, which read release 1.2's port
+  paths up to 22.6 ps below sign-off (`runs/release_1_2.rst`); it was not compared again.
+- The spare flops are leaves of the `clk` tree and draw about 1.0 mW (`pfe`) and 1.1 mW
+  (`pfe_1000`) on the workload, mostly at their clock pins (`runs/release_1_2.rst`, Power of the
+  spare flops).
 - The proofs' bounds are short (8 and 6 cycles) and leave out scan mode, `STREAM_ENTRIES` = 16
   and the tag pipe; only the copies proof is unbounded.
 
@@ -285,7 +288,7 @@ and on chip SDCs without the latency), `make check-signed`, `make check-spares-b
 equiv-release-bad` (outside CI, about nine and four minutes),
 `make picture`, `make routed-picture`, `make bench`, `make coverage`, `make early`,
 `make equiv`, `make scan-shift`, `make xcheck`, `make slvt-share`, `make check-layers`,
-`make check-views`, `make slack-groups` (endpoints by start point on sign-off's extraction),
+`make check-views`, `make slack-groups` (endpoints by start point, timed as sign-off times them),
 `make model` (outside CI; needs Debian's rumur).
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys, Verilator and
