@@ -250,7 +250,8 @@ group (worst, ps)              sign-off    old script    new script
 =============================  ==========  ============  ============
 
 The old ``pfe_1000`` figures are those of the main build's report. ``make mesh-paths``
-still times the layout the old way and was not compared again.
+still times the layout the old way, and reads ``east_stage`` to ``mesh_out`` of ``pfe`` at
++111.5 ps, 11.0 ps under sign-off.
 
 Timing models against flat timing
 ---------------------------------

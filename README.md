@@ -248,8 +248,8 @@ Open:
   views use sign-off's.
 - The trial top's DRC, LVS and IR drop were not run, nor its setup at FF or its TT corner, nor
   two copies on the models with ideal clocks.
-- `make mesh-paths` times the layout in the place-and-route tool, which read release 1.2's port
-  paths up to 22.6 ps below sign-off (`runs/release_1_2.rst`); it was not compared again.
+- `make mesh-paths` still times the layout in the place-and-route tool, and reads `east_stage`
+  to `mesh_out` of `pfe` at +111.5 ps, 11.0 ps under sign-off (`runs/release_1_2.rst`).
 - The spare flops are leaves of the `clk` tree and draw about 1.0 mW (`pfe`) and 1.1 mW
   (`pfe_1000`) on the workload, mostly at their clock pins (`runs/release_1_2.rst`, Power of the
   spare flops).
