@@ -201,9 +201,9 @@ of the nets, 0.114 mW and 0.126 mW of it the spare clock pins' own capacitance (
 317 fF). The share is large for 4% of the tree's switched capacitance because the spare flops
 are 29% of the sinks that no clock gate stops, and the buffers ahead of those sinks draw 1.40 mW
 of the tree's 1.61 mW in ``pfe`` and 1.55 mW of 1.79 mW in ``pfe_1000``. The share by load
-estimates what a tree without the spares would save. No such tree was built, but 20 and 17
-clock buffers drive spare flops alone, and the totals grew by 1.0 mW and 1.2 mW from release
-1.1.1.
+estimates what a tree without the spares would save. No such tree was built. The 20 and 17
+clock buffers that drive spare flops alone draw 0.10 mW and 0.13 mW with their nets, which is
+the least that it would save, and the totals grew by 1.0 mW and 1.2 mW from release 1.1.1.
 
 Slack groups against sign-off
 -----------------------------
