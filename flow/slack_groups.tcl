@@ -1,9 +1,9 @@
 # Setup endpoints under a slack limit at SS in the functional mode, grouped by start point, with
 # the worst path of each group (SLACK_DEF and SLACK_SPEF in, SLACK_REPORT out, SLACK_LIMIT in ps)
 
-# The design is timed as sign-off times it: the DEF at the SS corner alone, its SPEF read before
-# the SDC, so that the port budgets take the mean clock arrival of the extracted tree, and again
-# after it, because the output loads come after that arrival is read.
+# The DEF is timed as sign-off times it, at the SS corner alone. The SPEF is read before the SDC,
+# so that the port budgets count from the mean clock arrival of the extracted tree, and again
+# after it, because the SDC sets the output loads after it has read that arrival.
 set_thread_count $::env(FLOW_THREADS)
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
