@@ -193,17 +193,18 @@ SRAM powers add), so the figures below are shares of sign-off's totals.
      - 59.09 mW
 
 The clock pins' power is the spare flops' internal power less what is left when their ``CLK``
-activity is set to zero (0.15 uW and 0.20 uW, which go when their scan inputs are held too). The tree's share gives the internal, switching and leakage power of each ``clk``
-buffer and clock gate to its loads in proportion to their pin capacitance, with the wire split
-the same way, and passes each buffer's share on to its driver. An equal split of the wire among
-the loads moves it by under 0.01 mW. Of the tree's share, 0.222 mW and 0.244 mW is the switching
-of the nets, 0.114 mW and 0.126 mW of it the spare clock pins' own capacitance (318 fF and
-317 fF). The share is large for 4% of the tree's switched capacitance because the spare flops
-are 29% of the sinks that no clock gate stops, and the buffers ahead of those sinks draw 1.40 mW
-of the tree's 1.61 mW in ``pfe`` and 1.55 mW of 1.79 mW in ``pfe_1000``. The share by load
-estimates what a tree without the spares would save. No such tree was built. The 20 and 17
-clock buffers that drive spare flops alone draw 0.10 mW and 0.13 mW with their nets, which is
-the least that it would save, and the totals grew by 1.0 mW and 1.2 mW from release 1.1.1.
+activity is set to zero (0.15 uW and 0.20 uW, which go when their scan inputs are held too). The
+tree's share gives the internal, switching and leakage power of each ``clk`` buffer and clock
+gate to its loads in proportion to their pin capacitance, with the wire split the same way, and
+passes each buffer's share on to its driver. An equal split of the wire among the loads moves it
+by under 0.01 mW. Of the tree's share, 0.222 mW and 0.244 mW is the switching of the nets, 0.114
+mW and 0.126 mW of it the spare clock pins' own capacitance (318 fF and 317 fF). The share is
+large for 4% of the tree's switched capacitance because the spare flops are 29% of the sinks that
+no clock gate stops, and the buffers ahead of those sinks draw 1.40 mW of the tree's 1.61 mW in
+``pfe`` and 1.55 mW of 1.79 mW in ``pfe_1000``. The share by load estimates what a tree without
+the spares would save. No such tree was built. The 20 and 17 clock buffers that drive spare flops
+alone draw 0.10 mW and 0.13 mW with their nets, which is the least that it would save, and the
+totals grew by 1.0 mW and 1.2 mW from release 1.1.1.
 
 Slack groups against sign-off
 -----------------------------
@@ -227,8 +228,8 @@ slack                               +109.0                 +121.7
 takes two inputs of a gate on one net as switching together and gives the falling arc 96.6 ps,
 where sign-off takes the worst single arc, 84.8 ps with the 5% derate. Setting the tool to time
 such inputs one by one brought the register paths to within 3 ps, but not the port paths. Those
-stayed up to 22.6 ps low, because in the tool the sign-off helper picks another register as the
-reference of the port budgets, and the tool times a budget from that register's early clock,
+stayed up to 22.6 ps low, because in the tool sign-off's ``at_mean_arrival`` picks another register
+as the reference of the port budgets, and the tool times a budget from that register's early clock,
 where sign-off takes its late arrival. Reading the SPEF before the SDC at SS alone, as sign-off
 does, still left them up to 28.4 ps low in the tool.
 
