@@ -10,7 +10,10 @@ OUT = ../build/model
 MODELS = pfe_msg pfe_pipe
 
 # Each broken variant turns one fix off and must stop with the error given.
-BROKEN_pfe_msg = INVALIDATE_BYPASS VICTIM_EXCLUSION WAITING_WRITE_DROPS_FILL
+# ONE_FILL_PER_PREFETCH off lets the scheduler send a second fill on the
+# normal path, which must stay an error rather than pass as a stray fill.
+BROKEN_pfe_msg = INVALIDATE_BYPASS VICTIM_EXCLUSION WAITING_WRITE_DROPS_FILL \
+  STRAY_FILL_IGNORED STATUS_ONLY_IGNORED ONE_FILL_PER_PREFETCH
 BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL YIELD_FIRST_ASK
 EXPECT_INVALIDATE_BYPASS = read returned
 EXPECT_FILL_HOLD = read returned
@@ -19,6 +22,9 @@ EXPECT_HOLD_STOPS_DEMAND = fill waited more than two cycles
 EXPECT_WAITING_WRITE_DROPS_FILL = read returned
 EXPECT_YIELD_FIRST_ASK = fill waited more than two cycles
 EXPECT_YIELD_FRESH_ONLY = staging bound
+EXPECT_STRAY_FILL_IGNORED = stray fill taken as a prefetch fill
+EXPECT_STATUS_ONLY_IGNORED = STATUS set
+EXPECT_ONE_FILL_PER_PREFETCH = fill for a tracker entry not in flight
 
 # The pipeline model also runs with one line and long request streams, where
 # the request credits, the hit queue and the hit line registers fill up, and

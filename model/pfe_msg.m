@@ -6,12 +6,18 @@ const
   ENTRIES: 2;
   DEMANDS: 3;
   PREFETCHES: 3;
+  STRAYS: 2;
   STAGING: ENTRIES;
 
   -- fixes
   INVALIDATE_BYPASS: true;
   VICTIM_EXCLUSION: true;
   WAITING_WRITE_DROPS_FILL: true;
+  STRAY_FILL_IGNORED: true;
+  STATUS_ONLY_IGNORED: true;
+
+  -- scheduler sends one fill per prefetch on the normal path
+  ONE_FILL_PER_PREFETCH: true;
 
 type
   line_t: 0..LINES-1;
@@ -20,6 +26,7 @@ type
   seq_t: 0..DEMANDS-1;
   demand_count_t: 0..DEMANDS;
   prefetch_count_t: 0..PREFETCHES;
+  stray_count_t: 0..STRAYS;
   staging_count_t: 0..STAGING;
   staging_slot_t: 0..STAGING-1;
   version_t: 0..DEMANDS;
@@ -84,6 +91,11 @@ var
 
   staging: array [staging_slot_t] of fill_t;
   staged: staging_count_t;
+
+  -- STATUS bit 0, and the stray fills that the scheduler sent since its clear
+  status: boolean;
+  strays: stray_count_t;
+  stray_since_clear: boolean;
 
 -- helpers
 
@@ -210,10 +222,13 @@ end;
 
 -- tracker message handlers
 
-procedure receive_fill(f: fill_t);
+-- The engine judges the entry when the line arrives. A line for an entry not
+-- in flight is ignored and only sets STATUS.
+procedure take_fill(f: fill_t);
 begin
-  if tracker[f.entry].state != IN_FLIGHT then
-    error "fill for a tracker entry not in flight";
+  if STRAY_FILL_IGNORED & tracker[f.entry].state != IN_FLIGHT then
+    status := true;
+    return;
   end;
   if staged = STAGING then
     error "fill lost for lack of staging";
@@ -221,6 +236,16 @@ begin
   tracker[f.entry].state := STAGED;
   staging[staged] := f;
   staged := staged + 1;
+end;
+
+-- A fill from the model's own scheduler must find its entry in flight, so
+-- that a scheduler fault is not passed off as a stray fill (DR-38).
+procedure receive_fill(f: fill_t);
+begin
+  if tracker[f.entry].state != IN_FLIGHT then
+    error "fill for a tracker entry not in flight";
+  end;
+  take_fill(f);
 end;
 
 procedure receive_free(e: entry_t);
@@ -270,6 +295,9 @@ begin
     undefine staging[i];
   end;
   staged := 0;
+  status := false;
+  strays := 0;
+  stray_since_clear := false;
 end;
 
 -- front end sends a demand; the scheduler takes it at the same time
@@ -400,10 +428,36 @@ ruleset e: entry_t do
   var
     f: fill_t;
   begin
-    tracker[e].at_scheduler := false;
+    tracker[e].at_scheduler := !ONE_FILL_PER_PREFETCH;
     f.entry := e;
     f.version := dram[tracker[e].line];
     receive_fill(f);
+  end;
+end;
+
+-- The scheduler sends a fill for an entry that is free or whose fill is
+-- already written. Nothing in the engine may change but STATUS.
+
+ruleset e: entry_t do
+  rule "stray fill"
+    strays < STRAYS
+    & (tracker[e].state = FREE | tracker[e].state = WRITTEN)
+  ==>
+  var
+    f: fill_t;
+    state_before: entry_state_t;
+    staged_before: staging_count_t;
+  begin
+    strays := strays + 1;
+    stray_since_clear := true;
+    state_before := tracker[e].state;
+    staged_before := staged;
+    f.entry := e;
+    f.version := 0;
+    take_fill(f);
+    if tracker[e].state != state_before | staged != staged_before then
+      error "stray fill taken as a prefetch fill";
+    end;
   end;
 end;
 
@@ -438,6 +492,19 @@ begin
   tracker[staging[0].entry].state := WRITTEN;
   tracker[staging[0].entry].free_sent := true;
   pop_staging();
+  if !STATUS_ONLY_IGNORED then
+    status := true;
+  end;
+end;
+
+-- configuration write to STATUS (0x05) clears the bit
+
+rule "status clear"
+  status | stray_since_clear
+==>
+begin
+  status := false;
+  stray_since_clear := false;
 end;
 
 -- tracker takes the free message
@@ -462,6 +529,9 @@ begin
 end;
 
 -- properties
+
+invariant "STATUS set exactly when a stray fill was taken since the last clear"
+  status = stray_since_clear;
 
 invariant "hit queue holds only read hits"
   forall i: seq_t do
