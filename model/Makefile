@@ -14,7 +14,8 @@ MODELS = pfe_msg pfe_pipe
 # normal path, which must stay an error rather than pass as a stray fill.
 BROKEN_pfe_msg = INVALIDATE_BYPASS VICTIM_EXCLUSION WAITING_WRITE_DROPS_FILL \
   STRAY_FILL_IGNORED STATUS_ONLY_IGNORED ONE_FILL_PER_PREFETCH
-BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL YIELD_FIRST_ASK
+BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL YIELD_FIRST_ASK \
+  COPY_RELEASE_BY_INDEX STATUS_ONLY_IGNORED
 EXPECT_INVALIDATE_BYPASS = read returned
 EXPECT_FILL_HOLD = read returned
 EXPECT_VICTIM_EXCLUSION = read returned
@@ -25,15 +26,22 @@ EXPECT_YIELD_FRESH_ONLY = staging bound
 EXPECT_STRAY_FILL_IGNORED = stray fill taken as a prefetch fill
 EXPECT_STATUS_ONLY_IGNORED = STATUS set
 EXPECT_ONE_FILL_PER_PREFETCH = fill for a tracker entry not in flight
+EXPECT_COPY_SKIPS_BEAT0_TRANSFER = stray fill taken as a prefetch fill
+EXPECT_COPY_FOLLOWS_RELEASE = stray fill taken as a prefetch fill
+EXPECT_COPY_RELEASE_BY_INDEX = normal fill line ignored
+EXPECT_STATUS_FROM_COPY = ignored fill line left STATUS clear
 
 # The pipeline model also runs with one line and long request streams, where
-# the request credits, the hit queue and the hit line registers fill up, and
-# with two sets, a read burst and six fills every two cycles, where a fill
-# can reach the head of staging late.
-CONFIGS_pfe_pipe = queues staging
+# the request credits, the hit queue and the hit line registers fill up, with
+# two sets, a read burst and six fills every two cycles, where a fill can
+# reach the head of staging late, and with one stray fill line among two
+# prefetches.
+CONFIGS_pfe_pipe = queues staging stray
 SIZES_queues = LINES=1 ENTRIES=1 DEMANDS=12 PREFETCHES=2
 SIZES_staging = LINES=4 SETS=2 WAYS=1 DEMANDS=9 WRITES=1 READ_LINE_MIN=1 READ_LINE_MAX=1 WRITE_LINE_MAX=0 BURST=true PREFETCHES=6 PRELOADED=1
+SIZES_stray = STRAYS=1 PREFETCHES=2
 BROKEN_pfe_pipe.staging = YIELD_FRESH_ONLY
+BROKEN_pfe_pipe.stray = STRAY_FILL_IGNORED COPY_SKIPS_BEAT0_TRANSFER COPY_FOLLOWS_RELEASE STATUS_FROM_COPY
 
 # run a verifier under the time limit; $(1) name, $(2) expected error or empty
 define run_model

@@ -7,6 +7,7 @@ const
   ENTRIES: 3;
   DEMANDS: 3;
   PREFETCHES: 3;
+  STRAYS: 0;
   STAGING: 2;
   STAGING_BOUND: 4;
   REQUEST_SLOTS: 3;
@@ -33,6 +34,12 @@ const
   FILL_YIELD: true;
   YIELD_FIRST_ASK: true;
   YIELD_FRESH_ONLY: true;
+  STRAY_FILL_IGNORED: true;
+  COPY_SKIPS_BEAT0_TRANSFER: true;
+  COPY_FOLLOWS_RELEASE: true;
+  COPY_RELEASE_BY_INDEX: true;
+  STATUS_FROM_COPY: true;
+  STATUS_ONLY_IGNORED: true;
 
 type
   line_t: 0..LINES-1;
@@ -42,6 +49,7 @@ type
   seq_t: 0..DEMANDS-1;
   demand_count_t: 0..DEMANDS;
   prefetch_count_t: 0..PREFETCHES;
+  stray_count_t: 0..STRAYS;
   version_t: 0..WRITES;
   request_slot_t: 0..REQUEST_SLOTS-1;
   request_count_t: 0..REQUEST_SLOTS;
@@ -59,6 +67,7 @@ type
   -- request offered at an edge: none, or a kind and line
   offer_t: 0..2*LINES;
   grant_t: enum { IDLE, INVALIDATE, FILL, DEMAND };
+  line_kind_t: enum { DATA_AT_TRANSFER, DATA_AT_BEAT0, STRAY_LINE };
 
   demand_state_t: enum { UNSENT, WAIT_RESULT, WAIT_LINE, DONE };
   demand_t: record
@@ -111,13 +120,17 @@ type
   end;
 
   -- A staging slot holds the beats of one fill. It is full from the edge of
-  -- beat 1, and age counts the edges since beat 0.
+  -- beat 1, and age counts the edges since beat 0. live is the slot's copy of
+  -- the entry's in-flight flag, and stray marks a line that the scheduler sent
+  -- for an entry not in flight.
   staged_t: record
     full: boolean;
     entry: entry_t;
     beat0: entry_t;
     beat1: entry_t;
     age: age_t;
+    live: boolean;
+    stray: boolean;
   end;
 
   tag_t: record
@@ -174,6 +187,10 @@ var
 
   -- cycles in a row with work outstanding and nothing moving
   idle_cycles: idle_t;
+
+  -- STATUS bit 0 and the stray lines sent
+  status: boolean;
+  strays: stray_count_t;
 
 -- helpers
 
@@ -268,7 +285,29 @@ end;
 
 function fill_ready(): boolean;
 begin
-  return staged > 0 & staging[0].full;
+  return staged > 0 & staging[0].full & (staging[0].live | !STRAY_FILL_IGNORED);
+end;
+
+-- a full head whose copy is not in flight leaves staging without the tag port
+function fill_ignored(): boolean;
+begin
+  return STRAY_FILL_IGNORED & staged > 0 & staging[0].full & !staging[0].live;
+end;
+
+-- the set term of STATUS: a full slot whose copy is not in flight
+function status_term(): boolean;
+begin
+  for i: staging_slot_t do
+    if i < staged & staging[i].full then
+      if STATUS_FROM_COPY & !staging[i].live then
+        return true;
+      end;
+      if !STATUS_FROM_COPY & tracker[staging[i].beat0].state = FREE then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- the cycle that ends at e+2 of the head fill's beat 0, its first asking cycle
@@ -465,7 +504,9 @@ begin
 end;
 
 -- Tracker entries are alike, so they are renamed in a fixed order: staged
--- fills in arrival order, fills in flight by line, then free entries.
+-- fills in arrival order, fills in flight by line, then free entries. Free
+-- entries keep their order, because a staged stray line may name one and the
+-- next transfer takes the lowest.
 procedure rename_entries();
 var
   order: array [entry_t] of entry_t;
@@ -479,7 +520,7 @@ begin
     placed[e] := false;
   end;
   for i: staging_slot_t do
-    if i < staged then
+    if i < staged & !placed[staging[i].beat0] & tracker[staging[i].beat0].state != FREE then
       order[next] := staging[i].beat0;
       placed[staging[i].beat0] := true;
       next := next + 1;
@@ -521,6 +562,17 @@ begin
   if second_beat_due then
     second_beat := rename[second_beat];
   end;
+end;
+
+procedure pop_staging();
+begin
+  for i: staging_slot_t do
+    if i + 1 < staged then
+      staging[i] := staging[i + 1];
+    end;
+  end;
+  staged := staged - 1;
+  undefine staging[staged];
 end;
 
 -- a finished demand keeps no fields, so that histories merge
@@ -643,21 +695,29 @@ begin
   staged := 0;
   fill_wait := 0;
   idle_cycles := 0;
+  status := false;
+  strays := 0;
 end;
 
 -- One rule is one clk cycle. The ruleset picks what the neighbours do at the
 -- edge that ends it: a request offered while req_ready is high (a), a prefetch
--- transfer of line p (p = LINES: none), beat 0 of the fill of entry f
--- (f = ENTRIES: none) carrying DRAM data as at its transfer or, with r, as at
--- this edge, and the victim way v of a fill written in this cycle. With BURST
--- the front end offers a demand at every edge that req_ready allows.
+-- transfer of line p (p = LINES: none), beat 0 of a line with id f
+-- (f = ENTRIES: none) of kind k, and the victim way v of a fill written in this
+-- cycle. The line is the fill of entry f with DRAM data as at its transfer or
+-- as at this edge, or a stray line for an entry that is free or whose fill is
+-- already staged. With BURST the front end offers a demand at every edge that
+-- req_ready allows.
 
-ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
+ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; k: line_kind_t; v: way_t do
   rule "cycle"
-    (f = ENTRIES -> !r)
+    (k = STRAY_LINE -> strays < STRAYS & f != ENTRIES)
+    & (f = ENTRIES -> k = DATA_AT_TRANSFER)
     & (a = 0 | (ready & sent < DEMANDS & offer_allowed(a)))
     & (a = 0 -> !(BURST & ready & sent < DEMANDS))
-    & (f = ENTRIES | (!second_beat_due & tracker[f].state = IN_FLIGHT & tracker[f].wait = FILL_LATENCY))
+    & (f = ENTRIES | !second_beat_due)
+    & (f = ENTRIES | k = STRAY_LINE
+       | (tracker[f].state = IN_FLIGHT & tracker[f].wait = FILL_LATENCY))
+    & (k = STRAY_LINE -> tracker[f].state != IN_FLIGHT)
     & (p = LINES | (transfers < PREFETCHES & free_entry_exists() & !line_in_flight(p)))
     & victim_choice(v)
   ==>
@@ -665,6 +725,8 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     port: grant_t;
     fill_waits: boolean;
     writes_fill: boolean;
+    ignored: boolean;
+    set_status: boolean;
     matches: way_mask_t;
     compare_hit: boolean;
     compare_way: way_t;
@@ -690,10 +752,12 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     if fill_waits & fill_wait = 2 then
       error "fill waited more than two cycles";
     end;
-    if staged > 0 & staging[0].age = STAGING_BOUND & port != FILL then
+    ignored := fill_ignored();
+    if staged > 0 & staging[0].age = STAGING_BOUND & port != FILL & !ignored then
       error "staging bound: fill not written or dropped by e+4 of its beat 0";
     end;
     writes_fill := fill_writes();
+    set_status := status_term() | (!STATUS_ONLY_IGNORED & port = FILL & !writes_fill);
     undefine e;
     for t: entry_t do
       if tracker[ENTRIES - 1 - t].state = FREE then
@@ -749,8 +813,8 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     end;
 
     -- progress
-    if work_outstanding() & port = IDLE & !reading & !lookup_valid & !result.valid
-       & !hit_link_busy() then
+    if work_outstanding() & port = IDLE & !reading & !ignored & !lookup_valid
+       & !result.valid & !hit_link_busy() then
       if idle_cycles = IDLE_LIMIT then
         error "pipeline stopped with work outstanding";
       end;
@@ -853,13 +917,7 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
         data[set][v].line := tracker[filled].line;
         data[set][v].version := tracker[filled].version;
       end;
-      for i: staging_slot_t do
-        if i + 1 < staged then
-          staging[i] := staging[i + 1];
-        end;
-      end;
-      staged := staged - 1;
-      undefine staging[staged];
+      pop_staging();
       if tracker[filled].state != RETURNED then
         error "fill done for a tracker entry without a returned fill";
       end;
@@ -868,6 +926,22 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
       undefine tracker[filled].stale;
       undefine tracker[filled].version;
       undefine tracker[filled].wait;
+
+      -- a later line with the same id is no longer in flight
+      for i: staging_slot_t do
+        if i < staged & COPY_FOLLOWS_RELEASE
+           & (staging[i].beat0 = filled | !COPY_RELEASE_BY_INDEX) then
+          staging[i].live := false;
+        end;
+      end;
+    end;
+
+    -- edge: an ignored line leaves staging with no write, count or release
+    if ignored then
+      if !staging[0].stray then
+        error "normal fill line ignored";
+      end;
+      pop_staging();
     end;
 
     -- edge: cycle 2 moves to cycle 3
@@ -935,8 +1009,18 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
       if staged = STAGING then
         error "staging bound: beat 0 written into a full staging slot";
       end;
-      tracker[f].state := RETURNED;
-      undefine tracker[f].wait;
+
+      -- The copy is judged before this edge's transfer, whose id cannot have
+      -- reached the scheduler yet.
+      staging[staged].live := tracker[f].state != FREE
+                              | (!COPY_SKIPS_BEAT0_TRANSFER & p != LINES & e = f);
+      staging[staged].stray := k = STRAY_LINE;
+      if k = STRAY_LINE then
+        strays := strays + 1;
+      else
+        tracker[f].state := RETURNED;
+        undefine tracker[f].wait;
+      end;
       staging[staged].full := false;
       undefine staging[staged].entry;
       staging[staged].beat0 := f;
@@ -976,7 +1060,7 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     end;
 
     -- edge: a scheduler that let later demands pass the prefetch read
-    if r then
+    if k = DATA_AT_BEAT0 then
       tracker[f].version := dram[tracker[f].line];
     end;
 
@@ -1011,6 +1095,13 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
     else
       fill_wait := 0;
     end;
+
+    -- edge: STATUS
+    status := status | set_status;
+    if ignored & !status then
+      error "ignored fill line left STATUS clear";
+    end;
+
     tidy_data();
     rename_line_slots();
     rename_entries();
@@ -1018,6 +1109,12 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; r: boolean; v: way_t do
 end;
 
 -- properties
+
+invariant "stray fill taken as a prefetch fill"
+  !(fill_ready() & staging[0].stray);
+
+invariant "STATUS set with no stray fill line sent"
+  status -> strays > 0;
 
 invariant "request credits return once the pipeline drains"
   !ready -> pipeline_busy();
