@@ -83,30 +83,44 @@ $(STATUS_BASE).spef: $(STATUS_BASE).odb
 	    -exit flow/extract.tcl > $(LOGS)/status_extract.log 2>&1 || { tail -5 $(LOGS)/status_extract.log; exit 1; }
 
 # timing by clock, and through each net that the change taps or adds, before and after
-STATUS_TIMING_NETS = $(shell awk '{print $$3}' $(STATUS_WORK)/changes.txt 2>/dev/null | sort -u) \
-    $(shell grep -h '^status_def: .* loses' $(LOGS)/status_scratch.log 2>/dev/null | awk '{print $$2}' | grep -v '^spare_')
+STATUS_TIMING_NETS = $(sort $(shell awk '{print $$3}' $(STATUS_WORK)/changes.txt 2>/dev/null) \
+    $(shell grep -h '^status_def: .* loses' $(LOGS)/status_scratch.log 2>/dev/null | awk '{print $$2}' | grep -v '^spare_'))
 
 .PHONY: status-timing status-equiv
 
 status-timing: $(STATUS_BASE).spef
-	TIMING_DB=$(SIGNED_DB) TIMING_SPEF=$(SIGNED_BASE).spef TIMING_REPORT=$(STATUS_BASE)_timing_before.rpt \
-	    TIMING_NETS="$(STATUS_TIMING_NETS)" $(PNR_RUN) flow/status_timing.tcl > $(LOGS)/status_timing_before.log 2>&1 \
-	    || { tail -5 $(LOGS)/status_timing_before.log; exit 1; }
-	TIMING_DB=$(STATUS_BASE).odb TIMING_SPEF=$(STATUS_BASE).spef TIMING_REPORT=$(STATUS_BASE)_timing_after.rpt \
-	    TIMING_NETS="$(STATUS_TIMING_NETS)" $(PNR_RUN) flow/status_timing.tcl > $(LOGS)/status_timing_after.log 2>&1 \
-	    || { tail -5 $(LOGS)/status_timing_after.log; exit 1; }
-	paste -d '|' $(STATUS_BASE)_timing_before.rpt $(STATUS_BASE)_timing_after.rpt
+	@for corner in ss ff; do \
+	    for side in before after; do \
+	        if [ $$side = before ]; then base=$(SIGNED_BASE); else base=$(STATUS_BASE); fi; \
+	        TIMING_DEF=$$base.def TIMING_SPEF=$$base.spef TIMING_CORNER=$$corner \
+	        TIMING_REPORT=$(STATUS_BASE)_timing_$${side}_$$corner.rpt TIMING_NETS="$(STATUS_TIMING_NETS)" \
+	        openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/status_timing.tcl \
+	            > $(LOGS)/status_timing_$${side}_$$corner.log 2>&1 \
+	        || { tail -5 $(LOGS)/status_timing_$${side}_$$corner.log; exit 1; }; \
+	    done; \
+	    echo "before | after"; \
+	    paste -d '|' $(STATUS_BASE)_timing_before_$$corner.rpt $(STATUS_BASE)_timing_after_$$corner.rpt; \
+	done
 
 # Equivalence of the changed netlist with the patched RTL, in two steps: the patched RTL's own
 # synthesized netlist against the patched RTL, guided by that synthesis's stages, then the changed
 # netlist against that netlist. The changed netlist keeps the release synthesis's registers, whose
-# stages lead from the unpatched RTL. The netlists are named old (-o) in the inner makes, so that
+# stages lead from the unpatched RTL. For the second step the spare flop that holds STATUS is named
+# in a copy of the changed netlist as the synthesized register, so that the two are paired; without
+# the name the search ran out of time. The netlists are named old (-o) in the inner makes, so that
 # no stage of the flow is rebuilt from the patched design's settings.
-status-equiv: status-synth $(STATUS_BASE).v
+STATUS_NAMED_NETLIST := $(STATUS_GRADE_DIR)/equiv_named/pfe_status.v
+
+$(STATUS_NAMED_NETLIST): $(STATUS_BASE).v $(STATUS_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	python3 flow/status_def.py name --netlist $(STATUS_BASE).v --changes $(STATUS_WORK)/changes.txt \
+	    --synth $(STATUS_SYNTH_NETLIST) --out $@
+
+status-equiv: status-synth $(STATUS_NAMED_NETLIST)
 	$(MAKE) --no-print-directory equiv -o $(STATUS_SYNTH_NETLIST) EQUIV_NETLIST=$(STATUS_SYNTH_NETLIST) \
 	    DESIGN_JSON=$(STATUS_DESIGN_JSON) SYNTH_DIR=$(STATUS_SYNTH_DIR) EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv_synth
-	$(MAKE) --no-print-directory equiv-netlists -o $(STATUS_SYNTH_NETLIST) -o $(STATUS_BASE).v \
-	    EQUIV_GOLDEN=$(STATUS_SYNTH_NETLIST) EQUIV_NETLIST=$(STATUS_BASE).v EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv
+	$(MAKE) --no-print-directory equiv-netlists -o $(STATUS_SYNTH_NETLIST) -o $(STATUS_NAMED_NETLIST) \
+	    EQUIV_GOLDEN=$(STATUS_SYNTH_NETLIST) EQUIV_NETLIST=$(STATUS_NAMED_NETLIST) EQUIV_DIR=$(STATUS_GRADE_DIR)/equiv
 
 # the spare check of the changed layout, and its bad copy
 .PHONY: status-check status-check-bad

@@ -331,16 +331,35 @@ def splice(args):
         sys.exit(f"status_def: no wiring routed for {' '.join(empty)}")
 
 
+def name(args):
+    """A copy of the changed netlist in which the spare flop that takes a listed D input carries the
+    name of the synthesized register of the patched RTL."""
+    flops = [instance for instance, pin, _ in read_changes(args.changes) if "_flop_" in instance and pin == "D"]
+    registers = sorted(set(re.findall(r"\\(u_config\.status_reg\S*)", open(args.synth).read())))
+    if len(flops) != 1 or len(registers) != 1:
+        sys.exit(f"status_def: {len(flops)} listed spare flops, {len(registers)} STATUS registers in {args.synth}")
+    text = open(args.netlist).read()
+    pattern = re.compile(rf"(?<=\s){re.escape(flops[0])}(?=\s)")
+    if len(pattern.findall(text)) != 1:
+        sys.exit(f"status_def: {flops[0]} is not named once in {args.netlist}")
+    with open(args.out, "w") as out:
+        out.write(pattern.sub(lambda match: "\\" + registers[0] + " ", text))
+    print(f"status_def: {flops[0]} named {registers[0]} in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["scratch", "splice"])
-    parser.add_argument("--def-in", required=True)
+    parser.add_argument("step", choices=["scratch", "splice", "name"])
+    parser.add_argument("--def-in")
     parser.add_argument("--changes", required=True)
-    parser.add_argument("--dump", required=True)
+    parser.add_argument("--dump")
     parser.add_argument("--routed")
-    parser.add_argument("--def-out", required=True)
+    parser.add_argument("--def-out")
+    parser.add_argument("--netlist")
+    parser.add_argument("--synth")
+    parser.add_argument("--out")
     args = parser.parse_args()
-    scratch(args) if args.step == "scratch" else splice(args)
+    {"scratch": scratch, "splice": splice, "name": name}[args.step](args)
 
 
 if __name__ == "__main__":
