@@ -1851,6 +1851,465 @@ decks still apply. Signals and the power grid share M1 to M7, and the routed GDS
 hold no shape on M8, M9 or their vias, as the project's check counts them.
 
 
+Metal-only change: STATUS
+=========================
+
+Release 1.2.1 adds the sticky ``STATUS`` bit at configuration address 0x05 (``interface.rst``,
+Configuration) to both grades, and shows on it that the block can be mended in metal alone once
+its base layers are made. The change is made on the signed databases of release 1.2, which
+``make eco`` at commit e3a45ba rebuilds byte for byte. Nothing of release 1.2 is edited. The RTL,
+testbench and reference-model changes are patches in ``eco/status/`` that make applies to copies
+in ``build/status/``, and the layout change is a stage of its own (``flow/status.mk``).
+
+The set term
+------------
+
+An ignored line leaves staging through ``fill_head_valid & !fill_trk_live``, which selects
+``stage_full`` and ``stage_live`` by ``stage_head_slot``. That select sits on the fill loop into
+the tag macros' write enables, the binding group of ``pfe_1000``, so the change does not tap it.
+It reads the flags of both slots as register outputs instead:
+
+    set = (stage_full[0] & !stage_live[0]) | (stage_full[1] & !stage_live[1])
+
+A slot's copy of its entry loads its in-flight flag at the edge at which the slot fills (e+1 of
+the line's beat 0), and afterwards only a release clears it; it never takes an allocation. A full
+slot whose copy is not in flight therefore holds a line that will be ignored, and every ignored
+line is held so for at least one cycle: from e+1 when the entry was not in flight at beat 0, and
+from the release edge when an earlier fill with the same id freed it. A written, stale or
+victimless fill keeps its copy in flight until its slot empties, because its own release comes
+with its tag write. At the edge at which a copy loads, its slot was empty before and the term
+reads the old, empty slot. The term is true at every edge while the ignored line is staged, and
+the interface gives the resulting set edges. The RTL patch writes the same term in
+``pfe_config``, so the changed netlist can be proved equal to the patched RTL.
+
+The register, clear and read
+----------------------------
+
+The register is a spare scan flop near the configuration logic. It keeps its name, its clock
+leaf and its place in chain 3, and only its data input and output are wired. Its next state is
+
+    next = !rst & (set | (status & !(cfg_wr_valid & address_is_5)))
+
+so a set wins over a clear at the same edge, and the synchronized controller reset clears it
+(DR-29). The decode of 0x05 reuses two nets of the release, the decodes of ``cfg_addr[7:4]`` = 0
+and ``cfg_addr[3:0]`` = 5, with one NAND2, and the write takes the release's ``cfg_wr_valid``
+net. The read data ``cfg_rd_data[0]`` is combinational and shares payload bit 0 with the way of a
+read hit, which loads the queue slots, the pending-way compares and the data macros' address. The
+change therefore ORs ``status & address_is_5`` into ``cfg_rd_data[0]`` ahead of the AO32 that
+selects between the configuration data and the way, so that a read hit to a line with
+``la[7:0]`` = 0x05 keeps its way (DR-31). The logic takes 13 spare cells in each grade: one flop,
+four inverters, six NOR2, one NAND2 and one OAI22. The plan counted 18 to 20 cells (DR-37),
+because it decoded the address from its bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - grade
+     - clusters used (cells)
+     - role
+   * - ``pfe``
+     - 75 (2 inv, oai22); 125 (nand2, inv, 2 nor2); 123 (2 nor2); 124 (flop, 2 nor2, inv)
+     - set term; decode, clear and hold; next state; register and read data
+   * - ``pfe_1000``
+     - 75 (2 inv); 99 (oai22); 125 (nand2, inv, 2 nor2); 124 (2 nor2); 111 (flop, 2 nor2, inv)
+     - set term (inverters beside the in-flight flags, the OAI22 beside the full flags); decode,
+       clear and hold; next state; register and read data
+
+In ``pfe`` the four source flags lie within 3 um of each other, so one cluster takes the set
+term. In ``pfe_1000`` the in-flight flags lie about 10 um from the full flags, so the inverters
+and the OAI22 sit in two clusters, each beside its sources, and the set term's own wire (59 um)
+runs from the OAI22 to the next-state logic on a path with over 500 ps to spare.
+
+Taps and loads
+--------------
+
+Each grade taps ten nets of the release: the four flags, the two address decodes, the write, a
+leaf of the reset tree, the configuration read data (whose two AO32 pins move to the new OR) and
+the status flop's own output, which also feeds the next chain flop. Each tap is a branch from the
+net's existing wiring to one spare input, so a source register gains that input (about 1 fF in
+Liberty at SS) and the branch's wire. The table gives the branch and the net's extracted wire
+capacitance before and after, from sign-off's extraction (``make status-taps``, release
+build of runs/release_1_2_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - tapped net
+     - ``pfe`` branch um
+     - ``pfe`` wire fF before
+     - after
+     - ``pfe_1000`` branch um
+     - wire fF before
+     - after
+   * - ``stage_live[0]``
+     - 1.5
+     - 4.7
+     - 4.96
+     - 3.8
+     - 2.84
+     - 3.57
+   * - ``stage_live[1]``
+     - 2.9
+     - 4.3
+     - 4.6
+     - 3.0
+     - 3.17
+     - 3.63
+   * - ``stage_full[0]``
+     - 1.7
+     - 3.37
+     - 3.71
+     - 0.8
+     - 1.29
+     - 1.54
+   * - ``stage_full[1]``
+     - 2.0
+     - 2.95
+     - 3.22
+     - 2.3
+     - 0.48
+     - 0.72
+   * - cfg_addr[7:4] = 0
+     - 7.0
+     - 3.49
+     - 4.64
+     - 1.6
+     - 1.41
+     - 1.69
+   * - cfg_addr[3:0] = 5
+     - 10.2
+     - 5.28
+     - 7.28
+     - 3.5
+     - 2.1
+     - 2.71
+   * - ``cfg_wr_valid``
+     - 6.2
+     - 8.18
+     - 9.27
+     - 4.0
+     - 2.01
+     - 2.89
+   * - rst (a leaf)
+     - 5.0
+     - 21.84
+     - 22.72
+     - 5.8
+     - 2.98
+     - 3.73
+   * - ``cfg_rd_data[0]``
+     - 4.6
+     - 0.06
+     - 0.88
+     - 2.5
+     - 0.93
+     - 1.47
+   * - STATUS flop, QN
+     - 11.0
+     - 0.09
+     - 2.1
+     - 25.6
+     - 0.73
+     - 5.08
+
+Timing
+------
+
+Every metal-only change is timed at SS and FF in both grades, because a spare's wire can cost
+the margin that the binding groups of ``pfe_1000`` keep. ``make status-timing`` times the
+signed layout of release 1.2 and the changed one in OpenROAD, as sign-off does, one corner a
+session, by path group and through the driver of each tapped net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 11 11 11 11 11 11
+
+   * - grade
+     - path group
+     - setup SS before
+     - after
+     - hold SS before
+     - after
+     - hold FF before
+     - after
+   * - ``pfe``
+     - ``clk`` (func)
+     - +121.7
+     - +121.7
+     - +30.2
+     - +30.2
+     - +14.6
+     - +14.3
+   * - ``pfe``
+     - ``mesh_clk`` (func)
+     - +122.5
+     - +122.5
+     - +39.4
+     - +39.4
+     - +15.0
+     - +15.0
+   * - ``pfe``
+     - ``clk`` (shift)
+     - +940.3
+     - +940.3
+     - +36.5
+     - +36.5
+     - +15.0
+     - +15.0
+   * - ``pfe_1000``
+     - ``clk`` (func)
+     - +62.5
+     - +61.3
+     - +33.1
+     - +33.1
+     - +15.0
+     - +15.0
+   * - ``pfe_1000``
+     - ``mesh_clk`` (func)
+     - +68.2
+     - +68.2
+     - +39.7
+     - +39.7
+     - +15.0
+     - +15.0
+   * - ``pfe_1000``
+     - ``clk`` (shift)
+     - +5533.6
+     - +5533.5
+     - +36.7
+     - +36.6
+     - +14.6
+     - +15.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - through the tapped net
+     - ``pfe`` setup SS before
+     - after
+     - hold FF before
+     - after
+     - ``pfe_1000`` setup SS before
+     - after
+     - hold FF before
+     - after
+   * - ``stage_live[0]``
+     - +297.3
+     - +288.3
+     - +27.9
+     - +31.6
+     - +157.3
+     - +144.0
+     - +26.0
+     - +30.4
+   * - ``stage_live[1]``
+     - +299.8
+     - +290.7
+     - +25.0
+     - +28.6
+     - +151.1
+     - +139.6
+     - +26.4
+     - +30.1
+   * - ``stage_full[0]``
+     - +306.2
+     - +297.9
+     - +27.4
+     - +30.7
+     - +182.2
+     - +173.7
+     - +19.8
+     - +23.0
+   * - ``stage_full[1]``
+     - +305.8
+     - +297.7
+     - +23.9
+     - +26.9
+     - +184.1
+     - +174.3
+     - +17.7
+     - +21.4
+   * - cfg_addr[7:4] = 0
+     - +182.8
+     - +177.0
+     - +92.6
+     - +94.7
+     - +153.9
+     - +146.2
+     - +79.0
+     - +80.4
+   * - cfg_addr[3:0] = 5
+     - +294.0
+     - +249.7
+     - +125.4
+     - +128.5
+     - +150.2
+     - +137.3
+     - +89.6
+     - +93.6
+   * - ``cfg_wr_valid``
+     - +258.6
+     - +248.9
+     - +59.9
+     - +62.9
+     - +176.4
+     - +169.0
+     - +71.3
+     - +74.2
+   * - rst (a leaf)
+     - +299.1
+     - +295.3
+     - +128.3
+     - +129.8
+     - +289.7
+     - +278.8
+     - +72.5
+     - +76.0
+   * - ``cfg_rd_data[0]``
+     - +229.9
+     - +190.9
+     - +108.0
+     - +122.3
+     - +158.2
+     - +107.9
+     - +81.3
+     - +95.8
+   * - STATUS flop, QN
+     - +970.5
+     - +528.3
+     - +25.5
+     - +46.3
+     - +844.3
+     - +418.6
+     - +25.4
+     - +51.4
+
+The tapped flags lose 8 to 13 ps of setup on their own paths, close to the review's estimate of
+12 to 15 ps, and their hold grows. The read data loses 39 ps (``pfe``) and 50 ps (``pfe_1000``)
+on its way to the payload and the data macros' address, where it had over 150 ps, and the
+address decode of ``pfe`` 44 ps on its 10 um branch. The worst slack of a path group moves by
+1.2 ps at most (``clk`` setup of ``pfe_1000`` at SS), and the worst hold at FF by 0.3 ps
+(``pfe``, to +14.3 ps; the path was not traced). No hold repair was needed, so no spare buffer is used.
+
+Layout
+------
+
+``flow/status_eco.tcl`` and ``flow/status_def.py`` map the change list of the grade
+(``eco/status/GRADE.changes``) onto its signed DEF. No cell is added, removed, moved, resized or
+renamed, and the clock tree is unchanged. A released input is cut from its tie by removing what
+served only that pin (its via, and a stub that led to nothing else), so every other pin keeps its
+tie. A changed net keeps all of its wiring and gains only the new branch. To route the branches
+alone, a routing copy of the DEF holds every other net as special wiring, gives each tapped net a
+terminal drawn on its own wiring near the new pin, and blocks M2 to M4 over the mesh columns and
+the macros. The router then draws only the new nets and branches on M2 to M4, and their wiring
+is spliced into the signed DEF. The stage reruns identically (the DEFs of two runs compared).
+
+The changed masks are V1, V2, V3, M2, M3 and M4. ``[frozen]`` in the status configurations keeps
+the base layers, ports, pins, pin order, outline and clock tree, and every shape on M5 to M7, V0
+and V4 to V6. It also lists M1, whose check fails (see below). The goals hold ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and ``nets_rerouted`` at 32 at
+most: 12 new nets, up to 10 tapped nets, and the tie nets of up to five clusters. Each grade
+reroutes 28 nets (12 new, 10 tapped, 6 tie nets).
+
+Sign-off's frozen check counts the M1 landing of every V1 via as an M1 shape of its net. An
+output of a spare cell is an M1 pin with no via, since spare outputs are open, so no metal-only
+change can connect one without such a landing. Three ways were weighed: the router's own pin
+access (taken, 28 changed nets a grade on M1), landing the new wires on the vias that the
+released inputs already have (it would leave the 12 outputs, and it would cut each tie's trunk
+between pins that stay tied), and connecting outputs on M1 (which changes M1 itself). Every V1
+landing lies inside the M1 pin that it serves, so the M1 mask does not change.
+``make status-masks`` compares M1, V0, M5 to M7 and V4 to V6 of the changed GDS with release
+1.2's, merged over the cells, and finds no difference in either grade, and it fails on a pair of
+small layouts that differ by one M1 box. The frozen M1 item stays in ``signoff/pending`` with
+that reason.
+
+Spares after the change
+-----------------------
+
+The spare check of the changed layout (``flow/status_check.tcl``) holds every listed pin to its
+net, requires every pin of a used gate to be listed, and checks every unused spare by the
+release's rules. It fails on a copy with an unlisted spare wired and a listed pin back on its tie
+(``make status-check-bad``). The reach of the unused spares is measured as the distance within
+which they still hold two clusters' worth of every kind. Near the used clusters it grows past
+the limits of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13
+
+   * - unit
+     - limit um
+     - ``pfe`` release 1.2
+     - ``pfe`` unused
+     - ``pfe_1000`` release 1.2
+     - ``pfe_1000`` unused
+   * - ``u_data_path``
+     - 10.8
+     - 10.0
+     - 12.9
+     - 9.9
+     - 13.2
+   * - ``u_tracker``
+     - 10.8
+     - 9.9
+     - 14.0
+     - 9.9
+     - 14.2
+   * - ``u_issue``
+     - 10.8
+     - 10.0
+     - 10.0
+     - 10.0
+     - 10.0
+   * - ``u_stream_table``
+     - 10.8
+     - 9.8
+     - 13.0
+     - 9.9
+     - 11.8
+   * - ``u_cand_queue``
+     - 21.6
+     - 9.9
+     - 9.9
+     - 9.9
+     - 9.9
+   * - ``u_tag_pipe``
+     - 21.6
+     - 9.8
+     - 9.8
+     - 9.8
+     - 13.3
+   * - ``u_config``
+     - 21.6
+     - 9.9
+     - 12.9
+     - 10.5
+     - 15.2
+   * - ``u_req_in``
+     - 21.6
+     - 9.8
+     - 9.8
+     - 10.5
+     - 12.7
+
+A second change in the data path, tracker or stream table near the used clusters would draw
+spares from up to 14 um away, and its wire cost must be timed.
+
+Checks of the change
+--------------------
+
+``make signoff`` rebuilds release 1.2 and the change and runs sign-off on both configurations,
+then the release's own checks on both layouts: the spare check and its bad copy, the masks, the
+equivalence of the changed netlist with the patched RTL, the layer check, the four-state reset
+check of the patched RTL, scan shift (the ``STATUS`` flop stays in chain 3), the SLVT share, and
+the hand-off views with their checks. The equivalence is proved in two steps, the patched RTL's
+synthesized netlist against the patched RTL and then the changed netlist against that netlist,
+with the status flop named as the synthesized register in a copy of the changed netlist.
+
+
 Model checking
 ==============
 

@@ -191,10 +191,14 @@ STATUS_OWN_CHECKS := status-check status-check-bad status-masks status-equiv sta
   status-scan-shift status-slvt-share status-views
 STATUS_SIGNOFF_INPUTS := status-synth $(STATUS_BASE).gds $(STATUS_BASE).def
 
+# The frozen M1 item stands in signoff/pending (a tool: row), and --release fails on any pending
+# row, so the change is signed off without it and ends OPEN at best; see doc/spec.rst.
+STATUS_SIGNOFF_FLAGS ?=
+
 .PHONY: status-signoff
 
 status-signoff: $(STATUS_SIGNOFF_INPUTS)
-	signoff run $(STATUS_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/status; \
+	signoff run $(STATUS_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(STATUS_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/status; \
 	status=$$?; \
 	for check in $(STATUS_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
@@ -218,3 +222,10 @@ status-check-bad: $(STATUS_BASE).odb
 	done < $(STATUS_BAD_EXPECTED); \
 	rm -f $(STATUS_BAD_DB); \
 	echo "status-check-bad: the check failed on the bad copy, as it must"
+
+# wire and capacitance that the change adds to each net that it taps
+.PHONY: status-taps
+
+status-taps: $(STATUS_BASE).spef
+	python3 flow/status_taps.py --changes $(STATUS_WORK)/changes.txt --routed $(STATUS_WORK)/routed.def \
+	    --before $(SIGNED_BASE).spef --after $(STATUS_BASE).spef | tee $(STATUS_BASE)_taps.rpt

@@ -31,6 +31,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# 12 new nets, up to 10 tapped nets and the tie nets of up to five clusters (doc/spec.rst)
+[[goal]]
+figure = "nets_rerouted"
+max = 32
+
 # modes; the functional SDC takes the controller period from CLK_PERIOD_PS
 [[mode]]
 name = "func"
