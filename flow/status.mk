@@ -229,3 +229,13 @@ status-check-bad: $(STATUS_BASE).odb
 status-taps: $(STATUS_BASE).spef
 	python3 flow/status_taps.py --changes $(STATUS_WORK)/changes.txt --routed $(STATUS_WORK)/routed.def \
 	    --before $(SIGNED_BASE).spef --after $(STATUS_BASE).spef | tee $(STATUS_BASE)_taps.rpt
+
+# whole parasitics on every net of the changed layout
+.PHONY: status-parasitics
+
+status-parasitics: $(STATUS_BASE).spef
+	PARASITICS_DEF=$(STATUS_BASE).def PARASITICS_SPEF=$(STATUS_BASE).spef \
+	    PARASITICS_REPORT=$(STATUS_BASE)_parasitics.rpt \
+	    openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/status_parasitics.tcl \
+	    > $(LOGS)/status_parasitics.log 2>&1 || { tail -8 $(LOGS)/status_parasitics.log; exit 1; }
+	tail -1 $(LOGS)/status_parasitics.log

@@ -302,6 +302,113 @@ def scratch(args):
           f"{len(special)} nets held, {len(blockages)} blockages")
 
 
+def split_at(paths, points):
+    """Two-point paths split where a point of the same layer lies inside them, so that the
+    extraction finds a node at every place where one path meets another."""
+    out = []
+    for path in paths:
+        layer, items = path_points(path)
+        if len(items) != 2 or items[0][0] != "pt" or items[1][0] != "pt":
+            out.append(path)
+            continue
+        (_, x1, y1, e1), (_, x2, y2, e2) = items
+        inside = sorted({(x, y) for point_layer, x, y in points if point_layer == layer
+                         and (x == x1 == x2 and min(y1, y2) < y < max(y1, y2)
+                              or y == y1 == y2 and min(x1, x2) < x < max(x1, x2))},
+                        key=lambda point: abs(point[0] - x1) + abs(point[1] - y1))
+        if not inside:
+            out.append(path)
+            continue
+        corners = [(x1, y1, e1)] + [(x, y, None) for x, y in inside] + [(x2, y2, e2)]
+        for (ax, ay, ae), (bx, by, be) in zip(corners, corners[1:]):
+            first = f"( {ax} {ay} {ae} )" if ae is not None else f"( {ax} {ay} )"
+            second = f"( {bx} {by} {be} )" if be is not None else f"( {bx} {by} )"
+            out.append(f"{layer} {first} {second}")
+    return out
+
+
+def end_points(paths):
+    """(layer, x, y) of every path end and via, on each layer that a via joins."""
+    found = set()
+    for path in paths:
+        layer, items = path_points(path)
+        points = [item for item in items if item[0] == "pt"]
+        for item in points:
+            found.add((layer, item[1], item[2]))
+        for item in items:
+            if item[0] == "via" and points:
+                for side in VIA_LAYERS.get(item[1][:5], (layer,)):
+                    found.add((side, points[-1][1], points[-1][2]))
+    return found
+
+
+def ordered(paths, known):
+    """New paths in an order in which each starts at a point already drawn, turned round where
+    their far end is the one drawn: the database joins a path to the net's tree only at its start."""
+    known = set(known)
+    left = list(paths)
+    out = []
+    while left:
+        for index, path in enumerate(left):
+            layer, items = path_points(path)
+            points = [item for item in items if item[0] == "pt"]
+            vias = [item[1] for item in items if item[0] == "via"]
+            start = (layer, points[0][1], points[0][2])
+            if start in known:
+                choice = path
+            elif len(items) == 2 and len(points) == 2 and (layer, points[1][1], points[1][2]) in known:
+                (_, x1, y1, e1), (_, x2, y2, e2) = points
+                first = f"( {x2} {y2} {e2} )" if e2 is not None else f"( {x2} {y2} )"
+                second = f"( {x1} {y1} {e1} )" if e1 is not None else f"( {x1} {y1} )"
+                choice = f"{layer} {first} {second}"
+            elif len(items) == 2 and len(vias) == 1 and len(points) == 1:
+                other = [side for side in VIA_LAYERS.get(vias[0][:5], ()) if side != layer]
+                if other and (other[0], points[0][1], points[0][2]) in known:
+                    choice = f"{other[0]} ( {points[0][1]} {points[0][2]} ) {vias[0]}"
+                else:
+                    continue
+            else:
+                continue
+            out.append(choice)
+            known |= end_points([choice])
+            del left[index]
+            break
+        else:
+            sys.exit(f"status_def: {len(left)} new paths meet no drawn point, first {left[0]}")
+    return out
+
+
+def segment(path):
+    """(layer, x1, y1, x2, y2) of a two-point path, ends sorted, or None."""
+    layer, items = path_points(path)
+    if len(items) != 2 or items[0][0] != "pt" or items[1][0] != "pt":
+        return None
+    (_, x1, y1, _), (_, x2, y2, _) = items
+    return (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def covered(path, old):
+    """A new wire that lies along an old one of its net. The router may draw such a wire on a
+    terminal that covers the old wire, and the extraction reads the two as a loop."""
+    mine = segment(path)
+    if mine is None:
+        return False
+    layer, x1, y1, x2, y2 = mine
+    for other in filter(None, map(segment, old)):
+        if other[0] == layer and other[1] <= x1 and other[2] <= y1 and x2 <= other[3] and y2 <= other[4] \
+                and (x1 == x2 == other[1] == other[3] or y1 == y2 == other[2] == other[4]):
+            return True
+    return False
+
+
+def joined(old, new):
+    """A net's wiring with new paths: each side split where the other meets it inside, new wires
+    along old ones left out, and the rest ordered to grow from the old wiring."""
+    old = split_at(old, end_points(new))
+    new = [path for path in split_at(new, end_points(old)) if not covered(path, old)]
+    return old + ordered(new, end_points(old))
+
+
 def splice(args):
     text = open(args.def_in).read()
     head, order, nets, tail = sections(text)
@@ -318,7 +425,7 @@ def splice(args):
             paths, cut = cut_paths(paths, [shapes[key] for key in old_nets[name]], [shapes[key] for key in members])
         if name in taps:
             members = members + taps[name]
-            paths = paths + split_net(routed[name])[3]
+            paths = joined(paths, split_net(routed[name])[3])
         out.append(join_net(name, members, options, paths) if name in old_nets or name in taps else nets[name])
     for name, members in new_nets.items():
         out.append(join_net(name, members, "+ USE SIGNAL", split_net(routed[name])[3]))
