@@ -304,7 +304,46 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        void'(queue_cfg_write(ADDR_CTRL, 3));
        void'(queue_cfg_write(ADDR_THRESHOLD, 2));
        void'(queue_cfg_write(ADDR_DISTANCE, 2));
-@@ -5409,8 +5449,10 @@
+@@ -4395,6 +4435,38 @@
+       stream_recency(0);
+       stream_recency(1);
+       stream_eviction_orders();
++      stream_offer_race();
++    endtask
++
++    // A read miss at last + stride whose cycle 3 meets an offer of its own entry takes the offer's
++    // move into its update, so the window's lines still leave one an edge. Each entry index is
++    // tried as the lowest offering entry and the last one picked, with the entries below it
++    // allocated by single reads and idle.
++    static task stream_offer_race();
++      logic [26:0] region;
++      line_t       required[$];
++      int          mark;
++      for (int entry = 0; entry < SPEC_ENTRIES; entry++) begin
++        controller_reset();
++        void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
++        void'(queue_cfg_write(ADDR_DISTANCE, 8));
++        for (int i = 0; i < entry; i++)
++          void'(queue_read(make_line(fresh_region(300 + i, 33), 0)));
++        region = fresh_region(330 + entry, 34);
++        open_region(region);
++        drain();
++        mark = model.xfer_log.size();
++        train(region, 20, 1, 3);
++        void'(queue_read(make_line(region, 23), 2));
++        required.delete();
++        lines_of(region, 23, 1, 9, required);
++        expect_exact(mark, required, 60, $sformatf("stream offer race, entry %0d", entry));
++        for (int j = mark + 1; j < model.xfer_log.size(); j++)
++          if (model.xfer_log[j].at != model.xfer_log[j - 1].at + 1)
++            fail($sformatf("stream offer race, entry %0d: line %h transferred at %0d, not one edge after line %h",
++                           entry, model.xfer_log[j].la, model.xfer_log[j].at, model.xfer_log[j - 1].la));
++        fill_inflight();
++      end
+     endtask
+ 
+     // Regions of the address test. Pass 1 uses the complement of pass 0's region, so every
+@@ -5409,8 +5481,10 @@
        fill_at[rise_edge + 2] = garbage;
        pf_ready_pct = 100;
  
@@ -316,7 +355,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        void'(queue_cfg_expect(ADDR_THRESHOLD, 2));
        item = queue_read(before_reset);
        item.must_miss = 1'b1;
-@@ -5461,9 +5503,11 @@
+@@ -5461,9 +5535,11 @@
          repeat (5) cycle();
          req_queue.delete();
          rst_n = 1'b1;
@@ -328,7 +367,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
          open_region(region_b);
          mark = model.xfer_log.size();
          train(region_b, 10, 1, 3);
-@@ -5563,7 +5607,7 @@
+@@ -5563,7 +5639,7 @@
      static task final_counters();
        drain();
        idle(SETTLE_CYCLES + 4);
@@ -337,7 +376,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
          void'(queue_cfg_read(8'(a)));
        for (int a = ADDR_LOOKUPS; a <= ADDR_CAND_DROPS; a++)
          void'(queue_cfg_read(8'(a)));
-@@ -5948,6 +5992,315 @@
+@@ -5948,6 +6024,315 @@
        final_counters();
      endtask
  
@@ -653,7 +692,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      // fixed input sequences from tests/cases, one command list per file
      static function longint unsigned parse_number(string text);
        longint unsigned value;
-@@ -6158,6 +6511,7 @@
+@@ -6158,6 +6543,7 @@
              "reset_mesh": bench_steps::test_reset_mesh();
              "random":     bench_steps::test_random();
              "cases":      bench_steps::test_cases();
@@ -661,7 +700,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
              default:      fail($sformatf("unknown test %s", name));
            endcase
            start = i + 1;
-@@ -6173,6 +6527,8 @@
+@@ -6173,6 +6559,8 @@
      note($sformatf("%0d reads certainly held, %0d certainly absent, %0d prefetches checked against candidates",
                     model.judged_present, model.judged_absent, model.judged_offers));
      note($sformatf("%0d reads judged by the pseudo-LRU order", model.judged_victims));
