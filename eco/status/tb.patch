@@ -262,7 +262,75 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
              drain();
              if (item.req != null && item.req.line[31:0] != 0)
                drops++;
-@@ -2023,6 +2060,8 @@
+@@ -1432,6 +1469,67 @@
+       buffer_sweep();
+       buffer_fill_ids();
+       buffer_waiting_write();
++      buffer_pending_slots();
++    endtask
++
++    // Twelve read hits of the four lines of one set, in the order in which they were filled, keep
++    // reads of the set in the hit queue while a fifth line of the set arrives. Its victim must be a
++    // way that no queued read still has to read, or the read returns the new line. The fill's beat 0
++    // comes 6 to 12 edges after the first read, which puts the queued read of the pseudo-LRU way
++    // in each of the four queue slots.
++    static task buffer_pending_slots();
++      localparam int SET = 40;
++      logic [26:0] region[5];
++      line_t       required[$];
++      line_t       allowed[$];
++      req_item     first;
++      int          index;
++      int          mark;
++      for (int offset = 6; offset <= 12; offset++) begin
++        controller_reset();
++        void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
++        void'(queue_cfg_write(ADDR_DISTANCE, 1));
++        for (int i = 0; i < 5; i++) begin
++          region[i] = fresh_region(2600 + 5 * offset + i, 7 * i + 2);
++          open_region(region[i]);
++        end
++        drain();
++        mark = model.xfer_log.size();
++        required.delete();
++        for (int i = 0; i < 5; i++) begin
++          train(region[i], SET - 3, 1, 3);
++          lines_of(region[i], SET, 1, 1, required);
++        end
++        expect_prefetches(mark, required, allowed, 150, "buffer pending slots setup");
++        foreach (required[i])
++          if (!model.inflight.exists(required[i])) begin
++            fail($sformatf("buffer pending slots: line %h not in flight, trial skipped", required[i]));
++            return;
++          end
++        for (int i = 0; i < 4; i++) begin
++          index = model.inflight[required[i]];
++          fill_queued[index] = 1'b1;
++          fill_queue.push_back(real_fill(index));
++        end
++        fill_spacing = 2;
++        while (fill_queue.size() > 0 || beat1_pending)
++          cycle();
++        idle(SETTLE_CYCLES + 2);
++        for (int n = 0; n < 12; n++) begin
++          if (n == 0)
++            first = queue_read(required[0]);
++          else
++            void'(queue_read(required[n % 4]));
++        end
++        while (first.edge_n < 0)
++          cycle();
++        index = model.inflight[required[4]];
++        fill_queued[index] = 1'b1;
++        fill_at[first.edge_n + offset] = real_fill(index);
++        drain();
++        idle(SETTLE_CYCLES + 2);
++      end
++      fill_inflight();
+     endtask
+ 
+     // A demand write of line L accepted at edge a, and a prefetch of L transferred at a + 1,
+@@ -2023,6 +2121,8 @@
        end
        if (mode != FREED_TWICE && mode != FREED_HELD)
          fill_one(old_la);
@@ -271,7 +339,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
  
        // new prefetch offered and held
        pf_ready_pct = 0;
-@@ -2118,10 +2157,11 @@
+@@ -2118,10 +2218,11 @@
        mark = model.xfer_log.size();
        expect_lines(mark, new_region, 44, 1, 1, {what, ": next prefetch"});
  
@@ -284,7 +352,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        item = queue_read(new_la);
        item.must_hit = 1'b1;
        drain();
-@@ -4005,7 +4045,7 @@
+@@ -4005,7 +4106,7 @@
        line_t       required[$];
        line_t       allowed[$];
        line_t       la;
@@ -293,7 +361,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        int          thresholds[4] = '{1, 3, 7, 0};
        int          thr;
        int          needed;
-@@ -4033,8 +4073,8 @@
+@@ -4033,8 +4134,8 @@
        void'(queue_cfg_expect(ADDR_AGE_PERIOD, 16'h1234));
        void'(queue_cfg_write(ADDR_WAIT_LIMIT, 16'hffa5));
        void'(queue_cfg_expect(ADDR_WAIT_LIMIT, 8'ha5));
@@ -304,7 +372,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        void'(queue_cfg_write(ADDR_CTRL, 3));
        void'(queue_cfg_write(ADDR_THRESHOLD, 2));
        void'(queue_cfg_write(ADDR_DISTANCE, 2));
-@@ -4395,6 +4435,38 @@
+@@ -4395,6 +4496,38 @@
        stream_recency(0);
        stream_recency(1);
        stream_eviction_orders();
@@ -343,7 +411,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      endtask
  
      // Regions of the address test. Pass 1 uses the complement of pass 0's region, so every
-@@ -5409,8 +5481,10 @@
+@@ -5409,8 +5542,10 @@
        fill_at[rise_edge + 2] = garbage;
        pf_ready_pct = 100;
  
@@ -355,7 +423,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        void'(queue_cfg_expect(ADDR_THRESHOLD, 2));
        item = queue_read(before_reset);
        item.must_miss = 1'b1;
-@@ -5461,9 +5535,11 @@
+@@ -5461,9 +5596,11 @@
          repeat (5) cycle();
          req_queue.delete();
          rst_n = 1'b1;
@@ -367,7 +435,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
          open_region(region_b);
          mark = model.xfer_log.size();
          train(region_b, 10, 1, 3);
-@@ -5563,7 +5639,7 @@
+@@ -5563,7 +5700,7 @@
      static task final_counters();
        drain();
        idle(SETTLE_CYCLES + 4);
@@ -376,7 +444,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
          void'(queue_cfg_read(8'(a)));
        for (int a = ADDR_LOOKUPS; a <= ADDR_CAND_DROPS; a++)
          void'(queue_cfg_read(8'(a)));
-@@ -5948,6 +6024,315 @@
+@@ -5948,6 +6085,351 @@
        final_counters();
      endtask
  
@@ -484,6 +552,49 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +        fail($sformatf("%s: line %h not in flight", what, la));
 +    endtask
 +
++    // After a reset four streams fill the tracker, a demand write to each line in flight makes every
++    // entry's fill stale, and all 32 fills are dropped without setting STATUS
++    static task status_stale_all();
++      logic [26:0] region;
++      line_t       required[$];
++      req_item     item;
++      int          mark;
++      controller_reset();
++      void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
++      void'(queue_cfg_write(ADDR_DISTANCE, 8));
++      drain();
++      mark = model.xfer_log.size();
++      for (int i = 0; i < 4; i++) begin
++        region = fresh_region(7020 + i, 40 + i);
++        open_region(region);
++        train(region, 20, 1, 3);
++        lines_of(region, 23, 1, 8, required);
++      end
++      expect_exact(mark, required, 200, "status stale fills");
++      if (model.inflight_count() != 32)
++        fail($sformatf("status stale fills: %0d prefetches in flight, not 32", model.inflight_count()));
++      void'(queue_cfg_write(ADDR_FILLS, 0));
++      void'(queue_cfg_write(ADDR_FILL_DROPS, 0));
++      foreach (required[i])
++        void'(queue_write(required[i]));
++      drain();
++      fill_inflight();
++      void'(queue_cfg_expect(ADDR_FILLS, 0));
++      void'(queue_cfg_expect(ADDR_FILL_DROPS, 32));
++      void'(queue_cfg_expect(ADDR_STATUS, 0));
++      foreach (required[i]) begin
++        item = queue_read(required[i]);
++        item.must_miss = 1'b1;
++      end
++      drain();
++
++      // the reads moved the streams on, so their prefetches are cleared away
++      controller_reset();
++      void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
++      void'(queue_cfg_write(ADDR_DISTANCE, 1));
++      drain();
++    endtask
++
 +    static task test_status();
 +      logic [26:0]  region;
 +      line_t        held;
@@ -539,14 +650,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +      fill_one(la);
 +      void'(queue_cfg_expect(ADDR_STATUS, 0));
 +      drain();
-+      status_prefetch(fresh_region(7001, 11), "status stale fill", la);
-+      void'(queue_write(la));
-+      drain();
-+      fill_one(la);
-+      void'(queue_cfg_expect(ADDR_FILLS, 1));
-+      void'(queue_cfg_expect(ADDR_FILL_DROPS, 1));
-+      void'(queue_cfg_expect(ADDR_STATUS, 0));
-+      drain();
++      status_stale_all();
 +
 +      // Behind a line taken two edges ahead, which a write hit to its set holds until e + 2, the
 +      // stray line stays staged to e + 3 and sets STATUS at e + 2 and e + 3. A stray line with the
@@ -692,7 +796,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      // fixed input sequences from tests/cases, one command list per file
      static function longint unsigned parse_number(string text);
        longint unsigned value;
-@@ -6158,6 +6543,7 @@
+@@ -6158,6 +6640,7 @@
              "reset_mesh": bench_steps::test_reset_mesh();
              "random":     bench_steps::test_random();
              "cases":      bench_steps::test_cases();
@@ -700,7 +804,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
              default:      fail($sformatf("unknown test %s", name));
            endcase
            start = i + 1;
-@@ -6173,6 +6559,8 @@
+@@ -6173,6 +6656,8 @@
      note($sformatf("%0d reads certainly held, %0d certainly absent, %0d prefetches checked against candidates",
                     model.judged_present, model.judged_absent, model.judged_offers));
      note($sformatf("%0d reads judged by the pseudo-LRU order", model.judged_victims));
