@@ -615,8 +615,8 @@ specification derives it again (Spare cells).
      - Gate its data with the synchronized controller reset and count that gate.
      - A testbench read of 0x05 in the first cycles after each controller reset, in release
        1.2.1.
-     - Belongs to release 1.2.1, with the ``STATUS`` change itself. Nothing of it is in
-       release 1.2.
+     - Belongs to release 1.2.1: the next-state NOR2 of the change takes the synchronized reset
+       in both grades (Review of the release 1.2.1 plan).
    * - DR-30
      - One tie cell gives a cluster only one level. With tie-low alone a NAND2 or the AND side
        of an AOI22 cannot be used with one input, and tie-high alone blocks NOR2 and OAI22.
@@ -626,3 +626,116 @@ specification derives it again (Spare cells).
      - Every cluster of both grades has its own tie-high cell (on the NAND2 and OAI22 inputs)
        and tie-low cell (on every other input), and the check fails on a cluster whose tie-high
        cell was removed.
+
+
+Review of the release 1.2.1 plan
+================================
+
+The plan for release 1.2.1 (the sticky ``STATUS`` bit at 0x05, made in metal alone on the signed
+databases of release 1.2 in both grades) was reviewed against the requirements, the plan and the
+release 1.2 RTL, specification and sign-off configuration, across ordinary operation, resets and
+mode changes, and budgets. Four serious and four minor faults were shown, and the plan was
+corrected before the change was made. No run was made at the review. The delays in DR-32 were
+estimates from the specification's wire figures, and the change's timing replaces them
+(specification, Metal-only change: STATUS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 20 22 21
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - DR-29
+     - See Review of release 1.2. ``STATUS`` had no reset term, and spare flops have no reset.
+     - minor
+     - The next-state logic takes the synchronized controller reset.
+     - Testbench reads of 0x05 in the first cycles after each controller reset; the equivalence
+       of the changed netlist with the patched RTL.
+     - Both changed netlists are proved equal to the patched RTL, whose register clears on the
+       reset. The testbench reads 0x05 after every controller reset and in the first cycle after
+       the reset ends, and fails on a copy of the RTL without the reset term.
+   * - DR-31
+     - The read OR on the read data's bit 0 would force the way bit of a read hit to a line with
+       ``la[7:0]`` = 0x05 while ``STATUS`` is 1, and the hit link would return way 1's line.
+     - serious
+     - The OR goes on the configuration data (``cfg_rd_data[0]``) ahead of the way select.
+     - A testbench read hit to a line with ``la[7:0]`` = 0x05 while ``STATUS`` is 1; the
+       equivalence; the timing of the read path to the data macros' address in both grades.
+     - The OR sits ahead of the AO32 that selects the configuration data in both grades. The
+       testbench case returns the read hit's own line, and fails on a copy with the OR on the
+       payload bit. The read data keeps +190.9 ps (``pfe``) and +107.9 ps (``pfe_1000``) at SS
+       on its paths to the payload and the data macros' address.
+   * - DR-32
+     - No register marks an ignored line, and a tap on the head select of ``stage_full`` and
+       ``stage_live`` would load the fill loop, the binding group of ``pfe_1000``.
+     - serious
+     - The set term reads the staged copies' flags as registers: a slot that is full while its
+       copy is not in flight. It is true for an ignored line and for nothing else, also at the
+       edge at which a copy loads, and the RTL patch uses the same term.
+     - The setup and hold of each source register's paths before and after the change, at SS
+       and FF in both grades; the ignored-line cases of the testbench; the equivalence.
+     - The four flags lose 8 to 13 ps of setup on their own paths and keep +288 ps
+       (``pfe``) and +139.6 ps (``pfe_1000``) at SS; no path group moves by more than 1.2 ps.
+       A copy of the RTL that sets from the head select fails the testbench.
+   * - DR-33
+     - The release's own spare check fails on the changed layout whatever the spare flop is
+       called, and a renamed flop breaks the chain tracer and ``[frozen]``.
+     - serious
+     - Every name is kept. ``eco/status/`` lists the spares used, and the check of the changed
+       layout holds those to their new nets and counts and measures only the unused ones.
+     - ``make status-check`` on both changed layouts, and ``make status-check-bad``.
+     - No cell is renamed. ``make status-check`` passes on both changed layouts with 13
+       listed spares each, and fails on the bad copy with an unlisted spare wired and a listed
+       pin back on its tie.
+   * - DR-34
+     - The planted faults would pass on the status configurations, because nothing rebuilt the
+       patched copies after a fault was planted.
+     - serious
+     - Each fault of the status configurations is planted in ``rtl/`` and its build step
+       (``make status-copies``) applies the status patch after it.
+     - ``faults`` in both status configurations.
+     - The five faults apply before the status patch, and each must fail the bench of the
+       status configurations; see the release record for the ``faults`` results.
+   * - DR-35
+     - The set edge was "one cycle later" than the fill's counter, so a write to 0x05 one edge
+       after the set had no stated outcome.
+     - minor
+     - ``interface.rst`` gives the set edge from beat 0 and the first read that sees it.
+     - Testbench writes to 0x05 whose clear lands one edge before, at and after the set;
+       mutants on the patched RTL.
+     - ``interface.rst`` gives the set at e+2 of beat 0 and the first read that returns 1.
+       The testbench writes 0x05 with its clear one edge before, at and after the set; a copy in
+       which the clear wins fails it.
+   * - DR-36
+     - Routing the changed nets again on M2 to M4 conflicts with M5 to M7 keeping every shape,
+       where a changed net already has upper wiring.
+     - minor
+     - A changed net keeps its wiring; only the cuts and the new branches are drawn.
+     - ``[frozen]`` layers in both status configurations, and ``make status-masks``.
+     - Every changed net keeps all of its wiring. ``[frozen]`` keeps every shape on M5 to
+       M7, V0 and V4 to V6 in both grades. M1 fails there only because the check counts a via's
+       landing as an M1 shape (a pending row); ``make status-masks`` finds M1 unchanged.
+   * - DR-37
+     - The change needs about 18 to 20 cells, half of them NOR-type, so two clusters do not
+       hold it.
+     - minor
+     - The specification states the clusters used.
+     - The spares-used lists in ``eco/status/`` and the spare check.
+     - The change takes 13 cells in four clusters (``pfe``) and five (``pfe_1000``),
+       fewer than the plan's count, because it reuses two address decodes of the release.
+   * - DR-38
+     - A stray fill made legal in the message model would leave a fill misrouted by the model's
+       own scheduler caught only through liveness.
+     - minor
+     - The stray fill is a message kind of its own; a fill from the model's scheduler for an
+       entry not in flight stays an error.
+     - ``make model``, with the broken variants of both models.
+     - ``pfe_msg`` has the stray fill as a message kind of its own, and a second fill from its
+       scheduler stays the error "fill for a tracker entry not in flight" (broken variant
+       ``ONE_FILL_PER_PREFETCH``). ``pfe_pipe`` has the stray line with the staged copies in a
+       configuration of its own. Both models run within five minutes.
+

@@ -2340,8 +2340,8 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 2
      - 2
      - 3
-     - 3
-     - 245,518
+     - 3 and 2 stray
+     - 1,227,590
      - no error
    * - ``pfe_pipe``
      - 3
@@ -2367,6 +2367,28 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 6
      - 754,352
      - no error
+   * - ``pfe_pipe``, stray
+     - 3
+     - 2
+     - 3
+     - 3
+     - 2 and 1 stray
+     - 1,640,825
+     - no error
+
+Since release 1.2.1 both models carry the stray fill, a line that the scheduler returns for an
+entry that is not in flight (``model/README.rst``). In ``pfe_msg`` it is a message kind of its
+own: it changes nothing but ``STATUS``, an invariant holds ``STATUS`` set exactly when a stray
+fill was taken since the last write to 0x05, and a fill that the model's own scheduler returns
+for an entry not in flight stays an error (DR-38). ``pfe_pipe`` holds the staged copies' in-flight
+flags, loaded at the beat-0 edge without a transfer at that edge and cleared by a release, sets
+``STATUS`` from the RTL's term, and checks that each ignored line sets it, that no normal, stale or
+victimless fill does, and that a stray line never asks for the tag port. The stray configuration
+has one stray line and two prefetches, because three did not finish within 300 s; the other runs
+have no stray line and the same state counts as before. Left out: the read of 0x05 and its
+decode, the resets, the counters, a clear in the pipeline model (so its set-wins rule is the
+testbench's), and a second fill for an entry whose own fill has not come yet, which the interface
+does not allow. Nine broken variants show the new rules failing (``model/Makefile``).
 
 Each fix is a constant in the models, and ``make model`` also runs each model with the fix
 turned off and requires it to fail:

@@ -187,7 +187,7 @@ status-scan-shift status-slvt-share: status-%: $(STATUS_BASE).v
 
 # sign-off of the change, and the checks that the project adds to it
 STATUS_SIGNOFF_CONFIG := signoff/$(GRADE)_status.toml
-STATUS_OWN_CHECKS := status-check status-check-bad status-masks status-equiv status-layers status-xcheck \
+STATUS_OWN_CHECKS := status-check status-check-bad status-masks status-parasitics status-equiv status-layers status-xcheck \
   status-scan-shift status-slvt-share status-views
 STATUS_SIGNOFF_INPUTS := status-synth $(STATUS_BASE).gds $(STATUS_BASE).def
 
