@@ -698,8 +698,8 @@ estimates from the specification's wire figures, and the change's timing replace
      - Each fault of the status configurations is planted in ``rtl/`` and its build step
        (``make status-copies``) applies the status patch after it.
      - ``faults`` in both status configurations.
-     - The five faults apply before the status patch, and each must fail the bench of the
-       status configurations; see the release record for the ``faults`` results.
+     - The five faults apply in that order, and ``faults`` passes 5 of 5 in both status
+       configurations: each planted fault fails their bench.
    * - DR-35
      - The set edge was "one cycle later" than the fill's counter, so a write to 0x05 one edge
        after the set had no stated outcome.

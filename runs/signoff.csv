@@ -45,3 +45,49 @@ pfe_1000,setup_slack_ns,0.062464
 pfe_1000,synth_cells,28136
 pfe_1000,timed_endpoints,38638
 pfe_1000,wire_length_um,393073
+pfe_1000_status,bench_cycles,4127
+pfe_1000_status,bench_fill_line_rate_pct,50
+pfe_1000_status,bench_hit_latency_cycles,5
+pfe_1000_status,bench_hit_line_rate_nofill_pct,50
+pfe_1000_status,bench_hit_line_rate_pct,50
+pfe_1000_status,bench_hit_line_rate_sp2_pct,50
+pfe_1000_status,bench_hit_line_rate_sp3_pct,50
+pfe_1000_status,bench_hit_line_rate_sp4_pct,50
+pfe_1000_status,bench_hit_line_rate_sp5_pct,50
+pfe_1000_status,bench_lookup_rate_pct,100
+pfe_1000_status,cell_area_um2,6940.07
+pfe_1000_status,core_area_um2,22162.6
+pfe_1000_status,die_area_um2,23554
+pfe_1000_status,excepted_endpoints,8
+pfe_1000_status,exceptions,6
+pfe_1000_status,hold_slack_ns,0.015038
+pfe_1000_status,max_delays_ns,1
+pfe_1000_status,period_ns,1
+pfe_1000_status,power_mw,59.0906
+pfe_1000_status,setup_slack_ns,0.061336
+pfe_1000_status,synth_cells,28092
+pfe_1000_status,timed_endpoints,38640
+pfe_1000_status,wire_length_um,393273
+pfe_status,bench_cycles,4127
+pfe_status,bench_fill_line_rate_pct,50
+pfe_status,bench_hit_latency_cycles,5
+pfe_status,bench_hit_line_rate_nofill_pct,50
+pfe_status,bench_hit_line_rate_pct,50
+pfe_status,bench_hit_line_rate_sp2_pct,50
+pfe_status,bench_hit_line_rate_sp3_pct,50
+pfe_status,bench_hit_line_rate_sp4_pct,50
+pfe_status,bench_hit_line_rate_sp5_pct,50
+pfe_status,bench_lookup_rate_pct,100
+pfe_status,cell_area_um2,7043.35
+pfe_status,core_area_um2,22162.6
+pfe_status,die_area_um2,23554
+pfe_status,excepted_endpoints,8
+pfe_status,exceptions,6
+pfe_status,hold_slack_ns,0.014251
+pfe_status,max_delays_ns,1
+pfe_status,period_ns,1.111
+pfe_status,power_mw,56.1759
+pfe_status,setup_slack_ns,0.12165
+pfe_status,synth_cells,28300
+pfe_status,timed_endpoints,38646
+pfe_status,wire_length_um,385355
