@@ -717,8 +717,9 @@ estimates from the specification's wire figures, and the change's timing replace
      - A changed net keeps its wiring; only the cuts and the new branches are drawn.
      - ``[frozen]`` layers in both status configurations, and ``make status-masks``.
      - Every changed net keeps all of its wiring. ``[frozen]`` keeps every shape on M5 to
-       M7, V0 and V4 to V6 in both grades. M1 fails there only because the check counts a via's
-       landing as an M1 shape (a pending row); ``make status-masks`` finds M1 unchanged.
+       M7, V0 and V4 to V6 in both grades. On M1 the check counts each via's landing as a shape
+       of its net, so the 28 changed nets of each grade stand under ``except`` with the reason;
+       ``make status-masks`` finds the M1 mask unchanged.
    * - DR-37
      - The change needs about 18 to 20 cells, half of them NOR-type, so two clusters do not
        hold it.

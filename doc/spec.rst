@@ -2209,10 +2209,10 @@ is spliced into the signed DEF. The stage reruns identically (the DEFs of two ru
 
 The changed masks are V1, V2, V3, M2, M3 and M4. ``[frozen]`` in the status configurations keeps
 the base layers, ports, pins, pin order, outline and clock tree, and every shape on M5 to M7, V0
-and V4 to V6. It also lists M1, whose check fails (see below). The goals hold ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and ``nets_rerouted`` at 32 at
-most: 12 new nets, up to 10 tapped nets, and the tie nets of up to five clusters. Each grade
-reroutes 28 nets (12 new, 10 tapped, 6 tie nets).
+and V4 to V6. It also lists M1, with the grade's 28 changed nets under ``except`` (see below).
+The goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
+``nets_rerouted`` at 32 at most: 12 new nets, up to 10 tapped nets, and the tie nets of up to
+five clusters. Each grade reroutes 28 nets (12 new, 10 tapped, 6 tie nets).
 
 Sign-off's frozen check counts the M1 landing of every V1 via as an M1 shape of its net. An
 output of a spare cell is an M1 pin with no via, since spare outputs are open, so no metal-only
@@ -2223,8 +2223,12 @@ between pins that stay tied), and connecting outputs on M1 (which changes M1 its
 landing lies inside the M1 pin that it serves, so the M1 mask does not change.
 ``make status-masks`` compares M1, V0, M5 to M7 and V4 to V6 of the changed GDS with release
 1.2's, merged over the cells, and finds no difference in either grade, and it fails on a pair of
-small layouts that differ by one M1 box. The frozen M1 item stays in ``signoff/pending`` with
-that reason.
+small layouts that differ by one M1 box. ``[frozen]`` therefore names the 28 changed nets of
+each grade under ``except``, with that reason: the 12 new nets, the 10 tapped nets, and the 6 tie
+nets whose released inputs lose their vias. Sign-off then passes the M1 item with the note that
+the exception allows 28 changes; an M1 change of any other net still fails it, and the M1 mask
+of the excepted nets rests on ``make status-masks``. Without the exception the item reads 28
+changes in each grade (sign-off 1.6d), all of them V1 vias of the excepted nets.
 
 Spares after the change
 -----------------------

@@ -191,9 +191,9 @@ STATUS_OWN_CHECKS := status-check status-check-bad status-masks status-parasitic
   status-scan-shift status-slvt-share status-views
 STATUS_SIGNOFF_INPUTS := status-synth $(STATUS_BASE).gds $(STATUS_BASE).def
 
-# The frozen M1 item stands in signoff/pending (a tool: row), and --release fails on any pending
-# row, so the change is signed off without it and ends OPEN at best; see doc/spec.rst.
-STATUS_SIGNOFF_FLAGS ?=
+# The change is signed off with the release bars, as release 1.2 is: nothing may stand in
+# signoff/pending.
+STATUS_SIGNOFF_FLAGS ?= --release
 
 .PHONY: status-signoff
 

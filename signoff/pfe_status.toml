@@ -12,8 +12,19 @@ gds = "build/flow/pfe_status.gds"
 [frozen]
 start = "build/flow/pfe_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# The 28 changed nets of this grade (eco/status/pfe.changes, the STATUS flop's output net and the
+# tie nets of the released inputs) may change on M1: each gains or loses V1 vias there, whose
+# landings lie inside the M1 pins of the cells they serve. make status-masks shows the M1 mask
+# unchanged.
+except = [
+    "_08022_", "_08023_", "_08024_", "_08025_", "_09864_", "_09867_", "_10266_", "_10283_",
+    "net3584", "scan_chain_3_1273", "spare_123_low", "spare_124_low", "spare_125_high",
+    "spare_125_low", "spare_75_high", "spare_75_low", "status_address_n", "status_clear",
+    "status_data", "status_data_n", "status_hold", "status_live_0", "status_live_1", "status_next",
+    "status_next_n", "status_read", "status_set", "status_write_n"
+]
 layers = ["M1", "M5", "M6", "M7", "V0", "V4", "V5", "V6"]
-reason = "a metal-only change on the signed layout of release 1.2: spare cells are wired on V1 to V3 and M2 to M4, and no cell is added, moved or resized"
+reason = "a metal-only change on the signed layout of release 1.2: spare cells are wired on V1 to V3 and M2 to M4, and no cell is added, moved or resized; the changed nets in except gain or lose V1 vias on cell pins, whose M1 landings lie inside the M1 pins and leave the M1 mask unchanged (make status-masks)"
 
 [[goal]]
 figure = "cells_added"
