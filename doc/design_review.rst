@@ -667,7 +667,7 @@ estimates from the specification's wire figures, and the change's timing replace
        equivalence; the timing of the read path to the data macros' address in both grades.
      - The OR sits ahead of the AO32 that selects the configuration data in both grades. The
        testbench case returns the read hit's own line, and fails on a copy with the OR on the
-       payload bit. The read data keeps +190.9 ps (``pfe``) and +107.9 ps (``pfe_1000``) at SS
+       payload bit. The read data keeps +181.5 ps (``pfe``) and +108.0 ps (``pfe_1000``) at SS
        on its paths to the payload and the data macros' address.
    * - DR-32
      - No register marks an ignored line, and a tap on the head select of ``stage_full`` and

@@ -2020,7 +2020,8 @@ Timing
 Every metal-only change is timed at SS and FF in both grades, because a spare's wire can cost
 the margin that the binding groups of ``pfe_1000`` keep. ``make status-timing`` times the
 signed layout of release 1.2 and the changed one in OpenROAD, as sign-off does, one corner a
-session, by path group and through the driver of each tapped net.
+session, by path group and through the driver of each tapped net. The figures below are from
+``make status-timing`` on commit 4b6a487, whose layouts are those of the release runs.
 
 .. list-table::
    :header-rows: 1
@@ -2098,65 +2099,65 @@ session, by path group and through the driver of each tapped net.
      - after
    * - ``stage_live[0]``
      - +297.3
-     - +288.3
+     - +288.4
      - +27.9
      - +31.6
      - +157.3
-     - +144.0
+     - +144.6
      - +26.0
-     - +30.4
+     - +30.2
    * - ``stage_live[1]``
      - +299.8
-     - +290.7
+     - +291.0
      - +25.0
-     - +28.6
+     - +28.4
      - +151.1
-     - +139.6
+     - +139.9
      - +26.4
-     - +30.1
+     - +30.0
    * - ``stage_full[0]``
      - +306.2
-     - +297.9
+     - +298.6
      - +27.4
-     - +30.7
+     - +30.4
      - +182.2
      - +173.7
      - +19.8
      - +23.0
    * - ``stage_full[1]``
      - +305.8
-     - +297.7
+     - +297.9
      - +23.9
-     - +26.9
+     - +26.8
      - +184.1
-     - +174.3
+     - +174.7
      - +17.7
-     - +21.4
+     - +21.3
    * - cfg_addr[7:4] = 0
      - +182.8
-     - +177.0
+     - +177.2
      - +92.6
-     - +94.7
+     - +94.6
      - +153.9
-     - +146.2
+     - +146.5
      - +79.0
      - +80.4
    * - cfg_addr[3:0] = 5
      - +294.0
-     - +249.7
+     - +241.8
      - +125.4
-     - +128.5
+     - +128.4
      - +150.2
-     - +137.3
+     - +137.5
      - +89.6
-     - +93.6
+     - +93.5
    * - ``cfg_wr_valid``
      - +258.6
-     - +248.9
+     - +249.0
      - +59.9
      - +62.9
      - +176.4
-     - +169.0
+     - +169.1
      - +71.3
      - +74.2
    * - rst (a leaf)
@@ -2165,32 +2166,32 @@ session, by path group and through the driver of each tapped net.
      - +128.3
      - +129.8
      - +289.7
-     - +278.8
+     - +279.0
      - +72.5
      - +76.0
    * - ``cfg_rd_data[0]``
      - +229.9
-     - +190.9
+     - +181.5
      - +108.0
-     - +122.3
+     - +125.5
      - +158.2
-     - +107.9
+     - +108.0
      - +81.3
      - +95.8
    * - STATUS flop, QN
      - +970.5
-     - +528.3
+     - +528.7
      - +25.5
-     - +46.3
+     - +46.2
      - +844.3
      - +418.6
      - +25.4
      - +51.4
 
 The tapped flags lose 8 to 13 ps of setup on their own paths, close to the review's estimate of
-12 to 15 ps, and their hold grows. The read data loses 39 ps (``pfe``) and 50 ps (``pfe_1000``)
+12 to 15 ps, and their hold grows. The read data loses 48 ps (``pfe``) and 50 ps (``pfe_1000``)
 on its way to the payload and the data macros' address, where it had over 150 ps, and the
-address decode of ``pfe`` 44 ps on its 10 um branch. The worst slack of a path group moves by
+address decode of ``pfe`` 52 ps on its 10 um branch. The worst slack of a path group moves by
 1.2 ps at most (``clk`` setup of ``pfe_1000`` at SS), and the worst hold at FF by 0.3 ps
 (``pfe``, to +14.3 ps; the path was not traced). No hold repair was needed, so no spare buffer is used.
 
