@@ -2193,7 +2193,15 @@ The tapped flags lose 8 to 13 ps of setup on their own paths, close to the revie
 on its way to the payload and the data macros' address, where it had over 150 ps, and the
 address decode of ``pfe`` 52 ps on its 10 um branch. The worst slack of a path group moves by
 1.2 ps at most (``clk`` setup of ``pfe_1000`` at SS), and the worst hold at FF by 0.3 ps
-(``pfe``, to +14.3 ps; the path was not traced). No hold repair was needed, so no spare buffer is used.
+(``pfe``, to +14.3 ps). Both are input paths that the change does not touch, ``pf_ready`` to a
+counter's clock gate and ``row_addr[3]`` to ``u_issue.row_event_row[3]``, and both moved with
+their port budget's reference: in sign-off's path reports of the release runs the data and
+capture sides are unchanged, and the reference pin that ``at_mean_arrival`` sets in the SDC is
+another register's clock pin (``spare_127_flop_0`` at 247.8 ps became
+``u_data_path.gen_line[0].data[216]`` at 248.9 ps in ``pfe_1000``, and a register at 127.0 ps
+one at 126.7 ps in ``pfe``). The clock arrivals moved by fractions of a picosecond with the new
+wires (the root net of ``clk`` in ``pfe`` reads 33.170 fF against 33.166 fF); why the pick
+changed was not traced further. No hold repair was needed, so no spare buffer is used.
 
 Layout
 ------

@@ -17,6 +17,80 @@ channels, the four tag SRAMs above them, the fenced mesh stage columns at the we
 edges, and the supply pins at the M7 strap ends on the north and south edges. The 900 MHz grade
 has the same floorplan.
 
+## Release 1.2.1
+
+Release 1.2.1 is commit 4b6a487, tagged `v1.2.1` in this repository. It adds the sticky `STATUS`
+bit at configuration address 0x05 (`doc/interface.rst`, Configuration), which records a fill
+line ignored because its tracker entry is not in flight, to both grades as a metal-only change on
+the signed databases of release 1.2. Release 1.2 is not edited: its RTL, testbench, constraints
+and flow scripts are as tagged `v1.2`, and `make eco` rebuilds its databases byte for byte. The
+RTL, testbench and reference-model changes are patches in `eco/status/`, which `make
+status-copies` applies to copies in `build/status/`, and `make status-eco` makes the layout
+change from each grade's list of spare pins (`doc/spec.rst`, Metal-only change: STATUS).
+
+`make signoff` and `make signoff GRADE=pfe_1000` on a clean clone of the release commit rebuilt
+release 1.2 and the change, and signed off both configurations of each grade
+(`runs/release_1_2_1.rst`): `pfe`, `pfe_status`, `pfe_1000` and `pfe_1000_status` each
+ended SIGNOFF PASS with `--release` (31 checks, sign-off 1.6d), and the project's own checks of
+both layouts passed. The figures below are from those runs, and the timing table from `make
+status-timing` on 4b6a487, whose status layouts equal the release runs' byte for byte.
+
+| target | required | `pfe` | `pfe_1000` |
+|---|---|---|---|
+| cells | none added, removed, moved or resized (goals) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| masks | new masks for V1 to V3 and M2 to M4 only | M5 to M7, V0, V4 to V6 unchanged (`[frozen]`); M1 by `[frozen]` with the 28 changed nets excepted, and unchanged by `make status-masks` | the same |
+| rerouted nets | at most 32 (12 new, 10 tapped, tie nets of up to five clusters) | 28 | 28 |
+| spares used | from the listed clusters only | 13 cells in 4 clusters | 13 cells in 5 clusters |
+| controller clock `clk` at SS | 1.111 ns or 1.0 ns | setup +121.7 ps | setup +61.3 ps |
+| hold at FF | 8 ps uncertainty | +14.3 ps | +15.0 ps |
+| scan shift | 100 MHz | setup +940.3 ps | setup +919.1 ps |
+| I/O budgets | from the mean clock arrival | port skew 12.3 ps | port skew 18.1 ps |
+| static IR drop | 3% per rail at SS | 2.69% | 2.86% |
+| power | | 56.1 mW on the workload at SS | 59.0 mW |
+| equivalence | the changed netlist equals the patched RTL | sign-off's `equiv` and `rtl`; `make status-equiv` | the same |
+| function | the testbench, mutants, coverage and faults on the patched RTL and netlists | bench 16 of 16, gatesim 24 of 24, mutants 100%, faults 5 of 5 | the same |
+| hand-off views | written from the changed database, checked, one copy on its models against flat | `status-views` 0 failures; trial top 0 failures, models against flat -0.3 to +0.1 ps | 0 failures; -0.2 to +0.2 ps |
+
+Against release 1.2, by path group and through the tapped nets, at SS and FF (`make
+status-timing`; `doc/spec.rst`, Timing):
+
+| figure | `pfe` 1.2 | `pfe` 1.2.1 | `pfe_1000` 1.2 | `pfe_1000` 1.2.1 |
+|---|---|---|---|---|
+| `clk` setup at SS | +121.7 ps | +121.7 ps | +62.5 ps | +61.3 ps |
+| `mesh_clk` setup at SS | +122.5 ps | +122.5 ps | +68.2 ps | +68.2 ps |
+| hold at SS | +30.2 ps | +30.2 ps | +33.1 ps | +33.1 ps |
+| hold at FF | +14.6 ps | +14.3 ps | +15.0 ps | +15.0 ps |
+| worst path through a tapped flag (`stage_full`, `stage_live`), setup at SS | +297.3 ps | +288.4 ps | +151.1 ps | +139.9 ps |
+| the read data `cfg_rd_data[0]`, setup at SS | +229.9 ps | +181.5 ps | +158.2 ps | +108.0 ps |
+| power | 56.2 mW | 56.1 mW | 59.1 mW | 59.0 mW |
+| static IR drop | 2.69% | 2.69% | 2.86% | 2.86% |
+
+The change, in each grade:
+
+- Spares used (`eco/status/README.rst`): one flop, four inverters, six NOR2, one NAND2 and one
+  OAI22. The set term `(stage_full[s] & !stage_live[s])` for both slots reads the staged copies'
+  flags as registers, beside the head select on the fill loop (DR-32); the read data takes the OR
+  ahead of the way select (DR-31); the next state takes the synchronized reset (DR-29).
+- Masks changed: V1, V2, V3, M2, M3 and M4. Every changed net keeps its wiring and gains only
+  cuts and new branches, routed in a copy of the DEF that holds every other wire, off the mesh
+  columns and the macros.
+- Nets rerouted: 28, of which 12 new, 10 tapped (the four flags, two address decodes, the write,
+  a reset leaf, the read data and the status flop's output) and 6 tie nets.
+
+Still open, or noticed:
+
+- Sign-off's frozen check counts the M1 landing of each V1 via as an M1 shape, and every spare
+  output is an M1 pin with no via, so `[frozen]` reads 28 M1 changes in each grade. The status
+  configurations name those nets under `except` with that reason, and the M1 mask of those nets
+  rests on `make status-masks`, which finds it unchanged.
+- The unused spares no longer hold the class within the limits near the used clusters: 12.9 to
+  14.2 um in the data path, tracker and stream table, against 10.8 um (`make status-check`).
+- `make mesh-paths` still times in the place-and-route tool and reads `east_stage` to `mesh_out`
+  11 ps under sign-off; `make slack-groups` now agrees with sign-off (`runs/release_1_2.rst`).
+- The worst `clk` setup of `pfe_1000` (+62.5 to +61.3 ps) and the worst hold of `pfe` at FF
+  (+14.6 to +14.3 ps) are input paths that the change does not touch; their port budget's
+  reference pin moved to another register (`doc/spec.rst`, Timing under Metal-only change).
+
 ## Release 1.2
 
 Release 1.2 is commit e3a45ba, tagged `v1.2` in this repository. The RTL and the testbench are
@@ -172,22 +246,22 @@ What changed since 1.0, and why:
 
 ## Status
 
-Both grades are signed off on the release 1.1.1 RTL with the release 1.2 layouts. `make
-signoff` and `make signoff GRADE=pfe_1000` on a clean clone of the release commit e3a45ba
-rebuilt each layout, gave SIGNOFF PASS with `--release` (31 checks, goals 5 of 5, the five
-listed faults caught, the record within 2%) and passed the project's own checks (`xcheck`,
-`check-floorplan`, `check-layers`, `check-views`, `check-signed`, `scan-shift`,
-`slvt-share`), and `make trial-top` met every mesh budget and agreed with flat timing on each
-grade's views (`runs/release_1_2.rst`). The RTL was frozen at commit 060c396 and changed three
-times before release 1.0, each for a review finding, for release 1.1 for DR-17 to DR-19, and for
-release 1.1.1 for DR-25 (`doc/spec.rst`, RTL freeze and Changes after release 1.0;
-`doc/design_review.rst`).
+Both grades are signed off at release 1.2.1: the release 1.2 layouts, rebuilt byte for byte from
+the release 1.1.1 RTL, and on them the `STATUS` change in metal alone. `make signoff` and `make
+signoff GRADE=pfe_1000` on a clean clone of the release commit 4b6a487 gave SIGNOFF PASS with
+`--release` in both configurations of each grade (`runs/release_1_2_1.rst`), and the project's
+own checks passed on both layouts. Release 1.2 (commit e3a45ba) is the base of that run, and its
+own figures stand in `runs/release_1_2.rst`. The RTL was frozen at commit 060c396 and changed
+three times before release 1.0, each for a review finding, for release 1.1 for DR-17 to DR-19,
+for release 1.1.1 for DR-25, and for release 1.2.1 by the patch in `eco/status/` (`doc/spec.rst`,
+RTL freeze, Changes after release 1.0 and Metal-only change: STATUS; `doc/design_review.rst`).
 
 Closed:
 - Specification, interface, the six review tables (DR-1 to DR-30, DR-29 belonging to release
   1.2.1) and integration notes in `doc/`, the grades, the rule for mesh rows and the spare cells
   included.
-- Both Murphi models (`make model`), with each fix shown to be needed.
+- Both Murphi models (`make model`), with each fix shown to be needed, and the stray fill line
+  of release 1.2.1 (run on commit 05ed74d, whose models are the release's).
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
   which chain several tests (`design.json`).
 - Mutants (30 of 30, control 20 of 20), coverage (100% of lines and branches, the `scan_en`
@@ -218,13 +292,14 @@ Closed:
   eco` on a fresh clone of `v1.1.1` gave its release DEF byte for byte (`runs/release_1_2.rst`).
 
 Open:
-- The spare cells have not been used yet. Their wire cost at the reach (about 25 ps for
-  10.8 um on an x1 driver, plus the gate) is an estimate from the layer RC and the Liberty
-  tables, the reach is measured at the units' flops as straight distances, and the worst reach
-  (10.0 um) is close to its 10.8 um limit. Release 1.2.1's change is the first real test
-  (DR-28, DR-29).
-- `pfe` hold at FF is +14.6 ps, 0.4 ps under the ECO round's own 15 ps margin, which the flow
-  read as met on its own extraction; sign-off's slack is positive.
+- The spare cells' reach was set from an estimate (about 25 ps for 10.8 um on an x1 driver,
+  plus the gate). Release 1.2.1's change used 13 spares a grade, and its paths kept 108 ps or
+  more at SS; after it the unused spares near the used clusters reach 12.9 to 14.2 um, over the
+  10.8 um limit (`make status-check`), so a second change there would take spares from farther
+  away and must time its wires.
+- `pfe` hold at FF is +14.6 ps at release 1.2 and +14.3 ps after the `STATUS` change, under
+  the ECO round's own 15 ps margin, which the flow read as met on its own extraction; sign-off's
+  slack is positive.
 - Hold repair put buffers ahead of about 70% of the spare flops (514 of 690 in `pfe`), because
   a cluster's flops sit side by side in the chain. The ECO round added 480 cells in `pfe`, 310
   before.
