@@ -63,7 +63,7 @@
       "+test=row_rule+row_lag+precharge",
       "+test=config+wait_limit+wait_drop+cfg_pending+wait_held+status",
       "+test=stream+rotation",
-      "+test=address+fast_aging",
+      "+test=address+fast_aging+offer_race",
       "+test=reset_clk",
       "+test=reset_mesh",
       "+test=random +seed=1",

@@ -372,11 +372,13 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        void'(queue_cfg_write(ADDR_CTRL, 3));
        void'(queue_cfg_write(ADDR_THRESHOLD, 2));
        void'(queue_cfg_write(ADDR_DISTANCE, 2));
-@@ -4395,6 +4496,38 @@
-       stream_recency(0);
-       stream_recency(1);
+@@ -4397,6 +4498,75 @@
        stream_eviction_orders();
+     endtask
+ 
++    static task test_offer_race();
 +      stream_offer_race();
++      stream_pick_race();
 +    endtask
 +
 +    // A read miss at last + stride whose cycle 3 meets an offer of its own entry takes the offer's
@@ -408,10 +410,45 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +                           entry, model.xfer_log[j].la, model.xfer_log[j].at, model.xfer_log[j - 1].la));
 +        fill_inflight();
 +      end
-     endtask
- 
++    endtask
++
++    // Three streams at entries c - 2, c - 1 and c are trained with prefetch enable off and then
++    // offer in turn. A read miss of stream c at last + stride comes after c's first offer, in each
++    // phase of the turn, so it meets the offer of the entry below c, of the entry below that, or of
++    // c itself. Only in the last case does its update take a move, and every window still comes
++    // whole and once.
++    static task stream_pick_race();
++      logic [26:0] region[3];
++      line_t       required[$];
++      int          mark;
++      for (int entry = 2; entry < SPEC_ENTRIES; entry++)
++        for (int delay = 3; delay <= 5; delay++) begin
++          controller_reset();
++          void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
++          void'(queue_cfg_write(ADDR_DISTANCE, 8));
++          void'(queue_cfg_write(ADDR_CTRL, 2));
++          for (int i = 0; i < entry - 2; i++)
++            void'(queue_read(make_line(fresh_region(300 + i, 33), 0)));
++          required.delete();
++          for (int k = 0; k < 3; k++) begin
++            region[k] = fresh_region(400 + 3 * entry + k, 36 + k);
++            open_region(region[k]);
++            train(region[k], 20, 1, 3);
++            lines_of(region[k], 23, 1, k == 2 ? 9 : 8, required);
++          end
++          drain();
++          mark = model.xfer_log.size();
++          void'(queue_cfg_write(ADDR_CTRL, 3));
++          void'(queue_read(make_line(region[2], 23), delay));
++          expect_exact(mark, required, 80, $sformatf("stream pick race, entry %0d, read delay %0d", entry, delay));
++          fill_inflight();
++        end
++    endtask
++
      // Regions of the address test. Pass 1 uses the complement of pass 0's region, so every
-@@ -5409,8 +5542,10 @@
+     // stream entry sees each region bit at 0 and at 1, and bank b holds complementary rows in
+     // the two passes because the row pattern is symmetric in i and 63 - i.
+@@ -5409,8 +5579,10 @@
        fill_at[rise_edge + 2] = garbage;
        pf_ready_pct = 100;
  
@@ -423,7 +460,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        void'(queue_cfg_expect(ADDR_THRESHOLD, 2));
        item = queue_read(before_reset);
        item.must_miss = 1'b1;
-@@ -5461,9 +5596,11 @@
+@@ -5461,9 +5633,11 @@
          repeat (5) cycle();
          req_queue.delete();
          rst_n = 1'b1;
@@ -435,7 +472,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
          open_region(region_b);
          mark = model.xfer_log.size();
          train(region_b, 10, 1, 3);
-@@ -5563,7 +5700,7 @@
+@@ -5563,7 +5737,7 @@
      static task final_counters();
        drain();
        idle(SETTLE_CYCLES + 4);
@@ -444,7 +481,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
          void'(queue_cfg_read(8'(a)));
        for (int a = ADDR_LOOKUPS; a <= ADDR_CAND_DROPS; a++)
          void'(queue_cfg_read(8'(a)));
-@@ -5948,6 +6085,351 @@
+@@ -5948,6 +6122,363 @@
        final_counters();
      endtask
  
@@ -553,40 +590,52 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +    endtask
 +
 +    // After a reset four streams fill the tracker, a demand write to each line in flight makes every
-+    // entry's fill stale, and all 32 fills are dropped without setting STATUS
++    // entry's fill stale, and all 32 fills are dropped without setting STATUS. The second pass
++    // takes the complements of the first pass's regions and runs its streams down from offset 46,
++    // so every bit of the line compare sees both values.
 +    static task status_stale_all();
 +      logic [26:0] region;
 +      line_t       required[$];
 +      req_item     item;
 +      int          mark;
-+      controller_reset();
-+      void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
-+      void'(queue_cfg_write(ADDR_DISTANCE, 8));
-+      drain();
-+      mark = model.xfer_log.size();
-+      for (int i = 0; i < 4; i++) begin
-+        region = fresh_region(7020 + i, 40 + i);
-+        open_region(region);
-+        train(region, 20, 1, 3);
-+        lines_of(region, 23, 1, 8, required);
++      for (int pass = 0; pass < 2; pass++) begin
++        controller_reset();
++        void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
++        void'(queue_cfg_write(ADDR_DISTANCE, 8));
++        drain();
++        mark = model.xfer_log.size();
++        required.delete();
++        for (int i = 0; i < 4; i++) begin
++          region = make_region(20'h5a5c3 ^ 20'(i << 4), 6'(13 + 8 * i), 1'b0);
++          if (pass == 1)
++            region = ~region;
++          open_region(region);
++          if (pass == 0) begin
++            train(region, 20, 1, 3);
++            lines_of(region, 23, 1, 8, required);
++          end else begin
++            train(region, 46, -1, 3);
++            lines_of(region, 43, -1, 8, required);
++          end
++        end
++        expect_exact(mark, required, 200, $sformatf("status stale fills, pass %0d", pass));
++        if (model.inflight_count() != 32)
++          fail($sformatf("status stale fills: %0d prefetches in flight, not 32", model.inflight_count()));
++        void'(queue_cfg_write(ADDR_FILLS, 0));
++        void'(queue_cfg_write(ADDR_FILL_DROPS, 0));
++        foreach (required[i])
++          void'(queue_write(required[i]));
++        drain();
++        fill_inflight();
++        void'(queue_cfg_expect(ADDR_FILLS, 0));
++        void'(queue_cfg_expect(ADDR_FILL_DROPS, 32));
++        void'(queue_cfg_expect(ADDR_STATUS, 0));
++        foreach (required[i]) begin
++          item = queue_read(required[i]);
++          item.must_miss = 1'b1;
++        end
++        drain();
 +      end
-+      expect_exact(mark, required, 200, "status stale fills");
-+      if (model.inflight_count() != 32)
-+        fail($sformatf("status stale fills: %0d prefetches in flight, not 32", model.inflight_count()));
-+      void'(queue_cfg_write(ADDR_FILLS, 0));
-+      void'(queue_cfg_write(ADDR_FILL_DROPS, 0));
-+      foreach (required[i])
-+        void'(queue_write(required[i]));
-+      drain();
-+      fill_inflight();
-+      void'(queue_cfg_expect(ADDR_FILLS, 0));
-+      void'(queue_cfg_expect(ADDR_FILL_DROPS, 32));
-+      void'(queue_cfg_expect(ADDR_STATUS, 0));
-+      foreach (required[i]) begin
-+        item = queue_read(required[i]);
-+        item.must_miss = 1'b1;
-+      end
-+      drain();
 +
 +      // the reads moved the streams on, so their prefetches are cleared away
 +      controller_reset();
@@ -796,15 +845,16 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
      // fixed input sequences from tests/cases, one command list per file
      static function longint unsigned parse_number(string text);
        longint unsigned value;
-@@ -6158,6 +6640,7 @@
+@@ -6158,6 +6689,8 @@
              "reset_mesh": bench_steps::test_reset_mesh();
              "random":     bench_steps::test_random();
              "cases":      bench_steps::test_cases();
 +            "status":     bench_steps::test_status();
++            "offer_race": bench_steps::test_offer_race();
              default:      fail($sformatf("unknown test %s", name));
            endcase
            start = i + 1;
-@@ -6173,6 +6656,8 @@
+@@ -6173,6 +6706,8 @@
      note($sformatf("%0d reads certainly held, %0d certainly absent, %0d prefetches checked against candidates",
                     model.judged_present, model.judged_absent, model.judged_offers));
      note($sformatf("%0d reads judged by the pseudo-LRU order", model.judged_victims));
