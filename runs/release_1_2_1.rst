@@ -260,7 +260,29 @@ broken variant stopped as expected (15 minutes for the whole target, with the re
 beside it).
 
 Release 1.2 still builds from its tag: ``make eco`` and ``make GRADE=pfe_1000 eco`` on a clean
-clone of ``v1.2`` RELEASE12-RESULT
+clone of ``v1.2`` (commit e3a45ba, build folder empty) ended with exit code 0, and both
+grades' ``pfe_eco.def`` equal those that the release runs of 1.2.1 built, byte for byte.
+
+After the release: the testbench patch's last step
+--------------------------------------------------
+
+Commit 7c157bb, after the release, adds one more step to ``eco/status/tb.patch``: the stale-fill
+case runs a second pass on the complemented regions with streams going down, so that every
+line-compare bit of the stale mark is seen at 0 and at 1, and the offer race becomes a test of its
+own, ``offer_race``, in which three streams offer in turn with a read of the highest meeting each
+phase; it runs with ``address`` and ``fast_aging`` in both status designs. The release commit
+4b6a487 does not have it. The function checks of both status configurations ran on 7c157bb
+(``--only lock,design,bench,coverage,mutants,gatesim,faults,record``, with ``gatesim`` again
+once the patched RTL's netlist was built in that folder):
+
+.. code-block:: text
+
+   pfe_status       bench 16 of 16, coverage 4 of 4, mutants 2 of 2, faults 5 of 5,
+                    record 11 of 11, gatesim 24 of 24
+   pfe_1000_status  bench 16 of 16, coverage 4 of 4, mutants 2 of 2, faults 5 of 5,
+                    record 11 of 11, gatesim 24 of 24
+
+SEED-DRAWS
 
 What was not run or stays open
 ------------------------------
@@ -272,4 +294,7 @@ What was not run or stays open
   would draw spares from farther away and must time its wires.
 - The worst hold of ``pfe`` at FF is +14.3 ps, 0.7 ps under the ECO round's own 15 ps aim.
 - The mutants of the status configurations were drawn with the default seed in the sign-off
-  runs; the extra seed draws were run while the testbench patch was written.
+  runs. Other seeds were drawn while the testbench patch was written, and the survivors that
+  they found got the tests of the patch; those draws are not recorded here, and the draws above
+  were run on 7c157bb only.
+- The release's status bench lacks the last step of the testbench patch, which main has.

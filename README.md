@@ -87,6 +87,9 @@ Still open, or noticed:
   14.2 um in the data path, tracker and stream table, against 10.8 um (`make status-check`).
 - `make mesh-paths` still times in the place-and-route tool and reads `east_stage` to `mesh_out`
   11 ps under sign-off; `make slack-groups` now agrees with sign-off (`runs/release_1_2.rst`).
+- Main carries one more step of the testbench patch than the release (the stale mark's compare
+  bits seen at 0 and 1, and a three-stream offer race); the function checks of both status
+  configurations pass with it on commit 7c157bb (`runs/release_1_2_1.rst`).
 - The worst `clk` setup of `pfe_1000` (+62.5 to +61.3 ps) and the worst hold of `pfe` at FF
   (+14.6 to +14.3 ps) are input paths that the change does not touch; their port budget's
   reference pin moved to another register (`doc/spec.rst`, Timing under Metal-only change).
