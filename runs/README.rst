@@ -28,6 +28,8 @@ fae7bea    ECO         +46.2 (1 ns)   0           +15.0     none        0       
 595d9df    ECO         +48.2 (1 ns)   0           +15.0     none        0         41994  6,406    release_1_1_1.rst (pfe_1000, SIGNOFF PASS)
 e3a45ba    ECO         +121.7         0           +14.6     none        0         46901  7,043    release_1_2.rst (pfe, SIGNOFF PASS)
 e3a45ba    ECO         +62.5 (1 ns)   0           +15.0     none        0         45433  6,940    release_1_2.rst (pfe_1000, SIGNOFF PASS)
+4b6a487    metal ECO   +121.7         0           +14.3     none        0         46901  7,043    release_1_2_1.rst (pfe_status, SIGNOFF PASS)
+4b6a487    metal ECO   +61.3 (1 ns)   0           +15.0     none        0         45433  6,940    release_1_2_1.rst (pfe_1000_status, SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the

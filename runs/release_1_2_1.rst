@@ -282,7 +282,38 @@ once the patched RTL's netlist was built in that folder):
    pfe_1000_status  bench 16 of 16, coverage 4 of 4, mutants 2 of 2, faults 5 of 5,
                     record 11 of 11, gatesim 24 of 24
 
-SEED-DRAWS
+Mutants drawn with other seeds on 7c157bb (``--only mutants --seed N``), both status
+configurations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - seed
+     - ``pfe_status`` all
+     - control
+     - ``pfe_1000_status`` all
+     - control
+   * - 2
+     - 30 of 30 (1 proved equivalent)
+     - 20 of 20 (2 proved equivalent)
+     - 30 of 30 (1 proved equivalent)
+     - 20 of 20 (2 proved equivalent)
+   * - 3
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+
+Seed 3 leaves the same two survivors in both grades, both in logic of release 1.2 that the
+change does not touch: mutant 19 inverts bit 1 of ``u_tag_pipe.s2_kind`` on its hold side
+(``pfe_tag_pipe.sv``, the cycle-2 register loaded on ``head_advance``), and mutant 98 inverts
+the controller reset in the age matrix's reset term (``older[i][j] <= 1'b1`` in
+``pfe_stream_table.sv``). The same seed on the release configuration ``pfe``, whose bench is
+the locked one of release 1.1.1, catches 27 of 30 and 19 of 20 (``--only mutants --seed 3`` on
+7c157bb): mutants 19 and 98, and two more that the status bench catches, 3 (an in-flight flag of
+tracker entry 8 held at 0 in the demand-write match) and 4 (the pending-set compare of the fill's
+victim choice held at 0). MUTANT-TESTS
 
 What was not run or stays open
 ------------------------------

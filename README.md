@@ -77,6 +77,19 @@ The change, in each grade:
 - Nets rerouted: 28, of which 12 new, 10 tapped (the four flags, two address decodes, the write,
   a reset leaf, the read data and the status flop's output) and 6 tie nets.
 
+Release 1.2's open items:
+
+- The stack set-up holds a lock and skips a stack that is by then up to date, so `make signoff`
+  for both grades can start at once in one fresh build folder; the release runs of 1.2.1 did so,
+  15 s apart.
+- The spare flops are `clk` leaves and take 0.64 mW (`pfe`) and 0.71 mW (`pfe_1000`) at their
+  clock pins and 0.34 and 0.40 mW of the tree, 1.00 and 1.12 mW with the spares' leakage
+  (`runs/release_1_2.rst`, Power of the spare flops, with the corrected sentence).
+- `make slack-groups` read `pfe`'s worst group 12.7 ps low because the place-and-route tool's
+  timer takes two inputs of a gate on one net as switching together and times port budgets from
+  another reference. It now times the layout in OpenROAD as sign-off does and agrees with it
+  within 0.01 ps; `make status-timing` is timed the same way.
+
 Still open, or noticed:
 
 - Sign-off's frozen check counts the M1 landing of each V1 via as an M1 shape, and every spare
