@@ -313,7 +313,25 @@ the controller reset in the age matrix's reset term (``older[i][j] <= 1'b1`` in
 the locked one of release 1.1.1, catches 27 of 30 and 19 of 20 (``--only mutants --seed 3`` on
 7c157bb): mutants 19 and 98, and two more that the status bench catches, 3 (an in-flight flag of
 tracker entry 8 held at 0 in the demand-write match) and 4 (the pending-set compare of the fill's
-victim choice held at 0). MUTANT-TESTS
+victim choice held at 0).
+
+No test was added for 19 and 98, because both look equivalent; sign-off's proof of each stopped
+undecided at its time limit, so they stay survivors, argued as follows from the RTL and
+sign-off's mutated netlist.
+
+- Mutant 19 flips the held bit only while the cycle-2 stage holds. ``s2_valid`` is set only in
+  the cycle after ``head_advance``, in which ``s2_kind`` was loaded in both designs, so the two
+  values differ only while ``s2_valid`` is 0. Every reader of ``s2_kind`` also takes
+  ``s2_valid``, and ``s3_kind`` follows it with ``s3_valid``. Of the readers of ``s3_kind``, all
+  take ``s3_valid`` but the lookup's write flag, whose three uses are each gated by the lookup's
+  valid. No register or port can see the flip.
+- Mutant 98 changes one bit of the age matrix (row 16, column 19 in the mutated netlist), whose
+  reset term is then taken only out of reset, where the load of ``older_next`` wins as before;
+  in reset the bit keeps its value. The matrix chooses the victim only when all 20 entries are
+  valid, and reset clears every entry, which becomes valid only when touched. By then entries 16
+  and 19 have both been touched since the reset, and the later touch has written the bit in both
+  designs, so its reset value is never read. ``runs/release_1_0_1.rst`` argues mutants 25 and
+  101 of the age matrix the same way.
 
 What was not run or stays open
 ------------------------------
@@ -329,3 +347,6 @@ What was not run or stays open
   they found got the tests of the patch; those draws are not recorded here, and the draws above
   were run on 7c157bb only.
 - The release's status bench lacks the last step of the testbench patch, which main has.
+- Mutants 19 and 98 of seed 3 survive in every configuration, argued equivalent but not proved.
+  Mutants 3 and 4 of that seed survive the locked bench of the release configurations, which
+  cannot take a new test; the status bench catches both.

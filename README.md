@@ -103,6 +103,10 @@ Still open, or noticed:
 - Main carries one more step of the testbench patch than the release (the stale mark's compare
   bits seen at 0 and 1, and a three-stream offer race); the function checks of both status
   configurations pass with it on commit 7c157bb (`runs/release_1_2_1.rst`).
+- Mutant draws with seed 3 leave mutants 19 (a held bit of the tag pipe's cycle-2 kind) and 98
+  (the reset of one age-matrix bit) in every configuration, argued equivalent but not proved, and
+  mutants 3 and 4 in the release configurations, whose locked bench cannot take the status
+  bench's tests that catch them (`runs/release_1_2_1.rst`).
 - The worst `clk` setup of `pfe_1000` (+62.5 to +61.3 ps) and the worst hold of `pfe` at FF
   (+14.6 to +14.3 ps) are input paths that the change does not touch; their port budget's
   reference pin moved to another register (`doc/spec.rst`, Timing under Metal-only change).
