@@ -151,8 +151,8 @@ last column gives the result where one exists.
        and then dropped.
      - minor
      - ``spec.rst`` gives the clear and release delays in cycles. The front end and the
-       scheduler are reset with the controller domain, and mesh neighbours send nothing during
-       a mesh reset.
+       scheduler are reset with the controller domain, and mesh neighbours send nothing before
+       mesh edge M\ :sub:`r` + 2.
      - ``+test=reset_clk`` and ``+test=reset_mesh``: each reset alone in mid-traffic, with an
        access in the first cycle after it ends, checked against the stated delays.
      - Both pass. Requests at E\ :sub:`f` and E\ :sub:`f` + 1 are discarded, the first

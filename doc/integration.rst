@@ -126,9 +126,10 @@ none of these.
      - Up to two requests accepted just before the internal reset are dropped without a
        result.
    * - mesh neighbours
-     - They send nothing while ``mesh_rst_n`` is asserted, and hold it low for at least two
-       ``mesh_clk`` edges.
-     - Data sampled during the mesh reset never reaches ``mesh_out``.
+     - They send nothing before mesh edge M\ :sub:`r` + 2, the second edge after the first
+       that samples ``mesh_rst_n`` high (``spec.rst``, Resets), and hold it low for at least
+       two ``mesh_clk`` edges.
+     - Data sampled from M\ :sub:`f` + 1 to M\ :sub:`r` + 1 never reaches ``mesh_out``.
 
 
 Hand-off views

@@ -38,7 +38,7 @@ Ports
      - in
      -
      - north
-     - controller clock, 1.111 ns
+     - controller clock, 1.111 ns (``pfe``) or 1.0 ns (``pfe_1000``)
    * - ``rst_n``
      - 1
      - in
@@ -49,13 +49,13 @@ Ports
      - 1
      - in
      -
-     - west
+     - north
      - mesh clock, 1.0 ns, asynchronous to ``clk``
    * - ``mesh_rst_n``
      - 1
      - in
      - async
-     - west
+     - north
      - mesh-domain reset, active low
    * - ``req_valid``
      - 1
@@ -299,7 +299,7 @@ Prefetch link
 
 ``pf_data`` uses the demand-read format with kind 0, id = {1, 000000, tracker index} (bit 11
 set, bits [10:5] zero, bits [4:0] the index of the tracker entry) and ``la`` = the prefetched
-line. ``pf_data`` has a meaning only at edges with ``pf_valid`` = 1, and is not 0 otherwise.
+line. ``pf_data`` has a meaning only at edges with ``pf_valid`` = 1, and may hold any value otherwise.
 
 ``pf_valid`` and ``pf_data`` come from a register that is reloaded every cycle with the oldest
 queued candidate whose row is open. ``pf_valid`` may therefore fall, and ``pf_data`` may
@@ -311,7 +311,7 @@ entry named in its id.
 
 No two in-flight prefetches share a line address or a tracker index. At most 32 are in flight,
 and ``pf_valid`` stays 0 while the tracker is full. A prefetch is in flight from its transfer
-until the tag-write cycle of its fill. The offered index is the lowest free one.
+until the edge that ends the tag-write cycle of its fill. The offered index is the lowest free one.
 
 A read accepted at edge n whose update makes a stream table entry offer can give its first
 prefetch transfer at edge n+7 at the earliest (``spec.rst``, Demand pipeline).
@@ -383,7 +383,8 @@ loses a fill for lack of staging, and it takes the line's address from the track
 A line is taken only when its beat 0 has ``fill_id[11]`` = 1 and ``fill_id[10:5]`` = 0. The
 engine takes beat 1 at the edge after beat 0 without looking at ``fill_valid``, ``fill_last`` or
 ``fill_id`` there. A line taken for a tracker entry that is not in flight is ignored. The entry
-is judged at the edge that samples beat 0, and a prefetch transferred at that same edge does not
+is judged at the edge that samples beat 0: a release at that edge (by an earlier fill with the
+same id) counts, so the line is ignored, while a prefetch transferred at that same edge does not
 count, because its id cannot have reached the scheduler yet. The line stays ignored when a new
 prefetch takes the index while it is staged, and a line whose entry is freed after its beat 0
 and before its tag write (by an earlier fill with the same id) is ignored too. Nothing is
@@ -580,9 +581,12 @@ their order is free.
        prefetch's own fill is written as usual.
    * - candidate for a line already queued or in flight
      - Discarded and not counted, also when that queue slot leaves or that tracker entry is
-       freed at the same edge.
+       freed at the same edge. While the queue is full it waits like any other candidate, and
+       it is discarded in the first cycle with a free slot, in which an entry may offer.
    * - candidate queue full
-     - The candidate waits in the stream table, and no entry offers until a slot frees.
+     - The candidate waits in the stream table, duplicate or not, and no entry offers until a
+       slot frees. A slot that leaves at edge t takes a waiting candidate at t+1 at the
+       earliest.
    * - row event that names a bank in the cycle a candidate of that bank enters the queue
      - The candidate's open-row flag follows the event (DR-4), also when the event is a
        precharge of several banks. The row rule holds at every transfer.

@@ -596,8 +596,11 @@ offers nothing beyond it.
 Aging
 -----
 
-An age tick comes every ``AGE_PERIOD`` cycles (effective value). The tick counter compares
-with ``AGE_PERIOD`` - 1 rather than counting down, so a new period applies at once. At a tick,
+An age tick comes every ``AGE_PERIOD`` cycles (effective value). The tick counter is 0 in the
+first cycle after the controller reset (the cycle that ends at E\ :sub:`r` + 2, see Resets), a
+tick comes in every cycle in which it is at or above ``AGE_PERIOD`` - 1, and the tick restarts it
+at 0. It compares rather than counting down, so a new period applies at once, and a lowered
+period ticks at once. At a tick,
 every valid entry that no read touches in that cycle adds one to its age, and an entry at
 age 2 becomes invalid instead. A read in the tick's cycle wins. An entry that sees no read is
 therefore dropped between 2 x ``AGE_PERIOD`` + 1 and 3 x ``AGE_PERIOD`` cycles after its last
@@ -613,7 +616,9 @@ candidate. The pick rotates: the lowest offering entry above the last one that o
 else the lowest offering entry. An offer loads ``{region, next}`` into the candidate register
 and moves the entry on (next plus one stride, ahead plus one). When a read updates the
 offering entry in that cycle, the update includes that move, unless the read restarts the
-window. The offered line goes out in either case.
+window: the offer's move applies first and the read's advance after it, so a read at last +
+stride with ahead 0 leaves next one stride beyond the read and ahead 0, and no line is skipped.
+The offered line goes out in either case.
 
 Offers follow the entry's state and not the reads. A configuration write can therefore start
 candidates without a new read, for example a higher ``DISTANCE``, a lower ``THRESHOLD`` or
@@ -640,10 +645,13 @@ Candidates and the candidate queue
 The queue has 8 slots, each with a line address, an open-row flag and an 8-bit wait counter,
 and an age matrix keeps their entry order. The candidate in the stream table's register enters
 the lowest free slot when the queue is not full, its line is in no valid slot and no tracker
-entry in flight holds it. A duplicate is discarded without a count, also when the slot that
-holds its line is transferred or dropped in that cycle, or when the tracker entry is freed in
-that cycle. No two queued or in-flight prefetches therefore share a line. While the queue is
-full the candidate waits in the stream table's register, and no entry offers.
+entry in flight holds it. Full is read from the slots' valid bits at the start of the cycle, so
+a slot that leaves at edge t takes a waiting candidate at t+1 at the earliest. A duplicate is
+discarded without a count, also when the slot that holds its line is transferred or dropped in
+that cycle, or when the tracker entry is freed in that cycle. No two queued or in-flight
+prefetches therefore share a line. While the queue is full the candidate waits in the stream
+table's register, duplicate or not, and no entry offers; a duplicate is discarded in the first
+cycle with a free slot, and an entry may offer in that cycle.
 
 The slot registers do not wait for the duplicate check. While a candidate is offered, the lowest
 free slot loads its line, every free slot takes its open-row flag and a cleared wait counter, and
@@ -825,7 +833,7 @@ Let M\ :sub:`f` and M\ :sub:`r` be the ``mesh_clk`` edges that first sample ``me
 and high. Both mesh stages are cleared, and ``mesh_out`` is 0 at mesh edges M\ :sub:`f` + 3 to
 M\ :sub:`r` + 3. ``mesh_in`` sampled at M\ :sub:`r` + 2 appears on ``mesh_out`` at
 M\ :sub:`r` + 4. Data sampled from M\ :sub:`f` + 1 to M\ :sub:`r` + 1 never reaches
-``mesh_out``, so mesh neighbours send nothing while the mesh reset is asserted. ``mesh_rst_n``
+``mesh_out``, so mesh neighbours send nothing before mesh edge M\ :sub:`r` + 2. ``mesh_rst_n``
 must stay low for at least 2 ``mesh_clk`` edges.
 
 
