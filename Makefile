@@ -321,6 +321,7 @@ include flow/eco.mk
 include flow/views.mk
 include flow/trial_top.mk
 include flow/status.mk
+include flow/offered.mk
 
 # setup endpoints under SLACK_LIMIT (ps) at SS, by start point, on the parasitics that sign-off
 # extracts from the DEF of SLACK_STAGE, which it times as it stands and never rebuilds
