@@ -220,15 +220,20 @@ def cut_paths(paths, released, kept):
             dropped.add(index)
     anchored = {index for index, layer, box in parts
                 if any(layer == pin_layer and touches(box, pin_box) for shapes in kept for pin_layer, pin_box in shapes)}
+    # A via's enclosure and a wire's end reach up to a width beyond the points that name them, so
+    # the search grows every conductor by a width, and a patch (RECT) beside them stays.
+    grown = [(index, layer, (box[0] - WIDTHS[layer], box[1] - WIDTHS[layer],
+                             box[2] + WIDTHS[layer], box[3] + WIDTHS[layer]))
+             for index, layer, box in parts]
     reached = set(anchored - dropped)
     grew = True
     while grew:
         grew = False
-        for index, layer, box in parts:
+        for index, layer, box in grown:
             if index in reached or index in dropped:
                 continue
             if any(other in reached and layer == other_layer and touches(box, other_box)
-                   for other, other_layer, other_box in parts):
+                   for other, other_layer, other_box in grown):
                 reached.add(index)
                 grew = True
     for shapes in kept:
@@ -401,12 +406,33 @@ def covered(path, old):
     return False
 
 
+def bridges(old, new):
+    """Short wires from a patch's own point to each new path end that lies inside the patch: the
+    router may land on a patch (RECT) of the old wiring, which the database does not take as a
+    point of the net's tree."""
+    known = end_points(old)
+    ends = end_points(new) - known
+    out = []
+    for path in old:
+        layer, items = path_points(path)
+        points = [item for item in items if item[0] == "pt"]
+        for item in items:
+            if item[0] != "rect" or len(points) != 1:
+                continue
+            _, x, y, _ = points[0]
+            x1, y1, x2, y2 = x + item[1], y + item[2], x + item[3], y + item[4]
+            for end_layer, px, py in sorted(ends):
+                if end_layer == layer and x1 <= px <= x2 and y1 <= py <= y2 and (px == x) != (py == y):
+                    out.append(f"{layer} ( {x} {y} ) ( {px if px != x else '*'} {py if py != y else '*'} )")
+    return out
+
+
 def joined(old, new):
     """A net's wiring with new paths: each side split where the other meets it inside, new wires
     along old ones left out, and the rest ordered to grow from the old wiring."""
     old = split_at(old, end_points(new))
     new = [path for path in split_at(new, end_points(old)) if not covered(path, old)]
-    return old + ordered(new, end_points(old))
+    return old + ordered(bridges(old, new) + new, end_points(old))
 
 
 def splice(args):
@@ -442,9 +468,9 @@ def name(args):
     """A copy of the changed netlist in which the spare flop that takes a listed D input carries the
     name of the synthesized register of the patched RTL."""
     flops = [instance for instance, pin, _ in read_changes(args.changes) if "_flop_" in instance and pin == "D"]
-    registers = sorted(set(re.findall(r"\\(u_config\.status_reg\S*)", open(args.synth).read())))
+    registers = sorted(set(re.findall(rf"\\({re.escape(args.register)}\S*)", open(args.synth).read())))
     if len(flops) != 1 or len(registers) != 1:
-        sys.exit(f"status_def: {len(flops)} listed spare flops, {len(registers)} STATUS registers in {args.synth}")
+        sys.exit(f"status_def: {len(flops)} listed spare flops, {len(registers)} registers {args.register} in {args.synth}")
     text = open(args.netlist).read()
     pattern = re.compile(rf"(?<=\s){re.escape(flops[0])}(?=\s)")
     if len(pattern.findall(text)) != 1:
@@ -465,6 +491,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--synth")
     parser.add_argument("--out")
+    parser.add_argument("--register", default="u_config.status_reg")
     args = parser.parse_args()
     {"scratch": scratch, "splice": splice, "name": name}[args.step](args)
 

@@ -1,9 +1,12 @@
-# Metal-only change STATUS on the signed database (STATUS_STEP dump, route or finish)
+# Metal-only change on a signed database (STATUS_STEP dump, route or finish), from the layout
+# STATUS_FROM (default eco) to STATUS_TO (default status)
 
 set start [clock seconds]
 set step $::env(STATUS_STEP)
 set design $::env(FLOW_DIR)/$::env(DESIGN_NAME)
 set work $::env(STATUS_WORK)
+set from [expr {[info exists ::env(STATUS_FROM)] ? $::env(STATUS_FROM) : "eco"}]
+set to [expr {[info exists ::env(STATUS_TO)] ? $::env(STATUS_TO) : "status"}]
 
 proc read_layout {def} {
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
@@ -22,7 +25,7 @@ proc box_of {box} {
 
 # pins of the changed nets and the macros, for the routing copy
 if {$step eq "dump"} {
-    read_db ${design}_eco.odb
+    read_db ${design}_$from.odb
     set block [ord::get_db_block]
     set nets {}
     set changed {}
@@ -142,7 +145,7 @@ if {$step eq "route"} {
 
 # the spliced layout as a database and netlist
 if {$step eq "finish"} {
-    read_layout ${design}_status.def
+    read_layout ${design}_$to.def
     set block [ord::get_db_block]
     set channel [open $work/attributes.txt r]
     while {[gets $channel line] >= 0} {
@@ -152,8 +155,8 @@ if {$step eq "finish"} {
         $inst setDoNotTouch $dont_touch
     }
     close $channel
-    write_db ${design}_status.odb
-    write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] ${design}_status.v
+    write_db ${design}_$to.odb
+    write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] ${design}_$to.v
     stage_done status_finish $start
     exit
 }
