@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=write_read+victim+stage_copy",
-      "+test=fill_hit+fill_hold+fill_yield+fill_late+fill_freed+fill_twice",
+      "+test=fill_hit+fill_hold+fill_yield+fill_late+fill_freed+fill_twice+offered_write",
       "+test=row_rule+row_lag+precharge",
       "+test=config+wait_limit+wait_drop+cfg_pending+wait_held+status",
       "+test=stream+rotation",
