@@ -127,7 +127,16 @@ diff -ru a/tb/pfe_ref.sv b/tb/pfe_ref.sv
 diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 --- a/tb/pfe_tb.sv
 +++ b/tb/pfe_tb.sv
-@@ -396,6 +396,10 @@
+@@ -221,6 +221,8 @@
+   longint      pf_ready_only_at = -1;
+   bit          fill_after_transfer = 1'b0;
+   line_t       fill_after_la = '0;
++  longint      idle_req_until = -1;
++  logic [63:0] idle_req_data = '0;
+   int          garbage_bank = 0;
+ 
+   // random traffic
+@@ -396,6 +398,10 @@
        if (s_hit_valid === 1'b0 && (s_hit_last !== 1'b0 || s_hit_id !== '0 || s_hit_data !== '0))
          fail($sformatf("hit_last, hit_id or hit_data not 0 at edge %0d while hit_valid is 0", t));
  
@@ -138,7 +147,16 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
        // prefetch link
        if (s_pf_valid && !ignore_inputs) begin
          pf_offer_seen = 1'b1;
-@@ -6479,6 +6483,166 @@
+@@ -686,6 +692,8 @@
+     end else begin
+       req_valid = 1'b0;
+       req_data = {rnd(), rnd()};
++      if (at <= idle_req_until)
++        req_data = idle_req_data;
+       req_delay_left = -1;
+     end
+ 
+@@ -6479,6 +6487,193 @@
        drain();
      endtask
  
@@ -151,8 +169,14 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +    // A write hit of line x and the given number of reads of other lines ahead of R, with the
 +    // fills of two earlier prefetches (beat 0 at n - 2 and n, moved by shift), fill the skid
 +    // buffer and hold req_ready at 0. The fill of L has beat 0 at n + 2 + late, after its
-+    // transfer. Nothing new is offered from a few edges before (CTRL = 2).
-+    static task offered_write_trial(int reads, int shift, int late, int trial);
++    // transfer. Nothing new is offered from a few edges before (CTRL = 2). In the other variants
++    // a read of L takes W's place, held off until the fill's earliest tag-write cycle, or the link
++    // shows a write of L with req_valid at 0 from n + 1 to n + 4; neither drops the fill.
++    localparam int OFFERED_WRITE = 0;
++    localparam int OFFERED_READ = 1;
++    localparam int OFFERED_IDLE = 2;
++
++    static task offered_write_trial(int reads, int shift, int late, int trial, int variant = OFFERED_WRITE);
 +      logic [26:0] near;
 +      logic [26:0] target;
 +      logic [26:0] other;
@@ -170,7 +194,8 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +      req_item     r_item;
 +      req_item     w_item;
 +      req_item     item;
-+      what = $sformatf("offered write, %0d reads ahead, fills moved by %0d, fill of L at n + %0d", reads, shift,
++      what = $sformatf("offered %s, %0d reads ahead, fills moved by %0d, fill of L at n + %0d",
++                       variant == OFFERED_WRITE ? "write" : variant == OFFERED_READ ? "read" : "nothing", reads, shift,
 +                       2 + late);
 +      controller_reset();
 +      void'(queue_cfg_write(ADDR_AGE_PERIOD, 16'hffff));
@@ -240,8 +265,16 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +        read_items.push_back(item);
 +      end
 +      r_item = queue_read(la);
-+      r_item.must_miss = 1'b1;
-+      w_item = queue_write(la);
++      r_item.must_miss = variant == OFFERED_WRITE;
++      if (variant == OFFERED_WRITE)
++        w_item = queue_write(la);
++      else if (variant == OFFERED_READ)
++        w_item = queue_read(la);
++      else begin
++        w_item = null;
++        idle_req_data = packet(KIND_WRITE, new_id(), la, 16'(rnd()));
++        idle_req_until = n + 4;
++      end
 +
 +      // the fill of L, for the index that its transfer at n + 1 takes: at once, or scheduled
 +      // once the transfer is seen
@@ -264,6 +297,7 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +      pf_ready_only_at = -1;
 +      pf_ready_pct = 100;
 +      fill_after_transfer = 1'b0;
++      idle_req_until = -1;
 +      if (x_item.edge_n != n - 1 - reads || r_item.edge_n != n || !model.last_xfer.exists(la) ||
 +          model.last_xfer[la] != n + 1)
 +        fail($sformatf("%s: bench error, write of x at %0d, R at %0d, L transferred at %0d, planned %0d, %0d and %0d",
@@ -273,19 +307,25 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +        if (read_items[i].edge_n != n - reads + i)
 +          fail($sformatf("%s: bench error, read %0d ahead of R accepted at %0d, planned %0d", what, i,
 +                         read_items[i].edge_n, n - reads + i));
-+      if (w_item.edge_n <= n + 1)
++      if (variant == OFFERED_WRITE && w_item.edge_n <= n + 1)
 +        fail($sformatf("%s: bench error, W accepted at %0d, at its first offer", what, w_item.edge_n));
-+      note($sformatf("%s: R accepted at %0d, W at %0d", what, r_item.edge_n, w_item.edge_n));
++      if (variant == OFFERED_READ && w_item.edge_n < n + 3 + late)
++        fail($sformatf("%s: bench error, the read after R accepted at %0d, before the fill's earliest tag-write cycle",
++                       what, w_item.edge_n));
++      note($sformatf("%s: R accepted at %0d, the request after it at %0d", what, r_item.edge_n,
++                     w_item != null ? w_item.edge_n : -1));
 +
-+      // the two earlier fills are written and the fill of L is dropped
-+      void'(queue_cfg_expect(ADDR_FILLS, 2));
-+      void'(queue_cfg_expect(ADDR_FILL_DROPS, 1));
++      // The two earlier fills are written, and the fill of L is dropped for W. A read of L, or a
++      // write of L on the link with req_valid at 0, leaves it to be written.
++      void'(queue_cfg_expect(ADDR_FILLS, variant == OFFERED_WRITE ? 2 : 3));
++      void'(queue_cfg_expect(ADDR_FILL_DROPS, variant == OFFERED_WRITE ? 1 : 0));
 +      for (int i = 0; i < 2; i++) begin
 +        item = queue_read(ahead[i]);
 +        item.must_hit = 1'b1;
 +      end
 +      item = queue_read(la);
-+      item.must_miss = 1'b1;
++      item.must_miss = variant == OFFERED_WRITE;
++      item.must_hit = variant != OFFERED_WRITE;
 +      item = queue_read(x);
 +      item.must_miss = 1'b1;
 +      drain();
@@ -295,17 +335,22 @@ diff -ru a/tb/pfe_tb.sv b/tb/pfe_tb.sv
 +    // ahead, each with the fill of L at n + 2 and n + 3. It cannot come earlier, at its transfer
 +    // edge, where it would be ignored. Moving the earlier fills by one edge keeps R at n and W held
 +    // off at n + 1 only when they come later behind two reads; earlier, or later behind fewer
-+    // reads, R waits or W is accepted at once.
++    // reads, R waits or W is accepted at once. Then the given sequence with a read of L, and with
++    // nothing offered, in W's place.
 +    static task test_offered_write();
 +      int plans[7][3] = '{'{1, 0, 0}, '{1, 0, 1}, '{0, 0, 0}, '{0, 0, 1}, '{2, 0, 0}, '{2, 0, 1}, '{2, 1, 1}};
 +      foreach (plans[i])
 +        offered_write_trial(plans[i][0], plans[i][1], plans[i][2], i);
++      for (int late = 0; late <= 1; late++) begin
++        offered_write_trial(1, 0, late, 7 + late, OFFERED_READ);
++        offered_write_trial(1, 0, late, 9 + late, OFFERED_IDLE);
++      end
 +    endtask
 +
      // fixed input sequences from tests/cases, one command list per file
      static function longint unsigned parse_number(string text);
        longint unsigned value;
-@@ -6691,6 +6855,7 @@
+@@ -6691,6 +6886,7 @@
              "cases":      bench_steps::test_cases();
              "status":     bench_steps::test_status();
              "offer_race": bench_steps::test_offer_race();
