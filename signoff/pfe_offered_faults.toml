@@ -24,3 +24,11 @@ fails = "bench"
 patch = "tests/faults/fill_for_freed_index.patch"
 build = "make offered-copies"
 fails = "bench"
+
+# planted in eco/offered/rtl.patch, not in rtl/: the waiting-write drop matches only accepted writes
+# again, as before the offered-write change, so a fill written while a demand write of its line is
+# offered with req_ready at 0 must fail the bench
+[[fault]]
+patch = "tests/faults/offered_write_ignored.patch"
+build = "make offered-copies"
+fails = "bench"
