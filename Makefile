@@ -283,6 +283,9 @@ CI_STEPS += place-1000 check-floorplan-1000 equiv-1000 early-1000
 # bad copy and the netlist is equal to the patched RTL.
 CI_STEPS += status-copies status-xcheck status-masks-bad status-check-bad status-equiv
 
+# The offered-write change, made on the STATUS layout: the same steps on its copies and layout.
+CI_STEPS += offered-copies offered-xcheck offered-check-bad offered-equiv
+
 %-1000:
 	$(MAKE) --no-print-directory GRADE=pfe_1000 $*
 
@@ -301,7 +304,8 @@ ci:
 	test $$failed -eq 0
 
 # whole sign-off: the routed block from a clean checkout, the command, and the project's own checks,
-# then the STATUS change on that block (flow/status.mk)
+# then the STATUS change on that block (flow/status.mk) and the offered-write change on the STATUS
+# layout (flow/offered.mk)
 SIGNOFF_OWN_CHECKS := xcheck check-floorplan check-layers check-views check-signed
 .PHONY: signoff
 
@@ -314,6 +318,7 @@ signoff: $(SIGNED_GDS) $(SIGNED_DEF)
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift slvt-share CHECK_NETLIST=$(SIGNED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory status-signoff || status=1; \
+	$(MAKE) --no-print-directory offered-signoff || status=1; \
 	exit $$status
 
 # ECO round and hand-off views

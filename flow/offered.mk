@@ -112,7 +112,7 @@ OFFERED_LIST := $(OFFERED_WORK)/all_changes.txt
 .PHONY: offered-check offered-check-bad
 
 $(OFFERED_LIST): $(OFFERED_BASE).odb
-	cat $(STATUS_WORK)/changes.txt $(OFFERED_WORK)/changes.txt > $@
+	cat $(OFFERED_WORK)/changes.txt $(STATUS_WORK)/changes.txt > $@
 
 offered-check: $(OFFERED_LIST)
 	@CHECK_DB=$(OFFERED_BASE).odb STATUS_LIST=$(OFFERED_LIST) $(PNR_RUN) flow/status_check.tcl \
