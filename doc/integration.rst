@@ -81,8 +81,13 @@ none of these.
      - assumption
      - what depends on it
    * - scheduler
-     - It sees every demand no later than the engine does.
-     - A prefetch transferred after a write's acceptance is ordered after that write.
+     - It sees a demand at the earliest at the first edge at which the front end offers it on
+       the request link (``req_valid`` = 1, whether ``req_ready`` is 1 there or not), and at the
+       latest at the edge at which the engine accepts it. The front end may therefore pass a
+       demand to the scheduler while ``req_ready`` holds the engine's copy.
+     - A fill is dropped while a write to its line is offered or waits for the tag port, so a
+       read accepted ahead of the write never sees the write's data. A prefetch transferred
+       after a write's acceptance is ordered after that write.
    * - scheduler
      - It orders a read after an earlier write to the same line, prefetch reads included.
      - A fill of a prefetch transferred after a write carries the written data, so the

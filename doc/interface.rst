@@ -395,8 +395,9 @@ A fill is written into the buffer unless it is stale or every way of its set is 
 read by a pending hit. A fill is stale when a demand write to its line was accepted at or after
 the prefetch's transfer edge and before the fill's tag write (the write is matched in the
 cycle after its acceptance, whether or not it has the tag port yet). A fill is also dropped
-when a demand write to its line is accepted but has not taken the tag port at the fill's tag
-write. A dropped fill is counted in
+when, at the fill's tag write, a demand write to its line is offered on the request link or is
+accepted but has not taken the tag port: the write was sampled with ``req_valid`` = 1 at the edge
+that starts the tag-write cycle, whether ``req_ready`` was 1 there or not, or waits in the engine. A dropped fill is counted in
 ``FILL_DROPS``. When beat 1 is sampled at edge e+1, the tag and data are written, or the fill is
 dropped, by edge e+4 at the latest. The bound counts from each line's own beats, also for a line
 that follows others back to back. A written line is visible to every read accepted at edge e+4
@@ -553,8 +554,8 @@ their order is free.
        invalidates the line before the read's beats are sent.
    * - demand read, then demand write of the same line, with a prefetch of the line in flight
      - The read returns the data from before the write. A fill of the line is dropped and
-       counted when the write was accepted after its transfer, or when the write still waits
-       for the tag port at the fill's tag write.
+       counted when the write was accepted after its transfer, or when the write is offered
+       (``req_ready`` = 0 included) or still waits for the tag port at the fill's tag write.
    * - read hit in its compare cycle, fill to the same set
      - The read returns the line it hit. The fill is not written while the read is in its
        compare cycle, and afterwards it goes to another way. When every way of the set is still

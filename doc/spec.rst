@@ -386,8 +386,13 @@ port register, whether the write has the tag port yet or waits behind fills. An 
 a transfer at that same edge is not marked, which is safe because the scheduler already has the
 write. The fill samples its stale flag in its tag-write cycle, and a stale fill is dropped and
 counted. A fill is also dropped and counted when, in its tag-write cycle, a demand write to its
-line still waits in the port register or the skid buffer: such a fill may already hold the
-write's data while a read accepted ahead of the write has not looked up yet.
+line is offered or still waits in the port register or the skid buffer: such a fill may already
+hold the write's data while a read accepted ahead of the write has not looked up yet. The port
+register loads ``req_data`` at every edge, and ``offered_q`` holds ``req_valid`` of the same
+edge, so the port term matches a write sampled with ``req_valid`` = 1 at the edge that starts
+the tag-write cycle, accepted or held off by ``req_ready``. The front end holds a write until it
+is accepted, so every cycle from its first offer until it reaches the skid buffer or the tag port
+is covered.
 
 **Demand stall.** The head of the request queue waits in its cycle 1 while the init walk runs,
 while an invalidate takes the port and while any fill waits. A read at the head may go in the
