@@ -12,14 +12,14 @@ gds = "build/pfe_1000/flow/pfe_offered.gds"
 [frozen]
 start = "build/pfe_1000/flow/pfe_status.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-# The 12 nets of this grade whose V1 vias change (eco/offered/pfe_1000.changes: new nets, tapped nets,
+# The 17 changed nets of this grade (eco/offered/pfe_1000.changes: new nets, tapped nets,
 # the released input's net and the tie nets of the clusters used) may change on M1: their V1
 # landings lie inside the M1 pins of the cells they serve. make offered-masks shows the M1 mask
 # unchanged.
 except = [
-    "_00763_", "_00764_", "_00765_", "_09769_", "offered_first", "offered_first_n",
-    "offered_upper", "offered_write", "scan_chain_3_3", "spare_113_low", "spare_127_low",
-    "spare_138_high"
+    "_00763_", "_00764_", "_00765_", "_09769_", "net5612", "offered_delay_0", "offered_delay_1",
+    "offered_first", "offered_first_n", "offered_upper", "offered_valid", "offered_write",
+    "scan_chain_3_3", "spare_113_low", "spare_127_low", "spare_138_high", "spare_139_low"
 ]
 layers = ["M1", "M5", "M6", "M7", "V0", "V4", "V5", "V6"]
 reason = "a metal-only change on the signed layout of release 1.2.1: spare cells are wired on V1 to V3 and M2 to M4, and no cell is added, moved or resized; the changed nets in except gain or lose V1 vias on cell pins, whose M1 landings lie inside the M1 pins and leave the M1 mask unchanged (make offered-masks)"
@@ -40,11 +40,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# up to 4 new nets, 5 tapped nets, the released input's net and the tie nets of up to four
+# up to 9 new nets, 5 tapped nets, the released input's net and the tie nets of up to five
 # clusters (doc/spec.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 20
 
 # modes; the functional SDC takes the controller period from CLK_PERIOD_PS
 [[mode]]

@@ -12,13 +12,15 @@ gds = "build/flow/pfe_offered.gds"
 [frozen]
 start = "build/flow/pfe_status.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-# The 11 nets of this grade whose V1 vias change (eco/offered/pfe.changes: new nets, tapped nets,
+# The 19 changed nets of this grade (eco/offered/pfe.changes: new nets, tapped nets,
 # the released input's net and the tie nets of the clusters used) may change on M1: their V1
 # landings lie inside the M1 pins of the cells they serve. make offered-masks shows the M1 mask
 # unchanged.
 except = [
-    "_00763_", "_09920_", "_09921_", "net4232", "offered_first", "offered_upper_zero",
-    "offered_write_n", "scan_chain_4_1387", "spare_150_high", "spare_150_low", "spare_152_low"
+    "_00763_", "_09920_", "_09921_", "net4232", "net5649", "offered_delay_0", "offered_delay_1",
+    "offered_delay_2", "offered_delay_3", "offered_delay_4", "offered_first", "offered_upper_zero",
+    "offered_valid", "offered_write_n", "scan_chain_4_1387", "spare_150_high", "spare_150_low",
+    "spare_151_low", "spare_152_low"
 ]
 layers = ["M1", "M5", "M6", "M7", "V0", "V4", "V5", "V6"]
 reason = "a metal-only change on the signed layout of release 1.2.1: spare cells are wired on V1 to V3 and M2 to M4, and no cell is added, moved or resized; the changed nets in except gain or lose V1 vias on cell pins, whose M1 landings lie inside the M1 pins and leave the M1 mask unchanged (make offered-masks)"
@@ -39,11 +41,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# up to 4 new nets, 5 tapped nets, the released input's net and the tie nets of up to four
+# up to 9 new nets, 5 tapped nets, the released input's net and the tie nets of up to five
 # clusters (doc/spec.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 20
 
 # modes; the functional SDC takes the controller period from CLK_PERIOD_PS
 [[mode]]

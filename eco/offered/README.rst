@@ -29,15 +29,20 @@ Spares used
 =========  =======================================  =======================================
 grade      cluster (centre, um): cells              role
 =========  =======================================  =======================================
-pfe        152 (128.8, 105.9): flop 0, nor2 0       ``offered_q`` beside the ``req_valid``
-                                                    buffer, and kind bit 0
+pfe        151 (128.8, 105.1): buf 0, inv 0 and 1   delay of ``req_valid`` for hold at the
+                                                    flop
+pfe        152 (128.8, 105.9): buf 0, inv 0 and 1,  more delay, ``offered_q`` beside the
+           flop 0, nor2 0                           ``req_valid`` buffer, and kind bit 0
 pfe        150 (120.0, 86.5): nor2 0, nand2 0       kind bits 2 and 1, and the inverted term
                                                     for the drop's AO221
+pfe_1000   139 (118.4, 105.9): buf 0, inv 0 and 1   delay of ``req_valid`` for hold at the
+                                                    flop
 pfe_1000   127 (108.2, 105.9): flop 0, nor2 0,      ``offered_q`` and kind bit 0
            inv 0
 pfe_1000   138 (116.7, 96.7): nand2 0               kind bits 2 and 1
 pfe_1000   113 (98.1, 88.6): nor2 0                 the term beside the drop's AND2
 =========  =======================================  =======================================
 
-``pfe`` uses four spare cells (one flop, two NOR2, one NAND2) and ``pfe_1000`` five (one flop,
-two NOR2, one NAND2, one inverter), on top of the 13 of each grade that ``STATUS`` uses.
+``pfe`` uses ten spare cells (one flop, two buffers, four inverters, two NOR2 and one NAND2) and
+``pfe_1000`` eight (one flop, one buffer, three inverters, two NOR2 and one NAND2), on top of
+the 13 of each grade that ``STATUS`` uses.

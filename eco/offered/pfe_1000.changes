@@ -1,8 +1,16 @@
 # Offered write on the signed layout of pfe_1000 (release 1.2.1): spare pin, and the net it joins
 # Nets of the release keep their names; new nets are named offered_*.
 
+# req_valid, delayed for hold at the flop (cluster 139, on the way from its input buffer)
+spare_139_buf_0   A   net5612              # req_valid, after its input buffer
+spare_139_buf_0   Y   offered_delay_0
+spare_139_inv_0   A   offered_delay_0
+spare_139_inv_0   Y   offered_delay_1
+spare_139_inv_1   A   offered_delay_1
+spare_139_inv_1   Y   offered_valid
+
 # req_valid of the previous edge (cluster 127, beside the port register)
-spare_127_flop_0  D   net5612              # req_valid, after its input buffer
+spare_127_flop_0  D   offered_valid
 spare_127_nor2_0  A   @spare_127_flop_0/QN
 spare_127_nor2_0  B   _00763_              # port_data[0], QN
 spare_127_nor2_0  Y   offered_first
