@@ -13,7 +13,7 @@ MODELS = pfe_msg pfe_pipe
 # ONE_FILL_PER_PREFETCH off lets the scheduler send a second fill on the
 # normal path, which must stay an error rather than pass as a stray fill.
 BROKEN_pfe_msg = INVALIDATE_BYPASS VICTIM_EXCLUSION WAITING_WRITE_DROPS_FILL \
-  STRAY_FILL_IGNORED STATUS_ONLY_IGNORED ONE_FILL_PER_PREFETCH
+  OFFERED_WRITE_DROPS_FILL STRAY_FILL_IGNORED STATUS_ONLY_IGNORED ONE_FILL_PER_PREFETCH
 BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL YIELD_FIRST_ASK \
   COPY_RELEASE_BY_INDEX STATUS_ONLY_IGNORED
 EXPECT_INVALIDATE_BYPASS = read returned
@@ -21,6 +21,7 @@ EXPECT_FILL_HOLD = read returned
 EXPECT_VICTIM_EXCLUSION = read returned
 EXPECT_HOLD_STOPS_DEMAND = fill waited more than two cycles
 EXPECT_WAITING_WRITE_DROPS_FILL = read returned
+EXPECT_OFFERED_WRITE_DROPS_FILL = read returned
 EXPECT_YIELD_FIRST_ASK = fill waited more than two cycles
 EXPECT_YIELD_FRESH_ONLY = staging bound
 EXPECT_STRAY_FILL_IGNORED = stray fill taken as a prefetch fill

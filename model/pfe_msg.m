@@ -13,6 +13,7 @@ const
   INVALIDATE_BYPASS: true;
   VICTIM_EXCLUSION: true;
   WAITING_WRITE_DROPS_FILL: true;
+  OFFERED_WRITE_DROPS_FILL: true;
   STRAY_FILL_IGNORED: true;
   STATUS_ONLY_IGNORED: true;
 
@@ -34,7 +35,7 @@ type
   kind_t: enum { READ, WRITE };
 
   -- front end view of one demand
-  demand_state_t: enum { UNSENT, SENT, WAIT_LINE, DONE };
+  demand_state_t: enum { UNSENT, OFFERED, SENT, WAIT_LINE, DONE };
   demand_t: record
     state: demand_state_t;
     kind: kind_t;
@@ -76,6 +77,10 @@ type
 var
   demand: array [seq_t] of demand_t;
   sent: demand_count_t;
+  -- demand number sent held on the request link, and its write taken by the
+  -- scheduler
+  offered: boolean;
+  offer_applied: boolean;
   looked_up: demand_count_t;
   dram: array [line_t] of version_t;
 
@@ -131,10 +136,18 @@ begin
   return false;
 end;
 
+-- The scheduler may take a write as soon as it is offered, before the engine
+-- accepts it, so an offered write drops a fill of its line too.
+function write_offered(l: line_t): boolean;
+begin
+  return offered & demand[sent].kind = WRITE & demand[sent].line = l;
+end;
+
 function fill_dropped(f: fill_t): boolean;
 begin
   return tracker[f.entry].stale
-         | (WAITING_WRITE_DROPS_FILL & write_waits(tracker[f.entry].line));
+         | (WAITING_WRITE_DROPS_FILL & write_waits(tracker[f.entry].line))
+         | (OFFERED_WRITE_DROPS_FILL & write_offered(tracker[f.entry].line));
 end;
 
 function victim_allowed(w: way_t): boolean;
@@ -272,6 +285,8 @@ begin
     undefine hit_queue[s];
   end;
   sent := 0;
+  offered := false;
+  offer_applied := false;
   looked_up := 0;
   for l: line_t do
     dram[l] := 0;
@@ -300,23 +315,50 @@ begin
   stray_since_clear := false;
 end;
 
--- front end sends a demand; the scheduler takes it at the same time
+-- front end offers a demand and holds it until the engine accepts it
 
 ruleset k: kind_t; l: line_t do
-  rule "demand"
-    sent < DEMANDS
+  rule "demand offer"
+    sent < DEMANDS & !offered
   ==>
   begin
-    demand[sent].state := SENT;
+    demand[sent].state := OFFERED;
     demand[sent].kind := k;
     demand[sent].line := l;
-    if k = WRITE then
-      dram[l] := dram[l] + 1;
-    else
-      demand[sent].expected := dram[l];
-    end;
-    sent := sent + 1;
+    offered := true;
   end;
+end;
+
+-- scheduler takes an offered write before the engine does
+
+rule "scheduler takes offered write"
+  offered & demand[sent].kind = WRITE & !offer_applied
+==>
+begin
+  dram[demand[sent].line] := dram[demand[sent].line] + 1;
+  offer_applied := true;
+end;
+
+-- engine accepts the offered demand; the scheduler has it by then
+
+rule "demand accept"
+  offered
+==>
+var
+  l: line_t;
+begin
+  l := demand[sent].line;
+  demand[sent].state := SENT;
+  if demand[sent].kind = WRITE then
+    if !offer_applied then
+      dram[l] := dram[l] + 1;
+    end;
+  else
+    demand[sent].expected := dram[l];
+  end;
+  offered := false;
+  offer_applied := false;
+  sent := sent + 1;
 end;
 
 -- lookup of the oldest demand: tag read and compare in one step
