@@ -35,14 +35,17 @@ EXPECT_STATUS_FROM_COPY = ignored fill line left STATUS clear
 # The pipeline model also runs with one line and long request streams, where
 # the request credits, the hit queue and the hit line registers fill up, with
 # two sets, a read burst and six fills every two cycles, where a fill can
-# reach the head of staging late, and with one stray fill line among two
-# prefetches.
-CONFIGS_pfe_pipe = queues staging stray
+# reach the head of staging late, with one stray fill line among two
+# prefetches, and with a burst of nine demands to two lines, where req_ready
+# holds off a write for long enough that a fill with its data is written.
+CONFIGS_pfe_pipe = queues staging stray offered
 SIZES_queues = LINES=1 ENTRIES=1 DEMANDS=12 PREFETCHES=2
 SIZES_staging = LINES=4 SETS=2 WAYS=1 DEMANDS=9 WRITES=1 READ_LINE_MIN=1 READ_LINE_MAX=1 WRITE_LINE_MAX=0 BURST=true PREFETCHES=6 PRELOADED=1
 SIZES_stray = STRAYS=1 PREFETCHES=2
+SIZES_offered = LINES=2 ENTRIES=2 DEMANDS=9 WRITES=1 BURST=true PRELOADED=1
 BROKEN_pfe_pipe.staging = YIELD_FRESH_ONLY
 BROKEN_pfe_pipe.stray = STRAY_FILL_IGNORED COPY_SKIPS_BEAT0_TRANSFER COPY_FOLLOWS_RELEASE STATUS_FROM_COPY
+BROKEN_pfe_pipe.offered = OFFERED_WRITE_DROPS_FILL
 
 # run a verifier under the time limit; $(1) name, $(2) expected error or empty
 define run_model

@@ -31,6 +31,7 @@ const
   VICTIM_EXCLUSION: true;
   HOLD_STOPS_DEMAND: true;
   WAITING_WRITE_DROPS_FILL: true;
+  OFFERED_WRITE_DROPS_FILL: true;
   FILL_YIELD: true;
   YIELD_FIRST_ASK: true;
   YIELD_FRESH_ONLY: true;
@@ -148,6 +149,11 @@ var
   demand: array [seq_t] of demand_t;
   sent: demand_count_t;
   dram: array [line_t] of version_t;
+
+  -- request offered at the last edge while req_ready was low, still offered,
+  -- and whether the scheduler has taken it
+  held: offer_t;
+  held_taken: boolean;
 
   -- request register and skid buffer, cycle 2, cycle 3
   ready: boolean;
@@ -485,12 +491,20 @@ begin
   return false;
 end;
 
+-- The scheduler may also have a write that req_ready still holds off. The
+-- port register holds it from the cycle after its first offer.
+function write_offered(l: line_t): boolean;
+begin
+  return held != 0 & offer_kind(held) = WRITE & offer_line(held) = l;
+end;
+
 -- a fill that is granted and neither stale nor without a victim
 function fill_writes(): boolean;
 begin
   return grant() = FILL
          & !tracker[staging[0].entry].stale
          & !(WAITING_WRITE_DROPS_FILL & write_waits(tracker[staging[0].entry].line))
+         & !(OFFERED_WRITE_DROPS_FILL & write_offered(tracker[staging[0].entry].line))
          & any_victim();
 end;
 
@@ -638,6 +652,8 @@ begin
   for l: line_t do
     dram[l] := 0;
   end;
+  held := 0;
+  held_taken := false;
   ready := true;
   for i: request_slot_t do
     undefine requests[i];
@@ -700,20 +716,23 @@ begin
 end;
 
 -- One rule is one clk cycle. The ruleset picks what the neighbours do at the
--- edge that ends it: a request offered while req_ready is high (a), a prefetch
--- transfer of line p (p = LINES: none), beat 0 of a line with id f
--- (f = ENTRIES: none) of kind k, and the victim way v of a fill written in this
--- cycle. The line is the fill of entry f with DRAM data as at its transfer or
--- as at this edge, or a stray line for an entry that is free or whose fill is
--- already staged. With BURST the front end offers a demand at every edge that
--- req_ready allows.
+-- edge that ends it: a new request offered (a), which is accepted when
+-- req_ready is high and held otherwise, whether the scheduler takes the write
+-- offered and held at this edge (x), a prefetch transfer of line p (p = LINES:
+-- none), beat 0 of a line with id f (f = ENTRIES: none) of kind k, and the
+-- victim way v of a fill written in this cycle. The line is the fill of entry
+-- f with DRAM data as at its transfer or as at this edge, or a stray line for
+-- an entry that is free or whose fill is already staged. With BURST the front
+-- end offers a demand at every edge.
 
-ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; k: line_kind_t; v: way_t do
+ruleset x: boolean; a: offer_t; p: 0..LINES; f: 0..ENTRIES; k: line_kind_t; v: way_t do
   rule "cycle"
-    (k = STRAY_LINE -> strays < STRAYS & f != ENTRIES)
+    (x -> !ready & !held_taken
+          & ((held != 0 & offer_kind(held) = WRITE) | (held = 0 & a != 0 & offer_kind(a) = WRITE)))
+    & (k = STRAY_LINE -> strays < STRAYS & f != ENTRIES)
     & (f = ENTRIES -> k = DATA_AT_TRANSFER)
-    & (a = 0 | (ready & sent < DEMANDS & offer_allowed(a)))
-    & (a = 0 -> !(BURST & ready & sent < DEMANDS))
+    & (a = 0 | (held = 0 & sent < DEMANDS & offer_allowed(a)))
+    & (a = 0 -> !(BURST & held = 0 & sent < DEMANDS))
     & (f = ENTRIES | !second_beat_due)
     & (f = ENTRIES | k = STRAY_LINE
        | (tracker[f].state = IN_FLIGHT & tracker[f].wait = FILL_LATENCY))
@@ -744,6 +763,7 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; k: line_kind_t; v: way_t do
     next_result: result_t;
     s: seq_t;
     e: entry_t;
+    offer: offer_t;
     credit: 0..DEMANDS + HIT_QUEUE + 2;
   begin
     -- cycle state seen by the combinational logic
@@ -1038,25 +1058,41 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; k: line_kind_t; v: way_t do
       end;
     end;
 
-    -- edge: request accepted; the scheduler sees it at the same edge
-    if a != 0 then
+    -- edge: request accepted or held; the scheduler has a write by its
+    -- acceptance at the latest
+    if held != 0 then
+      offer := held;
+    else
+      offer := a;
+    end;
+    if offer != 0 & ready then
       s := sent;
       demand[s].state := WAIT_RESULT;
-      demand[s].kind := offer_kind(a);
-      demand[s].line := offer_line(a);
-      if offer_kind(a) = WRITE then
-        dram[offer_line(a)] := dram[offer_line(a)] + 1;
+      demand[s].kind := offer_kind(offer);
+      demand[s].line := offer_line(offer);
+      if offer_kind(offer) = WRITE then
+        if !held_taken then
+          dram[offer_line(offer)] := dram[offer_line(offer)] + 1;
+        end;
       else
-        demand[s].expected := dram[offer_line(a)];
+        demand[s].expected := dram[offer_line(offer)];
       end;
       if request_count = REQUEST_SLOTS then
         error "skid buffer overflow";
       end;
       requests[request_count].seq := s;
-      requests[request_count].kind := offer_kind(a);
-      requests[request_count].line := offer_line(a);
+      requests[request_count].kind := offer_kind(offer);
+      requests[request_count].line := offer_line(offer);
       request_count := request_count + 1;
       sent := sent + 1;
+      held := 0;
+      held_taken := false;
+    elsif offer != 0 then
+      held := offer;
+      if x then
+        dram[offer_line(offer)] := dram[offer_line(offer)] + 1;
+        held_taken := true;
+      end;
     end;
 
     -- edge: a scheduler that let later demands pass the prefetch read
@@ -1065,7 +1101,8 @@ ruleset a: offer_t; p: 0..LINES; f: 0..ENTRIES; k: line_kind_t; v: way_t do
     end;
 
     -- edge: prefetch transfer into the lowest entry that was free before this
-    -- edge; the scheduler orders it after every demand accepted up to this edge
+    -- edge; the scheduler orders it after every demand that it has taken by
+    -- this edge
     if p != LINES then
       tracker[e].state := IN_FLIGHT;
       tracker[e].line := p;
