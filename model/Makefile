@@ -13,7 +13,7 @@ MODELS = pfe_msg pfe_pipe
 # ONE_FILL_PER_PREFETCH off lets the scheduler send a second fill on the
 # normal path, which must stay an error rather than pass as a stray fill.
 BROKEN_pfe_msg = INVALIDATE_BYPASS VICTIM_EXCLUSION WAITING_WRITE_DROPS_FILL \
-  STRAY_FILL_IGNORED STATUS_ONLY_IGNORED ONE_FILL_PER_PREFETCH
+  OFFERED_WRITE_DROPS_FILL STRAY_FILL_IGNORED STATUS_ONLY_IGNORED ONE_FILL_PER_PREFETCH
 BROKEN_pfe_pipe = INVALIDATE_BYPASS FILL_HOLD VICTIM_EXCLUSION HOLD_STOPS_DEMAND WAITING_WRITE_DROPS_FILL YIELD_FIRST_ASK \
   COPY_RELEASE_BY_INDEX STATUS_ONLY_IGNORED
 EXPECT_INVALIDATE_BYPASS = read returned
@@ -21,6 +21,7 @@ EXPECT_FILL_HOLD = read returned
 EXPECT_VICTIM_EXCLUSION = read returned
 EXPECT_HOLD_STOPS_DEMAND = fill waited more than two cycles
 EXPECT_WAITING_WRITE_DROPS_FILL = read returned
+EXPECT_OFFERED_WRITE_DROPS_FILL = read returned
 EXPECT_YIELD_FIRST_ASK = fill waited more than two cycles
 EXPECT_YIELD_FRESH_ONLY = staging bound
 EXPECT_STRAY_FILL_IGNORED = stray fill taken as a prefetch fill
@@ -34,14 +35,17 @@ EXPECT_STATUS_FROM_COPY = ignored fill line left STATUS clear
 # The pipeline model also runs with one line and long request streams, where
 # the request credits, the hit queue and the hit line registers fill up, with
 # two sets, a read burst and six fills every two cycles, where a fill can
-# reach the head of staging late, and with one stray fill line among two
-# prefetches.
-CONFIGS_pfe_pipe = queues staging stray
+# reach the head of staging late, with one stray fill line among two
+# prefetches, and with a burst of nine demands to two lines, where req_ready
+# holds off a write for long enough that a fill with its data is written.
+CONFIGS_pfe_pipe = queues staging stray offered
 SIZES_queues = LINES=1 ENTRIES=1 DEMANDS=12 PREFETCHES=2
 SIZES_staging = LINES=4 SETS=2 WAYS=1 DEMANDS=9 WRITES=1 READ_LINE_MIN=1 READ_LINE_MAX=1 WRITE_LINE_MAX=0 BURST=true PREFETCHES=6 PRELOADED=1
 SIZES_stray = STRAYS=1 PREFETCHES=2
+SIZES_offered = LINES=2 ENTRIES=2 DEMANDS=9 WRITES=1 BURST=true PRELOADED=1
 BROKEN_pfe_pipe.staging = YIELD_FRESH_ONLY
 BROKEN_pfe_pipe.stray = STRAY_FILL_IGNORED COPY_SKIPS_BEAT0_TRANSFER COPY_FOLLOWS_RELEASE STATUS_FROM_COPY
+BROKEN_pfe_pipe.offered = OFFERED_WRITE_DROPS_FILL
 
 # run a verifier under the time limit; $(1) name, $(2) expected error or empty
 define run_model
