@@ -2367,7 +2367,7 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 2
      - 3
      - 3 and 2 stray
-     - 1,227,590
+     - 2,517,280
      - no error
    * - ``pfe_pipe``
      - 3
@@ -2383,7 +2383,7 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 1
      - 12
      - 2
-     - 848,312
+     - 902,472
      - no error
    * - ``pfe_pipe``, staging
      - 4 in 2 sets
@@ -2391,7 +2391,7 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 3
      - 9
      - 6
-     - 754,352
+     - 785,818
      - no error
    * - ``pfe_pipe``, stray
      - 3
@@ -2400,6 +2400,14 @@ outside CI, with a limit of 300 s each. The details are in ``model/README.rst``.
      - 3
      - 2 and 1 stray
      - 1,640,825
+     - no error
+   * - ``pfe_pipe``, offered
+     - 2
+     - 2
+     - 2
+     - 9
+     - 3
+     - 2,138,059
      - no error
 
 Since release 1.2.1 both models carry the stray fill, a line that the scheduler returns for an
@@ -2441,6 +2449,10 @@ turned off and requires it to fail:
    * - a fill is dropped when a demand write to its line waits for the tag port
      - a read accepted before the write hits a fill that already holds the write's data
      - yes, see below
+   * - a fill is also dropped when a demand write to its line is offered and held off
+     - a read accepted before the write hits a fill that the scheduler served after taking the
+       held write
+     - since release 1.2.2, see below
    * - a fill gives way to a hit read only in its first asking cycle
      - a fill gives way twice, and a read granted in between holds it, so it waits three cycles
      - yes
@@ -2473,6 +2485,19 @@ halves of the models' rule: the tracker matches writes from the request port reg
 cycle after acceptance, so a prefetch in flight at that edge is stale whatever the write waits
 for, and a fill whose line has a write waiting in the port register or skid buffer at its tag
 write is dropped, which covers a prefetch transferred after the write's acceptance.
+
+**The offered write.** Until release 1.2.1 the models let the scheduler see each demand at its
+acceptance. Since release 1.2.2 the front end offers a demand and holds it until the engine
+accepts it, and the scheduler may take a write at any edge from its first offer to its
+acceptance, as the integration notes allow. The failing case, in the ``offered`` run with the
+old drop: a read of line 1 is accepted at edge 10, a write of line 1 is first offered at edge 11
+and held off until edge 15, and the scheduler takes it at 11. The fill of line 1 with beat 0 at
+11 carries the write's data, is written at 13 while the write is still held, and the read takes
+the tag port at 14 and hits it. Only the ``offered`` run holds a write off while a fill with its
+data can be written: three demands never use up the request credits, and the ``queues`` run has
+too few lines and entries. The models mark stale at the write's tag-port cycle; copies with the
+RTL's mark at the edge after acceptance also passed by hand in four runs, and with no stale mark
+the ``pfe_pipe`` and ``offered`` sizes fail (``model/README.rst``).
 
 The staging run models both staging slots, fills arriving one line every two cycles and the hit
 link's output, line registers and read in flight exactly as the RTL computes ``line_urgent``.
