@@ -5,6 +5,7 @@ TOOL_THREADS ?= 4
 SYNTH = gatesyn
 PNR_RUN = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 SIM = poppy sim
+BENCH_SIM = $(SIM) --timescale 1ns/1ps --top pfe_tb
 EQUIV = eqcheck
 
 # Options of the ECO round's hold repair: pad only the endpoints under the margin, and aim those
