@@ -284,7 +284,7 @@ CI_STEPS += place-1000 check-floorplan-1000 equiv-1000 early-1000
 CI_STEPS += status-copies status-xcheck status-masks-bad status-check-bad status-equiv
 
 # The offered-write change, made on the STATUS layout: the same steps on its copies and layout.
-CI_STEPS += offered-copies offered-xcheck offered-check-bad offered-equiv
+CI_STEPS += offered-copies offered-xcheck offered-entries offered-check-bad offered-equiv
 
 %-1000:
 	$(MAKE) --no-print-directory GRADE=pfe_1000 $*

@@ -200,3 +200,35 @@ offered-signoff: offered-synth $(OFFERED_BASE).gds $(OFFERED_BASE).def
 	status=$$?; \
 	for check in $(OFFERED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# The offered-write test with STREAM_ENTRIES at 12, the smallest value allowed, in both controller
+# periods: on a copy of the patched RTL with that default it must pass, and on the same copy
+# without the offered-write patch it must fail. Sign-off's bench runs the grades at 20.
+OFFERED_SMALL := $(OFFERED_COPIES)_entries_12
+
+.PHONY: offered-entries
+
+offered-entries: offered-copies status-copies
+	@rm -rf $(OFFERED_SMALL) && mkdir -p $(OFFERED_SMALL)/mended $(OFFERED_SMALL)/unmended
+	@cp -r $(OFFERED_COPIES)/rtl $(OFFERED_SMALL)/mended/ && cp -r $(STATUS_COPIES)/rtl $(OFFERED_SMALL)/unmended/
+	@for side in mended unmended; do \
+	    sed -i 's/parameter int STREAM_ENTRIES = 20/parameter int STREAM_ENTRIES = 12/' $(OFFERED_SMALL)/$$side/rtl/pfe.sv; \
+	    grep -q 'parameter int STREAM_ENTRIES = 12' $(OFFERED_SMALL)/$$side/rtl/pfe.sv \
+	    || { echo "offered-entries: no STREAM_ENTRIES default in the $$side copy"; exit 1; }; \
+	done
+	@status=0; \
+	for side in mended unmended; do \
+	    for period in 1.111 1.0; do \
+	        log=$(OFFERED_SMALL)/$${side}_$$period.log; \
+	        $(BENCH_SIM) $(XCHECK_MODELS) $(addprefix $(OFFERED_SMALL)/$$side/rtl/,$(notdir $(SYNTH_SOURCES))) \
+	            $(OFFERED_COPIES)/tb/pfe_ref.sv $(OFFERED_COPIES)/tb/pfe_tb.sv +test=offered_write \
+	            +period_ns=$$period > $$log 2>&1; \
+	        result=$$(grep -a -m1 '^BENCH ' $$log); \
+	        echo "offered-entries: $$side, $$period ns: $${result:-no verdict}"; \
+	        case $$side in \
+	            mended) test "$$result" = "BENCH PASS" || status=1 ;; \
+	            unmended) case "$$result" in "BENCH FAIL"*) ;; *) status=1 ;; esac ;; \
+	        esac; \
+	    done; \
+	done; \
+	exit $$status
