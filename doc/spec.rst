@@ -2336,6 +2336,180 @@ synthesized netlist against the patched RTL and then the changed netlist against
 with the status flop named as the synthesized register in a copy of the changed netlist.
 
 
+Metal-only change: offered write
+================================
+
+Release 1.2.2 mends the waiting-write drop (Stale fills) on the signed databases of release
+1.2.1 in both grades, in metal alone. The integration notes let the scheduler see a demand from
+the first edge at which the front end offers it, while ``req_ready`` may still hold it off. A
+scheduler that takes a write W at that edge may serve a later prefetch of W's line with W's
+data. Releases 1.2 and 1.2.1 dropped such a fill only from W's acceptance, so a fill written
+while W was held off could be hit by a read accepted ahead of W, which then returned W's data.
+Those releases need a scheduler that sees each demand at its acceptance and no earlier. The
+patches are in ``eco/offered/``, which make applies after those of ``eco/status/`` to copies in
+``build/offered/``, and the layout change is a stage of its own (``flow/offered.mk``), made on
+the status layouts by the steps of the STATUS change.
+
+The term
+--------
+
+The port register loads ``req_data`` at every edge, accepted or not, and the front end holds a
+request until it is accepted. From the cycle after a write's first offer, the port register
+therefore holds the write, and one new register records that it was offered:
+
+    offered_q <= req_valid
+    waiting = (offered_q & port_kind == WRITE & port_la == fill_line) | skid matches
+
+The port term used ``port_valid`` before, which is ``offered_q`` with ``req_ready`` added, so
+the drop now covers every cycle from the first offer until the write reaches the skid buffer or
+the tag port. The register has no reset. Fills are ignored while the controller domain is in
+reset and staging is empty when it ends, so its value in reset is never used, and the
+testbench's four-state reset check passes on the patched RTL.
+
+The stale mark keeps its start at acceptance + 1. The scheduler sees a write at the latest at
+its acceptance, so a prefetch transferred after it is ordered after the write, and every
+prefetch transferred before it, while the write was offered included, is in flight at that edge
+and is marked.
+
+In the netlists the port term is one input of a gate in front of the drop's compare tree, which
+took the accepted write (``port_valid`` and the kind bits) from a decode that the tracker's
+stale mark shares. The change gives that input a decode of its own from the spare flop and the
+kind bits, and leaves the tracker's decode as it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - grade
+     - drop's input
+     - new decode
+   * - ``pfe``
+     - C of an AO221 (``_29485_``), the accepted write inverted
+     - NAND2 of NOR2(``offered_q`` inverted, kind bit 0 inverted) and NOR2(kind bit 1, kind
+       bit 2)
+   * - ``pfe_1000``
+     - A of an AND2 (``remap4780``), the accepted write
+     - NOR2 of the inverted NOR2(``offered_q`` inverted, kind bit 0 inverted) and NAND2(kind
+       bit 1 inverted, kind bit 2 inverted)
+
+Fed straight from the ``req_valid`` input buffer, the flop missed hold by 26.5 ps (``pfe``) and
+9.4 ps (``pfe_1000``) at FF, as ``port_valid`` would without its three hold buffers. The data
+input therefore runs through spare buffers and inverter pairs: a buffer and two inverters from
+each of two clusters in ``pfe``, and from one cluster in ``pfe_1000``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - grade
+     - clusters used (cells)
+     - role
+   * - ``pfe``
+     - 151 (buf, 2 inv); 152 (buf, 2 inv, flop, nor2); 150 (nor2, nand2)
+     - ``req_valid`` delay; delay, ``offered_q`` and kind bit 0; kind bits 2 and 1 and the term
+   * - ``pfe_1000``
+     - 139 (buf, 2 inv); 127 (flop, nor2, inv); 138 (nand2); 113 (nor2)
+     - ``req_valid`` delay; ``offered_q`` and kind bit 0; kind bits 2 and 1; the term beside
+       the AND2
+
+``pfe`` takes ten spare cells and ``pfe_1000`` eight. The spare flop keeps its name, its clock
+leaf and its place in its scan chain (chain 4 in ``pfe``, chain 3 in ``pfe_1000``).
+
+Timing
+------
+
+``make offered-timing`` times the status layout of release 1.2.1 and the changed one in
+OpenROAD, one corner a session, as ``make status-timing`` does. The figures are from commit
+154ed97, whose layouts are those of the record runs in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - ``pfe``, 1.2.1
+     - ``pfe``, 1.2.2
+     - ``pfe_1000``, 1.2.1
+     - ``pfe_1000``, 1.2.2
+   * - ``clk`` setup, SS (func)
+     - +121.7
+     - +120.1
+     - +61.3
+     - +60.9
+   * - hold, SS (func)
+     - +30.2
+     - +30.3
+     - +33.1
+     - +33.1
+   * - hold, FF (func)
+     - +14.3
+     - +14.6
+     - +15.0
+     - +14.9
+   * - ``mesh_clk`` setup, SS
+     - +122.5
+     - +122.5
+     - +68.2
+     - +68.2
+   * - the drop's port term, setup, SS
+     - +194.4
+     - +200.5
+     - +207.7
+     - +171.4
+   * - the kind bits, worst setup, SS
+     - +199.8
+     - +177.0
+     - +213.2
+     - +171.4
+   * - ``req_valid`` to the new flop, hold, FF
+     -
+     - +15.5
+     -
+     - +14.9
+
+The drop's port term before the change is the worst path through the shared decode of the
+accepted write, and after it the path through the new decode into the drop. In ``pfe_1000`` the
+new decode's wire from cluster 138 to cluster 113 (about 27 um) costs 36 ps on the drop, which
+keeps +171.4 ps. In ``pfe`` the tap on kind bit 1, whose driver is an x1 inverter, costs its
+other paths 23 ps. The worst ``clk`` setup moves by 1.6 ps (``pfe``) and 0.4 ps (``pfe_1000``) on
+paths that the change does not touch: in ``pfe`` the worst path starts at
+``u_stream_table.entry_valid[3]``, whose output net reads 0.24 fF more beside a new wire, and its
+clock-to-output grows by 1.2 ps. The new flop's hold is the worst hold of ``pfe_1000`` at FF.
+In shift mode the timing script, which sets no case analysis on ``scan_en``, reads +13.7 ps at
+that flop's data input in ``pfe_1000``, which the scan multiplexer deselects in shift; sign-off
+reads +14.9 ps for the mode.
+
+Layout and checks
+-----------------
+
+The layout steps are those of the STATUS change, from the status database to
+``pfe_offered``. Two steps of ``flow/status_def.py`` were mended for it, and both status layouts
+rebuild byte for byte with them: a cut keeps the patches (RECT) beside the wires and vias that
+stay, where it had dropped two M5 patches of a released net, and a new branch that the router
+lands on a patch of the old wiring gets a short wire to the patch's own point.
+
+The changed masks are V1, V2, V3, M2, M3 and M4, as for STATUS. ``[frozen]`` in the
+offered-write configurations starts from the status layout and keeps the base layers, ports,
+pins, pin order, outline and clock tree and every shape on M5 to M7, V0 and V4 to V6. On M1 it
+lists the changed nets under ``except`` (19 in ``pfe``, 17 in ``pfe_1000``), whose V1 landings
+lie inside the cells' M1 pins, and ``make offered-masks`` finds M1, V0, M5 to M7 and V4 to V6
+unchanged against the status GDS in both grades. The goals hold the cell counts at 0 and
+``nets_rerouted`` at 20 at most: 9 new nets (7 in ``pfe_1000``), 5 tapped nets, the net of the
+drop's old input and the tie nets of the clusters used. ``make offered-check`` holds the spares
+of both changes to their nets and measures the unused ones again. In ``pfe`` the reach stays as
+after STATUS. In ``pfe_1000`` it grows in the units beside the used clusters: ``u_req_in``
+12.7 to 17.1 um, ``u_tag_pipe`` 13.3 to 18.2 um, ``u_config`` 15.2 to 19.1 um, all under the
+21.6 um limit of those units, and ``u_stream_table`` 11.8 to 13.9 um, over its 10.8 um.
+
+``make signoff`` signs off the change after release 1.2 and STATUS in both grades, with the
+project's own checks of the change: the spare check and its bad copy, the masks, the
+parasitics, the equivalence (both spare flops named as the registers of the patched RTL's
+netlist), the layer check, the four-state reset check of the patched RTL, scan shift, the SLVT
+share and the hand-off views. ``make offered-entries`` runs the testbench's ``offered_write``
+test with ``STREAM_ENTRIES`` at 12 on a copy of the patched RTL, where it passes, and on the copy
+without the change, where it fails.
+
+
 Model checking
 ==============
 
