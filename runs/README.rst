@@ -30,6 +30,8 @@ e3a45ba    ECO         +121.7         0           +14.6     none        0       
 e3a45ba    ECO         +62.5 (1 ns)   0           +15.0     none        0         45433  6,940    release_1_2.rst (pfe_1000, SIGNOFF PASS)
 4b6a487    metal ECO   +121.7         0           +14.3     none        0         46901  7,043    release_1_2_1.rst (pfe_status, SIGNOFF PASS)
 4b6a487    metal ECO   +61.3 (1 ns)   0           +15.0     none        0         45433  6,940    release_1_2_1.rst (pfe_1000_status, SIGNOFF PASS)
+42f3a6d    metal ECO   +120.1         0           +14.6     none        0         46901  7,043    release_1_2_2.rst (pfe_offered, SIGNOFF PASS)
+42f3a6d    metal ECO   +60.9 (1 ns)   0           +14.9     none        0         45433  6,940    release_1_2_2.rst (pfe_1000_offered, SIGNOFF PASS)
 =========  ==========  =============  ==========  ========  ==========  ========  =====  =======  ===============================
 
 \* The first 16-entry placement ran on the RTL just before it was committed as e80cb45; the

@@ -17,6 +17,77 @@ channels, the four tag SRAMs above them, the fenced mesh stage columns at the we
 edges, and the supply pins at the M7 strap ends on the north and south edges. The 900 MHz grade
 has the same floorplan.
 
+## Release 1.2.2
+
+Release 1.2.2 is commit 42f3a6d, tagged `v1.2.2` in this repository. It mends the waiting-write
+drop in both grades as a metal-only change on the signed layouts of release 1.2.1. The
+integration notes let the scheduler see a demand from the first edge at which the front end
+offers it, while `req_ready` may still hold it off (`doc/integration.rst`). A fill that the
+scheduler served after taking such a write could be written before the write's acceptance, and
+a read accepted ahead of the write then hit it and returned the write's data. A fill is now also
+dropped when a demand write of its line was offered at the edge that starts its tag-write cycle,
+accepted or not (`doc/interface.rst`, Fill link; `doc/spec.rst`, Stale fills and Metal-only
+change: offered write). Releases 1.2 and 1.2.1 are not edited and need a scheduler that sees
+each demand at its acceptance and no earlier. The patches and spare lists are in
+`eco/offered/`; `make offered-copies` applies them after those of `eco/status/`, and `make
+offered-eco` makes the layout change on each grade's status layout.
+
+`make signoff SIGNOFF_JOBS=7` and `make signoff GRADE=pfe_1000 SIGNOFF_JOBS=7` on a clean clone
+of the release commit rebuilt release 1.2, the STATUS change and the offered-write change, and
+signed off all three configurations of each grade (`runs/release_1_2_2.rst`): `pfe`,
+`pfe_status`, `pfe_offered`, `pfe_1000`, `pfe_1000_status` and `pfe_1000_offered` each ended
+SIGNOFF PASS with `--release` (31 checks, sign-off 1.6d), and the project's own checks of every
+layout passed. The figures below are from those runs.
+
+| target | required | `pfe` | `pfe_1000` |
+|---|---|---|---|
+| cells | none added, removed, moved or resized (goals) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| masks | new masks for V1 to V3 and M2 to M4 only | M5 to M7, V0, V4 to V6 unchanged (`[frozen]`); M1 by `[frozen]` with the 19 changed nets excepted, and unchanged by `make offered-masks` | the same, 17 nets |
+| rerouted nets | at most 20 | 19 | 17 |
+| spares used | from the listed clusters only | 10 cells in 3 clusters | 8 cells in 4 clusters |
+| controller clock `clk` at SS | 1.111 ns or 1.0 ns | setup +120.1 ps | setup +60.9 ps |
+| hold at FF | 8 ps uncertainty | +14.6 ps | +14.9 ps |
+| scan shift | 100 MHz | setup +940.3 ps | setup +919.1 ps |
+| I/O budgets | from the mean clock arrival | port skew 12.3 ps | port skew 18.1 ps |
+| static IR drop | 3% per rail at SS | 2.69% | 2.86% |
+| power | | 56.09 mW on the workload at SS | 59.01 mW |
+| equivalence | the changed netlist equals the patched RTL | sign-off's `equiv` and `rtl`; `make offered-equiv` | the same |
+| function | the testbench, mutants, coverage and faults on the patched RTL and netlists | bench 16 of 16, gatesim 24 of 24, mutants 100%, faults 6 of 6 | the same |
+| hand-off views | written from the changed database and checked | `offered-views` 0 failures | 0 failures |
+
+Against release 1.2.1 (`make offered-timing` on 154ed97; `doc/spec.rst`, Timing under
+Metal-only change: offered write):
+
+| figure | `pfe` 1.2.1 | `pfe` 1.2.2 | `pfe_1000` 1.2.1 | `pfe_1000` 1.2.2 |
+|---|---|---|---|---|
+| `clk` setup at SS | +121.7 ps | +120.1 ps | +61.3 ps | +60.9 ps |
+| hold at FF | +14.3 ps | +14.6 ps | +15.0 ps | +14.9 ps |
+| the drop's port term, setup at SS | +194.4 ps | +200.5 ps | +207.7 ps | +171.4 ps |
+| `req_valid` to the new flop, hold at FF | | +15.5 ps | | +14.9 ps |
+| power (release runs) | 56.09 mW | 56.09 mW | 59.00 mW | 59.01 mW |
+
+The change, in each grade:
+
+- The waiting-write drop's port term took the accepted write from a decode that the tracker's
+  stale mark shares. Its one input now takes a new decode of a spare flop (`offered_q`, holding
+  `req_valid`) and the kind bits; the stale mark keeps its start at acceptance + 1, which the
+  models confirm.
+- `req_valid` reaches the flop through spare buffers and inverter pairs, because the direct tap
+  missed hold by 26.5 ps (`pfe`) and 9.4 ps (`pfe_1000`) at FF.
+- The testbench patch's `offered_write` test fails before the fix in both grades and at
+  `STREAM_ENTRIES` = 12 (`make offered-entries`), and the planted fault `offered_write_ignored`
+  fails the bench. Both Murphi models let the scheduler take a write from its first offer, and
+  the old drop is a broken variant that `make model` requires to be caught.
+
+Still open, or noticed:
+
+- The worst `clk` setup moves by 1.6 ps (`pfe`) and 0.4 ps (`pfe_1000`) on untouched paths; in
+  `pfe` a new wire adds 0.24 fF to the launching register's output.
+- The models reach the held write only in a reduced run (two lines, two entries); the trial top
+  was not run on the offered layouts.
+- In `pfe_1000` the unused spares' reach grows to 17.1 um in `u_req_in`, 18.2 um in `u_tag_pipe`
+  and 19.1 um in `u_config` (limit 21.6 um), and 13.9 um in `u_stream_table` (limit 10.8 um).
+
 ## Release 1.2.1
 
 Release 1.2.1 is commit 4b6a487, tagged `v1.2.1` in this repository. It adds the sticky `STATUS`
@@ -266,27 +337,30 @@ What changed since 1.0, and why:
 
 ## Status
 
-Both grades are signed off at release 1.2.1: the release 1.2 layouts, rebuilt byte for byte from
-the release 1.1.1 RTL, and on them the `STATUS` change in metal alone. `make signoff` and `make
-signoff GRADE=pfe_1000` on a clean clone of the release commit 4b6a487 gave SIGNOFF PASS with
-`--release` in both configurations of each grade (`runs/release_1_2_1.rst`), and the project's
-own checks passed on both layouts. Release 1.2 (commit e3a45ba) is the base of that run, and its
-own figures stand in `runs/release_1_2.rst`. The RTL was frozen at commit 060c396 and changed
+Both grades are signed off at release 1.2.2: the release 1.2 layouts, rebuilt byte for byte from
+the release 1.1.1 RTL, and on them the `STATUS` change and then the offered-write change, each in
+metal alone. `make signoff` and `make signoff GRADE=pfe_1000` on a clean clone of the release
+commit 42f3a6d gave SIGNOFF PASS with `--release` in all three configurations of each grade
+(`runs/release_1_2_2.rst`), and the project's own checks passed on every layout. Releases 1.2
+(commit e3a45ba) and 1.2.1 (commit 4b6a487) are the base of that run, and their own figures
+stand in `runs/release_1_2.rst` and `runs/release_1_2_1.rst`. The RTL was frozen at commit 060c396 and changed
 three times before release 1.0, each for a review finding, for release 1.1 for DR-17 to DR-19,
-for release 1.1.1 for DR-25, and for release 1.2.1 by the patch in `eco/status/` (`doc/spec.rst`,
-RTL freeze, Changes after release 1.0 and Metal-only change: STATUS; `doc/design_review.rst`).
+for release 1.1.1 for DR-25, for release 1.2.1 by the patch in `eco/status/` and for release
+1.2.2 by the patch in `eco/offered/` (`doc/spec.rst`, RTL freeze, Changes after release 1.0 and
+the two sections on metal-only changes; `doc/design_review.rst`).
 
 Closed:
 - Specification, interface, the six review tables (DR-1 to DR-30, DR-29 belonging to release
   1.2.1) and integration notes in `doc/`, the grades, the rule for mesh rows and the spare cells
   included.
-- Both Murphi models (`make model`), with each fix shown to be needed, and the stray fill line
-  of release 1.2.1 (run on commit 05ed74d, whose models are the release's).
+- Both Murphi models (`make model`), with each fix shown to be needed, the stray fill line of
+  release 1.2.1 and the offered write of release 1.2.2, a demand that the scheduler may take from
+  its first offer (run on commit 3d32c70, whose models are the release's).
 - The RTL of every unit, at `STREAM_ENTRIES` = 20, and the testbench with twelve runs, some of
   which chain several tests (`design.json`).
 - Mutants (30 of 30, control 20 of 20), coverage (100% of lines and branches, the `scan_en`
   line left out with its reason), gate-level simulation and the five listed faults pass in
-  sign-off for both grades. The draws with other seeds on the release 1.1.1 RTL gave 29 of 30
+  sign-off for both grades, and six faults in the offered-write configurations. The draws with other seeds on the release 1.1.1 RTL gave 29 of 30
   and 20 of 20 (seed 7), 30 of 30 and 20 of 20 (seed 8) and 27 of 30 and 19 of 20 (seed 9),
   with every survivor argued in `runs/release_1_1_1.rst`.
 - The proofs of the RTL changes: `make proof-copies` (in CI, 30 s) and `make equiv-release`
@@ -313,11 +387,13 @@ Closed:
 
 Open:
 - The spare cells' reach was set from an estimate (about 25 ps for 10.8 um on an x1 driver,
-  plus the gate). Release 1.2.1's change used 13 spares a grade, and its paths kept 108 ps or
-  more at SS; after it the unused spares near the used clusters reach 12.9 to 14.2 um, over the
-  10.8 um limit (`make status-check`), so a second change there would take spares from farther
-  away and must time its wires.
-- `pfe` hold at FF is +14.6 ps at release 1.2 and +14.3 ps after the `STATUS` change, under
+  plus the gate). Release 1.2.1's change used 13 spares a grade and release 1.2.2's 10 (`pfe`)
+  and 8 (`pfe_1000`), whose paths kept 108 ps or more at SS; after them the unused spares near
+  the used clusters reach up to 14.2 um in the dense units, over the 10.8 um limit, and up to
+  19.1 um in the others (`make offered-check`), so a further change there would take spares from
+  farther away and must time its wires. A spare flop fed from an input port needs spare delay
+  cells for hold, as the offered write's did.
+- `pfe` hold at FF is +14.6 ps at releases 1.2 and 1.2.2 and +14.3 ps at release 1.2.1, under
   the ECO round's own 15 ps margin, which the flow read as met on its own extraction; sign-off's
   slack is positive.
 - Hold repair put buffers ahead of about 70% of the spare flops (514 of 690 in `pfe`), because
@@ -363,8 +439,13 @@ and model-against-flat checks on bad inputs, the proof of the tracker's
 staged copies and its failures on bad inputs, the equivalence proof of the placed netlist
 against the RTL, and `signoff run --early` on the placed DEF. It then repeats the
 placement with its placed-design check, the floorplan check, the equivalence proof and the early
-sign-off for `pfe_1000`. On a clean clone of the release commit e3a45ba with an empty home folder it passed 28
-steps of 28 in 17 min 23 s on 15 cores, beside both release sign-off runs.
+sign-off for `pfe_1000`. Last come the steps of the two metal-only changes on `pfe`: for
+STATUS its copies, the four-state check of its RTL, the mask check's failure on a bad pair, the
+spare check's failure on a bad copy of the changed layout and the equivalence of the changed
+netlist; for the offered write its copies, the four-state check, `make offered-entries`, the
+spare check's bad copy and the equivalence. On a clean clone of the release commit 42f3a6d with
+an empty home folder it passed 38 steps of 38 in 31 min 48 s, at low priority beside both
+release sign-off runs.
 
 Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRADE=pfe_1000`
 (1.0 GHz, built in `build/pfe_1000`). The whole sign-off of a grade: `make signoff
@@ -372,8 +453,11 @@ Every target takes `GRADE=pfe` (the default, 900 MHz, built in `build`) or `GRAD
 checkout (about ten minutes at four threads), runs `signoff run signoff/GRADE.toml --release`
 (about 30 minutes at eight jobs; `--release` adds the release bars, so nothing may stand in
 `signoff/pending`) and then the project's own checks on the signed layout, the views' check
-and the spare check on the signed database (`make check-signed`) included. `runs/signoff.csv` holds each grade's rows, written by a separate `signoff run
---record`, because a release run compares its figures with the record.
+and the spare check on the signed database (`make check-signed`) included. It then makes the
+STATUS change on that layout and the offered-write change on the STATUS layout, and signs off
+each with `--release` and its own checks (`flow/status.mk`, `flow/offered.mk`). `runs/signoff.csv`
+holds the rows of every configuration, written by a separate `signoff run --record`, because a
+release run compares its figures with the record.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make clock`, `make route`,
 `make finish`, `make eco`, `make views`, `make trial-top` (outside CI, about ten minutes),
@@ -384,7 +468,8 @@ equiv-release-bad` (outside CI, about nine and four minutes),
 `make picture`, `make routed-picture`, `make bench`, `make coverage`, `make early`,
 `make equiv`, `make scan-shift`, `make xcheck`, `make slvt-share`, `make check-layers`,
 `make check-views`, `make slack-groups` (endpoints by start point, timed as sign-off times them),
-`make model` (outside CI; needs Debian's rumur).
+`make status-timing` and `make offered-timing` (each change's layout against the one it
+starts from), `make offered-entries`, `make model` (outside CI; needs Debian's rumur).
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys, Verilator and
 KLayout as installed on the machine, and the synthesis, place-and-route, simulation and
