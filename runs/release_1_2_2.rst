@@ -214,8 +214,10 @@ change is in ``doc/spec.rst`` (Timing under Metal-only change: offered write).
 Not run, or open
 ----------------
 
-- The trial top on the offered layouts (``make offered-trial-top``) was not run; the hand-off
-  views and their check were (``offered-views``).
+- The trial top's DRC, LVS and IR drop, its TT corner and two copies on the models with ideal
+  clocks were not run, as for earlier releases. ``make offered-trial-top`` on the working build
+  (whose offered layouts equal the release runs') ended with 0 failures in both grades, both for
+  the views' comparison and for the trial top's timing.
 - The models reach the held write only in the reduced ``offered`` run; their ``req_ready`` is
   looser than the RTL's.
 - The change does not move power by more than 0.01 mW in the release runs. The record of the

@@ -53,7 +53,7 @@ layout passed. The figures below are from those runs.
 | power | | 56.09 mW on the workload at SS | 59.01 mW |
 | equivalence | the changed netlist equals the patched RTL | sign-off's `equiv` and `rtl`; `make offered-equiv` | the same |
 | function | the testbench, mutants, coverage and faults on the patched RTL and netlists | bench 16 of 16, gatesim 24 of 24, mutants 100%, faults 6 of 6 | the same |
-| hand-off views | written from the changed database and checked | `offered-views` 0 failures | 0 failures |
+| hand-off views | written from the changed database, checked, one copy on its models against flat | `offered-views` 0 failures; trial top 0 failures | 0 failures; trial top 0 failures |
 
 Against release 1.2.1 (`make offered-timing` on 154ed97; `doc/spec.rst`, Timing under
 Metal-only change: offered write):
@@ -83,8 +83,8 @@ Still open, or noticed:
 
 - The worst `clk` setup moves by 1.6 ps (`pfe`) and 0.4 ps (`pfe_1000`) on untouched paths; in
   `pfe` a new wire adds 0.24 fF to the launching register's output.
-- The models reach the held write only in a reduced run (two lines, two entries); the trial top
-  was not run on the offered layouts.
+- The models reach the held write only in a reduced run (two lines, two entries). `make
+  offered-trial-top` ended with 0 failures in both grades (on layouts equal to the release runs').
 - In `pfe_1000` the unused spares' reach grows to 17.1 um in `u_req_in`, 18.2 um in `u_tag_pipe`
   and 19.1 um in `u_config` (limit 21.6 um), and 13.9 um in `u_stream_table` (limit 10.8 um).
 
